@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from a list of cases worked through
+the plan by hand. Each row gives the failing case, its severity, the fix now in
+*Chetwynd-CRB specification* (or the reason for none) and the bench run or flow
+run that covers it. Bench runs are named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A 16-carrier aid group on one lane posts 16 seeds in 16 cycles, but an
+       8-entry pending table frees an entry only at the carrier's next e7. The
+       table fills, later seeds are lost, and slots without symbols hold their
+       entries for good.
+     - serious
+     - One pending-seed register per slot (32), indexed by slot, so seeds cannot
+       overflow.
+     - ``aid``: a 31-carrier aid burst on one lane with searcher steps in
+       flight, all carriers end locked
+   * - R2
+     - A searched slot is locked by an aid seed, and the searcher still reseeds
+       it at dwell end, pulling a locked carrier off frequency. A step seed
+       posted just after an aid seed replaced it.
+     - serious
+     - The aid outranks the searcher and frees its position; the searcher never
+       claims a locked slot or one with an aid seed pending; any seed is
+       discarded at e7 on a locked context; a landing seed clears the
+       hysteresis count; lock counts only in track state; the write-back reports
+       slots that leave search.
+     - ``aid`` (aid during search, aid then step in adjacent cycles, lock in the
+       cycle a seed lands); reference model checks of each outcome
+   * - R3
+     - A lane with 20 carriers: positions taken by idle slots never fill a block
+       and are never freed, and aid seeds to idle slots never land.
+     - serious
+     - Enable bit per slot; only enabled slots are searched or seeded; a
+       position that receives no sample for ``SEARCH_TIMEOUT`` cycles is freed.
+     - ``partial``; ``acquire`` with a carrier that stops and another that starts
+   * - R4
+     - Carriers of one satellite at 2 MS/s and 0.5 MS/s share a frequency in
+       cycles per symbol that differs by a factor of four, so one seeds the
+       other 30 kHz off.
+     - serious
+     - Aid groups hold carriers of one satellite and one symbol rate; the
+       interface states the rule.
+     - ``aid`` with two groups of different rates
+   * - R5
+     - Under the sustained workload e0 to e8 are never empty, so waiting for a
+       drained pipeline waits for ever, and an FFT mid-block reads march data.
+       On exit stale seeds, dwell counts and bins drive reseeds.
+     - serious
+     - On MBIST start the slices ignore their lanes, finish the updates in
+       flight and the FFT block, then switch the collars; on exit the contexts,
+       searcher and pending seeds are cleared together.
+     - ``march`` under full traffic with a carrier being searched, then
+       acquisition from clean state
+   * - R6
+     - The kit's 32x46 model ORs writes into the array, so March C- fails at the
+       first r0 after w1, an unknown write address corrupts the whole array,
+       and the 128x64 model has pins that match neither its LEF nor Liberty.
+     - serious
+     - Own macro models true to LEF and Liberty, with masked overwrite and old
+       data on read-during-write; wrapper address registers reset and load only
+       on an access.
+     - ``march`` on every macro and ``march`` with a stuck bit in one macro,
+       reported for that macro alone; four-state run after reset
+   * - R7
+     - A trunk from the west pin puts column 3 120 to 150 ps after column 0, so
+       the lane port registers spread 60 to 75 ps around their mean against the
+       50 ps allowed.
+     - serious
+     - Clock to the spine centre, then a balanced two-level H-tree to the four
+       column taps, at most 10 ps apart.
+     - sign-off clocks check at the top and the project's skew script on the
+       routed top (not yet run: the top is not routed)
+   * - R8
+     - A carrier that returns every 9 cycles has about 5 samples of its next
+       block derotated at the old step, because sampling restarts before the
+       step seed lands.
+     - minor
+     - Samples are dropped until the write-back reports that the step seed has
+       landed.
+     - ``acquire`` with a carrier at the minimum 9-cycle return
+   * - R9
+     - Eleven registers in series were counted as 10 cycles of latency.
+     - minor
+     - The latency is 11 cycles, with room for 5 more stations.
+     - ``workload`` figure ``port_latency_cycles`` against its bound of 16
+   * - R10
+     - A synchronizer's first stage at the end of a scan segment drives both
+       its second stage and a lockup latch, which fails the crossing check.
+     - minor
+     - Each synchronizer's stages are stitched consecutively, with no segment
+       end or lockup latch after any stage but the last.
+     - sign-off crossings check after scan stitching, and the chain map (not yet
+       run: scan is not stitched)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A QPSK carrier at +0.08 cycle per symbol with a sweep from −0.1: the
+       fourth power aliases 0.72 to −0.28, so the seed is −0.17, a quarter off,
+       and the carrier locks with its data turning 90 degrees a symbol.
+     - serious
+     - Every reseed is wrapped into the Doppler window (``SEARCH_WINDOW`` ±1/8
+       cycle per symbol for QPSK, ±1/4 for BPSK).
+     - ``acquire``; reference model check of the seed
+   * - S2
+     - The only unlocked carrier is handed to the loop by the searcher, is still
+       unlocked at its next update and is claimed again at once, so its loop is
+       held for ever.
+     - serious
+     - A track seed from either source loads a settle count, and the searcher
+       claims only a carrier whose settle count has run out.
+     - ``aid`` with one unlocked carrier
+   * - S3
+     - A march starts while one slice's FFT is still busy, so good macros fail,
+       and the collar select is constant in both modes, so its path is never
+       timed.
+     - serious
+     - Each slice raises ``bist_ready`` 4 idle cycles after its collars switch
+       and the march waits for all eight; ``func`` leaves the select free so its
+       path is timed.
+     - ``march`` under traffic with a carrier being searched; ``func`` timing
+   * - S4
+     - After an acknowledged MBIST start the host holds ``reg_req`` and the core
+       alone is reset; the core sees the request again and repeats the write.
+     - serious
+     - The ``reg_clk`` side withdraws its crossing request on the acknowledge
+       and holds ``reg_ack`` until ``reg_req`` falls, whatever the core does.
+     - ``resets``
+   * - S5
+     - A position freed by an aid seed is reused while its last block is still
+       in the FFT, and the block's peak seeds the new carrier or the old one.
+     - serious
+     - A freed position with a block in flight is cancelled: its bin updates,
+       peak and seed are discarded and it is not reused until the block leaves
+       the engine.
+     - ``aid`` with an aid seed while the slot's block is in the engine
+   * - S6
+     - Two slices report a lock for two groups in the same cycle and a table
+       that serves one report at a time loses one.
+     - serious
+     - The table keeps a frequency and a pending bit per slice for every group
+       and takes all eight reports in one cycle.
+     - ``aid`` with two reports in one cycle

@@ -1,0 +1,485 @@
+Chetwynd-CRB specification
+==========================
+
+Chetwynd-CRB recovers the carriers of a LEO telemetry ground-station receiver.
+A channelizer delivers eight lanes of matched-filtered, timing-corrected complex
+symbols, one a cycle on each lane, each tagged with a 5-bit carrier slot. Every
+lane feeds one slice partition, which runs a decision-directed Costas loop for
+each of its 32 carriers in one interleaved pipeline, detects lock, and searches
+unlocked carriers with a sweep and a streaming FFT. The bank therefore tracks
+256 carriers and derotates 8 GS/s at 1.0 GHz. It is built in ASAP7 at two
+levels: ``crb_slice``, hardened and placed eight times, and ``crb_top``, which
+holds the slices, a central spine of logic and the pins. The ports and
+registers are given in *Chetwynd-CRB interface*.
+
+Hierarchy
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - module
+     - level
+     - contents
+   * - ``crb_top``
+     - top
+     - ``u_slice_0`` to ``u_slice_7`` (lane *k* feeds ``u_slice_k``), lane
+       stations, reset synchronizers and reset tree, register port and its clock
+       crossing, register decode and configuration bus, Doppler-aid table, MBIST
+       controller, status collection, test clock mux
+   * - ``crb_slice``
+     - partition
+     - Costas loop, lock detector, pending seeds, sweep searcher with FFT
+       engine, BIST collars and sequencing, configuration registers, four
+       register-file macros
+
+The sizing parameter is ``FFT_POINTS`` (*N*), set in the design package to 16,
+32 or 64. The searcher has ``256 / N`` positions, so the bin-power memory
+always holds 256 accumulators.
+
+Memories
+--------
+
+Each slice has four ``fakeregfile`` macros of the kit. Each stands behind a
+wrapper that holds its address and write registers, its first read-data
+register and its BIST collar. The wrapper registers are reset and load only on
+an access, so an idle macro never sees an unknown address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - instance
+     - macro
+     - word
+   * - ``u_ctx_nco``
+     - fakeregfile_32x46
+     - ``[21:0]`` NCO phase, ``[45:22]`` NCO frequency
+   * - ``u_ctx_track``
+     - fakeregfile_32x46
+     - ``[15:0]`` filtered lock metric *L*, ``[23:16]`` hysteresis count,
+       ``[24]`` lock, ``[26:25]`` loop state, ``[34:27]`` settle count,
+       ``[45:35]`` zero
+   * - ``u_sym_mem``
+     - fakeregfile_128x64
+     - two searcher samples, the even one in ``[31:0]``; a sample is
+       ``{Q[15:0], I[15:0]}``. Position *p* owns words *p N*/2 to (*p* + 1) *N*/2 − 1.
+   * - ``u_bin_mem``
+     - fakeregfile_128x64
+     - two 32-bit bin-power accumulators: bin *k* in ``[31:0]`` and bin
+       *k* + *N*/2 in ``[63:32]`` at word *p N*/2 + *k*
+
+The loop state is 0 for track, 1 for search and 2 for hold. The search step
+of a carrier is kept by the searcher position that holds it, not in the context.
+
+The macros have a typical view only, so every timing figure through them is an
+estimate and carries the 10% typical-view derate. Their pins are on one edge on
+M4. Clock-to-output is 218 ps, setup and hold 50 ps. The kit's behavioural
+models OR each write into the array, so the project uses its own models. In
+them a write replaces the bits that the write mask selects, a read with the
+read enable low keeps the last output, and a read of a word that is written in
+the same cycle returns the old word.
+
+Data flow in a slice
+--------------------
+
+The loop is one pipeline shared by the 32 carriers of the lane. Edges are
+counted from the one that captures a symbol in the slice input register (e0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - edge
+     - register and the logic ahead of it
+   * - e0
+     - input register: valid, I, Q, slot. The slot register is also the read
+       address register of both context wrappers.
+   * - e1
+     - context macros sample the read address
+   * - e2
+     - read data captured in the first register, with nothing between macro and register
+   * - e3
+     - sine and cosine from the quarter-wave table
+   * - e4
+     - the four products of the derotator
+   * - e5
+     - the two rounded sums
+   * - e6
+     - slice output register (saturated symbol, slot, lock flag), phase
+       error, lock metric; the slot's pending seed is taken
+   * - e7
+     - loop filter, NCO, lock detector, seed injection; write data registered
+   * - e8
+     - both context macros sample the write
+
+The next symbol of the same carrier is captured at e9 at the earliest and its
+context is read at e10, so every update has been written before it is read and
+the loop needs no forwarding. One edge is spare.
+
+Arithmetic
+~~~~~~~~~~
+
+All values are two's complement unless called unsigned. ``>>>`` is an
+arithmetic shift right (floor), ``sat12`` clamps to [−2048, 2047] and ``sat16``
+to [−32768, 32767]. The reference model in ``model/`` is the executable form
+of this section.
+
+Sine and cosine (e3). The phase φ is 22 bits of a cycle. Its top ten bits give
+the quadrant *q* = φ[21:20] and the index *i* = φ[19:12]. The table holds
+T[*i*] = floor(1023 sin(π (2 *i* + 1) / 1024) + 0.5) for *i* = 0 to 255.
+With *s* = T[*i*] and *c* = T[255 − *i*]:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *q*
+     - sin
+     - cos
+   * - 0
+     - *s*
+     - *c*
+   * - 1
+     - *c*
+     - −*s*
+   * - 2
+     - −*s*
+     - −*c*
+   * - 3
+     - −*c*
+     - *s*
+
+Derotation (e4 to e6). The symbol is multiplied by exp(−j 2π φ):
+
+* *yI* = I cos + Q sin + 512 and *yQ* = Q cos − I sin + 512
+* outI = sat12(*yI* >>> 10) and outQ = sat12(*yQ* >>> 10)
+
+Phase error and lock metric (e6), from the saturated outputs, with
+sgn(*x*) = +1 for *x* ≥ 0 and −1 otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - modulation
+     - phase error *e* (14 bits)
+     - lock metric *m* (14 bits)
+   * - BPSK
+     - sgn(outI) outQ
+     - \|outI\| − \|outQ\|
+   * - QPSK
+     - sgn(outI) outQ − sgn(outQ) outI
+     - 2 min(\|outI\|, \|outQ\|) − max(\|outI\|, \|outQ\|)
+
+Loop filter and NCO (e7). With *x* = *e* · 2\ :sup:`10` as a 24-bit value,
+*p* = *x* >>> *kp* and *t* = *x* >>> *ki*:
+
+* frequency *f*\ ' = *f* + *t* (24 bits, wrapping)
+* phase φ' = φ + *f*\ [23:2] + *p*\ [23:2] (22 bits, wrapping)
+
+The frequency is in units of 2\ :sup:`-24` cycle per symbol, so its upper 16
+bits, used by seeds and lock reports, are in units of 2\ :sup:`-16`.
+
+Lock detector (e7). *L*\ ' = *L* + ((*m* − *L*) >>> *kl*), always. The
+decision uses *L* as read from the context, before this update:
+
+* In track state and unlocked: if *L* > lock threshold the count goes up by one
+  (saturating at 255), else it returns to 0. When the new count reaches the
+  lock count (0 counts as 1) the carrier locks and the count returns to 0.
+* In track state and locked: if *L* < loss threshold the carrier loses lock.
+  The count stays 0.
+* In search or hold state the carrier is unlocked and the count is 0.
+* In track state and unlocked, the settle count goes down by one until it is 0.
+
+Update rules at e7
+~~~~~~~~~~~~~~~~~~
+
+Each symbol updates its carrier by exactly one of these rules, taken in order:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - condition
+     - update
+   * - slot not enabled
+     - state hold, *f*\ ' = *f*, φ' = φ + *f*\ [23:2], unlocked, counts 0. A
+       pending seed is discarded.
+   * - seed taken and context unlocked
+     - the seed lands: *f*\ ' = {seed, 8'b0}, φ' = φ + *f*\ [23:2], state from
+       the seed, unlocked, count 0, settle count from ``LOCK_COUNT`` if the
+       seed's state is track, else 0
+   * - state search and the slot held by a searcher position
+     - loop filter held: *f*\ ' = *f*, φ' = φ + *f*\ [23:2], unlocked, count 0
+   * - otherwise (a seed taken with the context locked is discarded here)
+     - state track, full loop filter, NCO and lock detector as above
+
+A carrier in search state that no searcher position holds returns to track at
+its next update, so a freed position never leaves its carrier held. *L* is
+filtered under every rule.
+
+Each write-back reports to the searcher and, where the lock flag changes, to
+the top through ``aid_lock_*`` (slot, new lock flag and *f*\ '[23:8]).
+
+Seeds
+~~~~~
+
+The searcher and the Doppler-aid table never write a context macro. Each posts
+a seed (16-bit frequency, loop state, source) into the pending-seed register of
+its slot, one per carrier, so pending seeds can never overflow.
+
+* An aid seed is accepted only for a slot that is enabled and not locked. It
+  writes the pending register with state track, replacing whatever was pending,
+  and frees the searcher position that holds the slot, if any.
+* A searcher seed is dropped if an aid seed for the slot is pending or arrives
+  in the same cycle. Otherwise it replaces the pending seed.
+* When the slot's symbol passes e6 its pending seed is taken, and it lands at
+  e7 under the rules above. A seed posted in that same cycle stays pending for
+  the next symbol.
+* A seed never lands on a locked carrier, and a landing seed restarts lock
+  counting.
+
+Sweep searcher
+~~~~~~~~~~~~~~
+
+The searcher has *P* = 256 / *N* positions. A position holds one carrier, its
+sweep step, its step frequency, its dwell count and its sample count.
+
+Claim. At each write-back the searcher claims the lowest free position for the
+slot if the searcher is enabled, the slot is enabled, the new context is
+unlocked in track state with settle count 0, no position holds the slot, no
+aid seed is pending for it, and the slice is not entering MBIST. The settle
+count keeps a carrier that has just been handed to the loop, by the searcher
+or by the aid, from being claimed again before it has had time to lock. The
+position starts at step 0 with the step frequency ``SEARCH_SWEEP[15:0]`` and
+posts a step seed (that frequency, search state).
+
+Samples. The position waits until the write-back reports that its step seed
+landed. From then on each symbol of its carrier whose context says search is
+raised to the fourth power (QPSK) or squared (BPSK) and written to ``u_sym_mem``:
+
+* *a* = outI² − outQ², *b* = 2 outI outQ, *a*\ :sub:`1` = sat16(*a* >>> 7),
+  *b*\ :sub:`1` = sat16(*b* >>> 7)
+* BPSK sample: (*a*\ :sub:`1`, *b*\ :sub:`1`)
+* QPSK sample: (sat16((*a*\ :sub:`1`\ ² − *b*\ :sub:`1`\ ²) >>> 15),
+  sat16((2 *a*\ :sub:`1` *b*\ :sub:`1`) >>> 15))
+
+When *N* samples are stored the block is queued, and the position takes no
+sample until the FFT engine has finished that block and its bin updates.
+
+FFT engine. One engine serves all positions, lowest queued position first. It
+reads a block at one sample a cycle and computes a radix-2 decimation-in-
+frequency FFT with these rounding rules. Stage *s* = 0 to log\ :sub:`2` *N* − 1
+pairs *a* and *b* that lie *h* = *N* / 2\ :sup:`s+1` apart within each group of
+2 *h*, and writes (*a* + *b*) >>> 1 in place of *a* and ((*a* − *b*) >>> 1)
+times *W*\ (*j* 2\ :sup:`s`) in place of *b*, for the *j*-th pair of the group.
+*W*\ (*m*) = *C* − j *S* with *C* = floor(32767 cos(2π *m* / *N*) + 0.5) and
+*S* = floor(32767 sin(2π *m* / *N*) + 0.5). The product (*d*\ :sub:`r` + j
+*d*\ :sub:`i`)(*C* − j *S*) gives sat16((*d*\ :sub:`r` *C* + *d*\ :sub:`i` *S* +
+2\ :sup:`14`) >>> 15) and sat16((*d*\ :sub:`i` *C* − *d*\ :sub:`r` *S* +
+2\ :sup:`14`) >>> 15). The engine applies the product for every *m*, 0
+included. Its output comes in bit-reversed order, so outputs 2 *w* and
+2 *w* + 1 are bins *k* and *k* + *N*/2 of one ``u_bin_mem`` word.
+
+Bin power. Each bin's power is (*X*\ :sub:`r`\ ² + *X*\ :sub:`i`\ ²) >> 8,
+unsigned. On the first block of a dwell it is written to the accumulator; on
+later blocks it is added by read-modify-write, once per word per block,
+saturating at 2\ :sup:`32` − 1.
+
+Decision. After the last block of the dwell (``SEARCH_CTRL[13:8]`` blocks) the
+peak is the largest accumulator of the position, the first in output order
+winning a tie. If it is above ``SEARCH_THRESH`` the carrier is reseeded at the
+peak and the position is freed. Otherwise the position moves to the next step
+(back to step 0 after the last), adds the step size to the step frequency
+(restarting from the first step frequency), posts a step seed and waits for it
+to land.
+
+Reseed frequency. With *k* the peak bin and *k*\ :sub:`s` = *k* for *k* <
+*N*/2, else *k* − *N*, the offset is *k*\ :sub:`s` 2\ :sup:`14 − log2 N` for QPSK
+and *k*\ :sub:`s` 2\ :sup:`15 − log2 N` for BPSK. The raw seed is the step
+frequency plus the offset. It is wrapped into the Doppler window, which is
+``SEARCH_WINDOW`` ± 1/8 cycle per symbol for QPSK and ± 1/4 for BPSK: with *d*
+= raw − centre (16 bits), the seed is centre + *d*\ [13:0] sign-extended
+(QPSK) or centre + *d*\ [14:0] sign-extended (BPSK). The fourth power cannot
+tell frequencies 1/4 cycle per symbol apart (1/2 for the square), so the sweep
+range must lie inside the window. Without the wrap a carrier outside the first
+step's quarter would be seeded a quarter off and lock with its data turned by
+90 degrees a symbol.
+
+Freeing a position. A position is freed when its carrier is reseeded, when an
+aid seed is accepted for its slot, when the write-back reports that its step
+seed was discarded or that its slot left search, when no sample has arrived for
+``SEARCH_TIMEOUT`` cycles while it waits or collects, and on MBIST entry. A
+freed position with a block queued or in the engine is cancelled: that block's
+bin updates, peak and seed are discarded, and the position is not reused until
+the block has left the engine. A freed position never posts a seed.
+
+Top
+---
+
+Lane stations. The 240 input bits go from the north pins through a top input
+register and one station into the slice, and the 248 output bits from the
+slice through one station and a top output register to the south pins. The
+lane latency is 11 cycles, one for each register in series (top input,
+station, e0 to e6, station, top output), against a bound of 16, so five more
+stations could be added. No lane ever stalls.
+
+Register port. A ``reg_clk`` state machine holds the address, write flag and
+data of an access and raises a crossing request. The core side synchronizes
+the request with two flops, carries the access out once the core is
+initialized, holds the read data and raises its acknowledge, which is
+synchronized back. The ``reg_clk`` side then raises ``reg_ack``, withdraws the
+crossing request and holds ``reg_ack`` until ``reg_req`` falls. It starts a
+new crossing only when the synchronized acknowledge is low. This is what keeps
+a core reset from repeating an access that has already been acknowledged.
+
+Configuration bus. The decode sends a slice-page access to one slice through
+a register stage in the spine and waits for its answer, 2 cycles after the
+request at the slice, through a second register stage.
+
+Doppler-aid table. It maps each carrier to one of 15 groups or to none and
+keeps a frequency and a pending bit per slice for each group. A lock report
+stores the reported frequency for the carrier's group and sets the group's
+pending bit for every slice, so reports from all eight slices are taken in the
+same cycle. Each slice has a walker that takes the lowest pending group, clears
+its bit and visits slots 0 to 31, one a cycle, sending a seed with the group's
+current frequency to each member slot. A report for a group that is being
+walked sets its pending bits again, so the group is walked once more with the
+new frequency. Lock reports are acted on only while ``CONTROL[0]`` is set.
+Loss reports only update the lock counts.
+
+MBIST controller. A write of 1 to ``MBIST_CTRL`` starts a march:
+
+1. ``bist_mode`` rises. Every slice ignores its lane at e0, stops claiming,
+   taking new blocks and posting seeds, lets the updates in flight pass e8 and
+   the FFT engine finish its block and bin updates, then switches its collars
+   and raises ``bist_ready`` after 4 idle cycles.
+2. When all eight slices are ready the controller clears the fail bits and runs
+   March C- over addresses 0 to 127 on all 32 macros at once, one operation a
+   cycle: ⇑(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇑(r0). The 32-word
+   macros take part only at addresses 0 to 31.
+3. The collars compare the first read-data register with the expected value
+   and keep a sticky fail bit per macro. The controller copies the 32 bits into
+   ``MBIST_FAIL`` and lowers ``bist_mode``.
+4. Each slice idles its macros for 4 cycles, switches the collars back and
+   clears its contexts, searcher and pending seeds as after reset. The
+   controller reports done 48 cycles after lowering ``bist_mode``. The lock
+   counts and the aid table's pending bits are cleared at the start.
+
+The march takes 10 × 128 = 1,280 operations. With the drain (at most the FFT
+latency and one block, about 100 cycles), 4 idle cycles at each switch, the
+compare pipeline and the exit, it takes about 1,450 cycles, against 5,000.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 1.0 ns
+     - everything but the register port's interface; MBIST
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 10 ns, asynchronous
+     - register port interface
+   * - ``shift_clk``
+     - ``clk``
+     - 5 ns
+     - scan shift, all chains
+
+In test mode a clock mux behind a wrapper clocks the ``reg_clk`` flops from
+``clk``, so every chain shifts on one clock. The sign-off modes are ``func``,
+``shift`` (only ``shift_clk`` defined, ``test_mode`` and ``scan_en`` at 1) and
+``mbist`` (the collar selects at their BIST value). In ``func`` the collar
+select is left free, so its own path to the macro pins is timed there.
+
+Resets. ``rst_n`` and ``reg_rst_n`` are each asserted asynchronously and
+released through a two-flop synchronizer of their own domain. The core reset
+then reaches the slices as a registered synchronous reset through a tree of
+two register stages (spine centre, column), and every slice registers it once
+more. No flop outside the synchronizers has an asynchronous reset, so every
+other flop can be a scan flop. After release each slice clears both context
+macros in 32 cycles with lanes ignored. The top counts 48 cycles from its own
+release before it calls itself initialized and serves the register port.
+
+Minimum reset lengths. ``rst_n`` must be low for 8 core cycles: the
+synchronizer output falls at once, and every flop needs one edge with its
+registered reset low, which the tree delivers within 4 edges. ``reg_rst_n``
+must be low for 3 ``reg_clk`` cycles for the same reason on the shorter
+``reg_clk`` side. Neither reset needs the other clock to run.
+
+Clock tree. The clock enters on the west edge at the spine and runs to the
+spine's centre. A balanced two-level H-tree feeds one tap per column, with at
+most 10 ps between taps at each corner. Each tap drives the clock pins of the
+column's two slices and the spine registers of that column, so the lane port
+registers stay within the 50 ps that sign-off allows around their mean. A
+trunk fed from the west pin would put column 3 120 to 150 ps behind column 0.
+
+Floorplan
+---------
+
+Slice. With about 28,000 cells of about 0.13 um² each (3,650 um²) and four
+macros (2 × 102 + 2 × 281 = 766 um²), 54% utilization gives a core of about
+8,200 um², 95 um along the spine edge by 86 um deep (aspect 1.1). The final
+outline follows the first synthesis. The slice's spine edge is its south edge
+in its own coordinates, and every port is on it. The context macros sit near
+that edge beside the loop pipeline, pins facing the logic, and the searcher's
+macros sit deeper. The slice routes M1 to M6 and leaves a third of its M6
+tracks free in horizontal bands for the top, which its abstract shows as free.
+Its grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the
+M6 straps.
+
+Top. About 420 um by 210 um. Slices 0 to 3 form the north row, west to east,
+placed R0 with their port edge facing south, and 4 to 7 the south row,
+mirrored (MX) to face north. Channels between neighbours are at most 12 um,
+and the spine between the rows is about 25 um tall. Lane *k*'s input pins lie
+on the north edge above its column and its output pins on the south edge below
+it, so lane wires run straight on M7 across a row of slices. Register, clock
+and test pins are on the west edge. The top routes signals to M7, with M8 and
+M9 supply straps tied down to the slices' M6 straps.
+
+Test
+----
+
+Scan flops are mux-D. Each slice has three chains and the top splits its own
+flops into 24 segments. Top chain *c* runs from ``scan_in[c]`` through top
+segment *c* into chain *c* mod 3 of slice *c* / 3 and back to ``scan_out[c]``,
+so every step is between the spine and one slice, with a lockup latch at each
+step between clock trees. A chain holds at most 2,400 flops and the longest is
+within 10% of the shortest. Each synchronizer's stages are stitched
+consecutively, and no segment end or lockup latch follows any stage but the
+last.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - loop
+     - write at e8, bound e9
+   * - port to port latency
+     - 11 cycles, bound 16
+   * - march
+     - about 1,450 cycles, bound 5,000
+   * - IR drop per rail
+     - 0.8% in the slice, 2.2% at the top, 3% in all
+   * - SLVT
+     - at most 32% of cells at each level; LVT is the default
+   * - utilization
+     - 54% per slice
+   * - scan
+     - 24 chains of at most 2,400 flops, balanced within 10%
+   * - clock
+     - at most 10 ps between column taps; lane port registers within 50 ps of their mean
+
+The IR budget is split because the drops of the two levels add: a cell in a
+slice sees the top's drop down to the slice's M6 straps plus the slice's own.

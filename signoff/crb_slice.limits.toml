@@ -1,0 +1,28 @@
+# Chetwynd-CRB slice partition: the specification's limits.
+# Placed eight times at the top. Port budgets of the partition follow the
+# top's floorplan and are kept in the implementation's own file.
+kind = "block"
+kit = "asap7"
+cells = 56000                  # twice the planned 28,000
+
+[limits]
+ir_drop_pct = 0.8              # the slice's share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeregfile_32x46 = 1.2, fakeregfile_128x64 = 2.5 }
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "mbist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "shift_clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
