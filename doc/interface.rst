@@ -182,8 +182,8 @@ The register port is a four-phase handshake on ``reg_clk``:
    after ``reg_ack`` is seen low.
 
 The request and its held data cross into the core domain through a two-flop
-synchronizer on the request, and the acknowledge comes back the same way. An
-access takes about 8 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. No
+synchronizer on the request, and the acknowledge comes back the same way. A
+global-page read takes about 5 ``reg_clk`` cycles from ``reg_req`` to ``reg_ack``. No
 register has a read side effect.
 
 Once ``reg_ack`` has risen it stays high until ``reg_req`` falls, whatever the
@@ -218,9 +218,10 @@ with ``rst_n``.
 * **Core reset alone.** An access that has not yet been acknowledged waits and
   is carried out once the core has initialized (``reg_ack`` then rises). An
   access that was acknowledged before the reset is not repeated. An access
-  whose acknowledge is on its way through the synchronizer when the core reset
-  arrives may be carried out a second time, and writes are idempotent for every
-  register but ``MBIST_CTRL``.
+  that the core has carried out but whose acknowledge has not yet reached the
+  ``reg_clk`` side when the core reset arrives may be carried out a second time.
+  That window lasts about 3 ``reg_clk`` cycles, and writes are idempotent for
+  every register but ``MBIST_CTRL``.
 * **Register port reset alone.** ``reg_ack`` falls and the access in progress,
   if any, is abandoned on the ``reg_clk`` side. If the core had not yet carried
   it out, it may still do so. After release a held ``reg_req`` starts a new
@@ -274,7 +275,8 @@ Global page
      - ``STATUS``
      - RO
      - ``[0]`` initialized, ``[1]`` MBIST busy, ``[2]`` MBIST done, ``[3]`` all
-       macros passed the last march
+       macros passed the last march (0 while a march is busy and before the
+       first one)
    * - ``0x003``
      - ``MBIST_CTRL``
      - WO
@@ -287,7 +289,8 @@ Global page
    * - ``0x005``
      - ``MBIST_CYCLES``
      - RO
-     - cycles from the start write to MBIST done in the last march
+     - ``[15:0]`` cycles from the start write to MBIST done, saturating at
+       0xFFFF; it counts while a march is busy
    * - ``0x006``
      - ``LOCK_COUNT0``
      - RO

@@ -364,7 +364,9 @@ MBIST controller. A write of 1 to ``MBIST_CTRL`` starts a march:
 4. Each slice idles its macros for 4 cycles, switches the collars back and
    clears its contexts, searcher and pending seeds as after reset. The
    controller reports done 48 cycles after lowering ``bist_mode``. The lock
-   counts and the aid table's pending bits are cleared at the start.
+   counts and the aid table's pending bits are cleared at the start and held
+   clear, with lock reports ignored, until ``bist_mode`` falls, because the
+   slices clear their contexts on exit without sending loss reports.
 
 The march takes 10 × 128 = 1,280 operations. With the drain (at most the FFT
 latency and one block, about 100 cycles), 4 idle cycles at each switch, the
