@@ -359,7 +359,7 @@ Offsets within page ``0x8`` + *k*.
      - ``LOOP_GAIN``
      - RW
      - ``[4:0]`` proportional shift *kp*, ``[12:8]`` integral shift *ki*,
-       ``[19:16]`` lock filter shift *kl*. Reset 0x0004_0A03.
+       ``[19:16]`` lock filter shift *kl*. Reset 0x0003_0601.
    * - ``0x03``
      - ``LOCK_THRESH``
      - RW
