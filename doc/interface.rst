@@ -111,7 +111,8 @@ Slice ports
 -----------
 
 Every slice port sits on the slice's spine edge. All inputs are captured by a
-register inside the slice before they reach any logic, and all outputs come
+register inside the slice before they reach any logic (except that ``in_valid``
+is gated by the slice's initialization and MBIST state), and all outputs come
 straight from a register, so the port budgets (in the plan, section *Port
 budgets*) leave most of the cycle to the top's wiring.
 
@@ -157,13 +158,14 @@ budgets*) leave most of the cycle to the top's wiring.
      - march operation, broadcast to all four macros
    * - ``bist_fail[3:0]``
      - out
-     - sticky miscompare per macro: 0 ``u_ctx_nco``, 1 ``u_ctx_track``, 2 ``u_sym_mem``, 3 ``u_bin_mem``
+     - sticky miscompare per macro: 0 ``u_ctx_nco``, 1 ``u_ctx_track``, 2 ``u_sym_mem``, 3 ``u_bin_mem``;
+       a read presented in cycle *k* is included from cycle *k* + 5
    * - ``test_mode``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
      - in, out
      - scan test
 
 The configuration bus carries one request a cycle. A request in cycle *k* is
-carried out at edge *k + 1*, and ``cfg_ack`` with ``cfg_rdata`` (zero after a
+captured at edge *k + 1* and carried out at edge *k + 2*, and ``cfg_ack`` with ``cfg_rdata`` (zero after a
 write) is valid in cycle *k + 2*. The aid outputs are valid for one cycle and
 need no acknowledge, because the top takes a report from every slice in the
 same cycle.

@@ -184,11 +184,13 @@ Lock detector (e7). *L*\ ' = *L* + ((*m* − *L*) >>> *kl*), always. The
 decision uses *L* as read from the context, before this update:
 
 * In track state and unlocked: if *L* > lock threshold the count goes up by one
-  (saturating at 255), else it returns to 0. When the new count reaches the
-  lock count (0 counts as 1) the carrier locks and the count returns to 0.
+  (saturating at 255), else it returns to 0. When the new count is at least
+  the lock count (0 counts as 1) the carrier locks and the count returns to 0.
 * In track state and locked: if *L* < loss threshold the carrier loses lock.
   The count stays 0.
-* In search or hold state the carrier is unlocked and the count is 0.
+* The detector runs only under the last update rule below, after that rule has
+  set the state to track. Under the other rules the carrier is unlocked and the
+  count is 0.
 * In track state and unlocked, the settle count goes down by one until it is 0.
 
 Update rules at e7
@@ -352,8 +354,9 @@ MBIST controller. A write of 1 to ``MBIST_CTRL`` starts a march:
 
 1. ``bist_mode`` rises. Every slice ignores its lane at e0, stops claiming,
    taking new blocks and posting seeds, lets the updates in flight pass e8 and
-   the FFT engine finish its block and bin updates, then switches its collars
-   and raises ``bist_ready`` after 4 idle cycles.
+   the FFT engine finish its block and bin updates, idles its macros for 4
+   cycles, switches its collars and raises ``bist_ready`` after 4 more idle
+   cycles.
 2. When all eight slices are ready the controller clears the fail bits and runs
    March C- over addresses 0 to 127 on all 32 macros at once, one operation a
    cycle: ⇑(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇑(r0). The 32-word

@@ -1,0 +1,89 @@
+// Register file model (128x64)
+
+module fakeregfile_128x64 (
+  rdata_out,
+  raddr_in,
+  ren_in,
+  wdata_in,
+  waddr_in,
+  wen_in,
+  wmask_in,
+  rclk,
+  wclk
+);
+
+  output reg  [63:0] rdata_out;
+  input  wire [6:0]  raddr_in;
+  input  wire        ren_in;
+  input  wire [63:0] wdata_in;
+  input  wire [6:0]  waddr_in;
+  input  wire        wen_in;
+  input  wire [63:0] wmask_in;
+  input  wire        rclk;
+  input  wire        wclk;
+
+  reg [63:0] mem [0:127];
+  reg [63:0] stuck_mask;
+
+  // Text is held right-aligned, one character a byte, zero bytes in front
+  reg [8*128-1:0] stuck_text;
+  reg [8*256-1:0] path_text;
+
+  function integer text_length;
+    input [8*256-1:0] text;
+    integer k;
+    begin
+      text_length = 0;
+      for (k = 0; k < 256; k = k + 1)
+        if (text[8*k +: 8] != 8'd0)
+          text_length = k + 1;
+    end
+  endfunction
+
+  function contains;
+    input [8*256-1:0] text;
+    input [8*256-1:0] part;
+    integer text_len;
+    integer part_len;
+    integer offset;
+    integer k;
+    reg same;
+    begin
+      contains = 1'b0;
+      text_len = text_length(text);
+      part_len = text_length(part);
+      if (part_len > 0)
+        for (offset = 0; offset + part_len <= text_len; offset = offset + 1) begin
+          same = 1'b1;
+          for (k = 0; k < part_len; k = k + 1)
+            if (text[8*(offset+k) +: 8] != part[8*k +: 8])
+              same = 1'b0;
+          if (same)
+            contains = 1'b1;
+        end
+    end
+  endfunction
+
+  // Hold bit 5 at 1 on read in the instance that +mbist_stuck names
+  initial begin
+    stuck_mask = {64{1'b0}};
+    stuck_text = {128{8'd0}};
+    path_text = {256{8'd0}};
+    if ($value$plusargs("mbist_stuck=%s", stuck_text)) begin
+      $sformat(path_text, "%m");
+      if (contains(path_text, {{128{8'd0}}, stuck_text}))
+        stuck_mask[5] = 1'b1;
+    end
+  end
+
+  // Read port, output held while ren_in is low
+  always @(posedge rclk)
+    if (ren_in)
+      rdata_out <= mem[raddr_in] | stuck_mask;
+
+  // Write port, masked
+  always @(posedge wclk)
+    if (wen_in)
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+
+endmodule
