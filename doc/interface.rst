@@ -401,7 +401,8 @@ Offsets within page ``0x8`` + *k*.
    * - ``0x0B``
      - ``SEARCH_STATUS``
      - RO
-     - ``[7:0]`` busy positions (bit per position), ``[31:16]`` reseeds since reset
+     - ``[15:0]`` busy positions (bit per position that holds a carrier),
+       ``[31:16]`` reseeds since reset
 
 Frequencies in registers and seeds are the upper 16 bits of the 24-bit NCO
 frequency, in units of 2\ :sup:`-16` cycle per symbol, two's complement.

@@ -36,7 +36,10 @@ Hierarchy
 
 The sizing parameter is ``FFT_POINTS`` (*N*), set in the design package to 16,
 32 or 64. The searcher has ``256 / N`` positions, so the bin-power memory
-always holds 256 accumulators.
+always holds 256 accumulators. The first synthesis of the slice gave 28,949
+cells at *N* = 16, 29,663 at 32 and about 33,000 at 64, against a planned
+28,000, so *N* is 16: the searcher takes up to 16 carriers at a time, with bins
+of 1/64 cycle per symbol for QPSK (1/32 for BPSK).
 
 Memories
 --------

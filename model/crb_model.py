@@ -204,7 +204,7 @@ def replay(base, points):
 def main():
     parser = argparse.ArgumentParser(description="Replay vector cases through the reference model.")
     parser.add_argument("cases", nargs="*", help="case path without the .cfg.hex suffix")
-    parser.add_argument("--points", type=int, default=32, help="FFT_POINTS")
+    parser.add_argument("--points", type=int, default=16, help="FFT_POINTS")
     parser.add_argument("--acquisition", action="store_true", help="print the searcher expectations")
     args = parser.parse_args()
     if args.acquisition:

@@ -3,7 +3,7 @@
 package crb_pkg;
 
   // Searcher block length
-  localparam int FFT_POINTS = 32;
+  localparam int FFT_POINTS = 16;
 
   // Loop states
   localparam logic [1:0] TRACK = 2'd0;

@@ -119,7 +119,7 @@ module crb_slice (
   logic [31:0] search_thresh;
   logic [15:0] search_timeout;
   logic [15:0] search_window;
-  logic [7:0]  busy_positions;
+  logic [15:0] busy_positions;
   logic [15:0] reseed_count;
 
   logic        sym_rd_en;

@@ -15,7 +15,7 @@ module crb_slice_cfg (
   input  logic        lock_valid,
   input  logic        lock_locked,
   input  logic [4:0]  lock_slot,
-  input  logic [7:0]  busy_positions,
+  input  logic [15:0] busy_positions,
   input  logic [15:0] reseed_count,
 
   output logic [31:0] slot_enable,
@@ -143,7 +143,7 @@ module crb_slice_cfg (
       SEARCH_TIMEOUT: read_value = {16'd0, search_timeout};
       SEARCH_WINDOW: read_value = {16'd0, search_window};
       LOCK_STATUS: read_value = lock_status;
-      SEARCH_STATUS: read_value = {reseed_count, 8'd0, busy_positions};
+      SEARCH_STATUS: read_value = {reseed_count, busy_positions};
       default: read_value = 32'd0;
     endcase
   end
