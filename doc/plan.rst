@@ -491,3 +491,48 @@ Budgets
 
 The IR budget is split because the drops of the two levels add: a cell in a
 slice sees the top's drop down to the slice's M6 straps plus the slice's own.
+
+Port budgets
+------------
+
+Every slice input is captured by a register right behind its pin, and every slice output comes
+straight from a register. A slice port therefore sees one register on each side of the boundary:
+a spine station of the top, placed within about 60 um of the slice's pins, and the slice's own
+port register. The budgets split the 1,000 ps cycle between the two, less the 30 ps setup
+uncertainty. They count from the mean clock arrival at the slice's registers, and the top's clock
+taps hold the port registers within 50 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - input delay (max / min)
+     - output delay (max / min)
+   * - ``rst_n``, ``in_*``, ``cfg_valid``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+       ``aid_seed_*``, ``bist_mode``, ``bist_clear``, ``bist_read``, ``bist_write``,
+       ``bist_addr``, ``bist_data``, ``scan_in``
+     - 400 ps / 0 ps
+     -
+   * - ``out_*``, ``cfg_ack``, ``cfg_rdata``, ``aid_lock_*``, ``bist_ready``, ``bist_fail``,
+       ``scan_out``
+     -
+     - 450 ps / 0 ps
+
+The figures below are at the slow corner (SS, LVT) with the 5% derate. A station
+(DFFHQNx2) gives its output in about 80 ps, a BUFx4 repeater takes about 50 ps, and 60 um of wire
+adds under 10 ps. With the 50 ps spread of the port registers around the mean, the top needs
+about 200 ps from its station to a slice pin, and about 130 ps from a slice pin to its station
+(repeater, wire, 20 ps of setup and the spread).
+
+* Inputs. The top may take 400 ps, twice what it needs. The slice keeps
+  1,000 − 400 − 30 = 570 ps for its pin buffer, the wire to the port register and its setup,
+  which take under 100 ps.
+* Outputs. The slice keeps 1,000 − 450 − 30 = 520 ps for its register's clock-to-output, the
+  output buffer and the wire to the pin, about 140 ps. The top gets 450 ps against the 130 ps
+  that it needs.
+* Hold. The minimum delays are 0 ps, so the slice alone covers the hold time of its port
+  registers and the 8 ps hold uncertainty. The real earliest change is later: at the fast
+  corner a station switches about 40 ps after its clock, and a slice register as fast.
+
+The same budgets hold in the MBIST and scan shift modes, on the clock of the mode. ``test_mode``
+and ``scan_en`` are held by case analysis in every mode and have no budget.

@@ -1,0 +1,13 @@
+# Slice timing, functional mode
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set port_clock core_clk
+
+# Test controls
+# Scan test is off in operation.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off in operation.
+set_case_analysis 0 [get_ports scan_en]
+
+source constraints/crb_slice.common.sdc

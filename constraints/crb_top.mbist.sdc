@@ -1,0 +1,28 @@
+# Top timing, MBIST mode
+
+# Core and register port clocks
+create_clock -name core_clk -period 1000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set core_clock core_clk
+set register_clock reg_clk
+
+# The clock mux is mapped with a consensus term, so clk passes it even while test_mode is 0.
+# Stop core_clk at the register port flops, which run on reg_clk alone outside scan test.
+set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] \
+    [get_pins {u_reg_port.*/CLK u_reg_reset_sync.*/CLK}]
+
+# Test controls
+# Scan test is off while the march runs, so the clock mux passes reg_clk to the register port.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off while the march runs.
+set_case_analysis 0 [get_ports scan_en]
+
+# Collars
+# Every slice hands its macros to the march. The select registers give their value inverted on QN,
+# and they are seen only where the slices are read flat, since a slice's own view has no inner pins.
+foreach collar_pin [get_pins -quiet u_slice_*/u_bist.collar_sel*/QN] {
+    set_case_analysis 0 $collar_pin
+}
+
+source constraints/crb_top.common.sdc
+source constraints/crb_top.crossing.sdc

@@ -1,0 +1,45 @@
+# Slice partition
+
+export DESIGN_NAME = crb_slice
+export DESIGN_NICKNAME = crb_slice
+export PLATFORM = asap7
+
+# Libraries: LVT first, SLVT allowed, slow corner for synthesis
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# Netlist and constraints from the project's synthesis
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_slice.func.sdc
+
+# Register files
+REGISTER_FILES = fakeregfile_32x46 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Timing corners, register files in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Floorplan
+include $(LEVEL_BUILD)/floorplan/floorplan.mk
+export FLOORPLAN_PLAN = $(LEVEL_BUILD)/floorplan/plan.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/crb_slice/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/crb_slice/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/crb_slice/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export PDN_TCL = $(PROJECT_ROOT)/flow/crb_slice/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# Placement, then the timing reports and the DEF
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_reports.tcl
+export LEVEL_BUILD PROJECT_ROOT

@@ -1,0 +1,26 @@
+# Slice power grid
+
+source $::env(FLOORPLAN_PLAN)
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6, supply pins on the M6 straps
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+
+# One M6 pair each band period, clear of the band that the top keeps
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $band_period -offset $m6_strap_offset
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# Register files, whose M4 rails join the M5 straps
+define_pdn_grid -name register_files -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid register_files -layers {M4 M5}

@@ -1,0 +1,46 @@
+# Top level
+
+export DESIGN_NAME = crb_top
+export DESIGN_NICKNAME = crb_top
+export PLATFORM = asap7
+
+# Libraries: LVT first, SLVT allowed, slow corner for synthesis
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+
+# Netlist and constraints from the project's synthesis
+export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/synth.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_top.func.sdc
+
+# The slice, from its own views
+SLICE_VIEWS = $(LEVEL_BUILD)/../crb_slice/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/crb_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/crb_slice_slow.lib
+export GDS_ALLOW_EMPTY = crb_slice|fake.*
+
+# Timing corners, each with its own view of the slice
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/crb_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/crb_slice_fast.lib
+
+# Floorplan
+include $(LEVEL_BUILD)/floorplan/floorplan.mk
+export FLOORPLAN_PLAN = $(LEVEL_BUILD)/floorplan/plan.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/crb_top/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/crb_top/slices.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PROJECT_ROOT)/flow/crb_top/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement, then the timing reports and the DEF
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_reports.tcl
+export LEVEL_BUILD PROJECT_ROOT
