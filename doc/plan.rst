@@ -432,10 +432,11 @@ trunk fed from the west pin would put column 3 120 to 150 ps behind column 0.
 Floorplan
 ---------
 
-Slice. With about 28,000 cells of about 0.13 um² each (3,650 um²) and four
-macros (2 × 102 + 2 × 281 = 766 um²), 54% utilization gives a core of about
-8,200 um², 95 um along the spine edge by 86 um deep (aspect 1.1). The final
-outline follows the first synthesis. The slice's spine edge is its south edge
+Slice. The plan assumed about 28,000 cells of about 0.13 um² each. The first
+synthesis gave 29,214 cells averaging 0.142 um² (4,150 um²), and with the four
+macros (2 × 102 + 2 × 281 = 766 um²) 54% utilization needs a core of about
+9,100 um². The slice is therefore 102.06 um along the spine edge by 93.42 um
+deep (aspect 1.09). The slice's spine edge is its south edge
 in its own coordinates, and every port is on it. The context macros sit near
 that edge beside the loop pipeline, pins facing the logic, and the searcher's
 macros sit deeper. The slice routes M1 to M6 and leaves a third of its M6
@@ -443,7 +444,8 @@ tracks free in horizontal bands for the top, which its abstract shows as free.
 Its grid is M1 and M2 rails with M5 and M6 straps, and its supply pins are the
 M6 straps.
 
-Top. About 420 um by 210 um. Slices 0 to 3 form the north row, west to east,
+Top. Four slices and three 10 um channels take 438 um, and two rows with the
+25 um spine take 212 um, so with its margins the top is 448.2 um by 221.94 um. Slices 0 to 3 form the north row, west to east,
 placed R0 with their port edge facing south, and 4 to 7 the south row,
 mirrored (MX) to face north. Channels between neighbours are at most 12 um,
 and the spine between the rows is about 25 um tall. Lane *k*'s input pins lie
