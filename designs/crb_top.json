@@ -67,8 +67,21 @@
       "tb"
     ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=partial",
+      "+test=corners",
+      "+test=march",
+      "+test=march +mbist_stuck=u_slice_3.u_bin_mem",
+      "+test=acquire",
+      "+test=aid",
+      "+test=resets",
+      "+test=registers"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 13
   },
   "spec": "doc/plan.rst",
   "model": "model/crb_model.py",

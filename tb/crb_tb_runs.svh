@@ -1,0 +1,1089 @@
+// Scenario runs of the testbench
+
+  // Common pieces
+
+  localparam logic [31:0] GAIN_SEARCHED = 32'h0004_0903;
+  localparam logic [31:0] COUNT_SEARCHED = 32'h0000_FF10;
+  localparam int          PEAK_PER_BLOCK = 2000;
+
+  logic [31:0] aid_map_image[32] = '{default: 0};
+
+  // Settings of a slice that searches
+  task automatic searcher_setup(int slice, real first, real step, int steps, int dwell, logic [31:0] thresh,
+                                real centre = 0.0);
+    model_drop(slice);
+    searcher_on[slice] = 1'b1;
+    sweep_first[slice] = freq16(first);
+    slice_write(slice, LOOP_GAIN, GAIN_SEARCHED);
+    slice_write(slice, LOCK_COUNT, COUNT_SEARCHED);
+    slice_write(slice, SEARCH_SWEEP, {freq16(step), freq16(first)});
+    slice_write(slice, SEARCH_WINDOW, {16'h0, freq16(centre)});
+    slice_write(slice, SEARCH_THRESH, thresh);
+    slice_write(slice, SEARCH_CTRL, 32'h8000_0000 | (dwell << 8) | steps);
+  endtask
+
+  function automatic void aid_map_set(int slice, int slot, int group);
+    int carrier_index;
+    carrier_index = 32 * slice + slot;
+    aid_map_image[carrier_index / 8][4 * (carrier_index % 8) +: 4] = 4'(group);
+  endfunction
+
+  task automatic aid_map_write();
+    for (int word = 0; word < 32; word++)
+      if (aid_map_image[word] != 0)
+        reg_write32(12'(ADDR_AID_MAP + word), aid_map_image[word]);
+  endtask
+
+  // Wait until every listed carrier shows lock at the lane output
+  task automatic wait_locked(int lane_list[], int slot_list[], int limit, string what);
+    int waited, missing;
+    waited = 0;
+    forever begin
+      missing = 0;
+      foreach (lane_list[index])
+        if (!watch_locked[lane_list[index]][slot_list[index]])
+          missing++;
+      if (missing == 0) break;
+      if (waited >= limit) begin
+        foreach (lane_list[index])
+          if (!watch_locked[lane_list[index]][slot_list[index]])
+            fail($sformatf("%s: lane %0d slot %0d not locked after %0d cycles",
+                           what, lane_list[index], slot_list[index], limit));
+        break;
+      end
+      wait_cycles(100);
+      waited += 100;
+    end
+    $display("cycle %0d: %s done", cycle, what);
+  endtask
+
+  // Locked carrier with a fixed constellation at its own frequency
+  function automatic void expect_tracking(int lane, int slot, string what);
+    if (!watch_locked[lane][slot])
+      fail($sformatf("%s: lane %0d slot %0d is not locked", what, lane, slot));
+    else if (watch_locked_symbols[lane][slot] < 16)
+      fail($sformatf("%s: lane %0d slot %0d locked for only %0d symbols", what, lane, slot,
+                     watch_locked_symbols[lane][slot]));
+    else if (watch_delta[lane][slot] > 0.01 || watch_delta[lane][slot] < -0.01)
+      fail($sformatf("%s: lane %0d slot %0d turns %0.4f cycle per symbol", what, lane, slot,
+                     watch_delta[lane][slot]));
+  endfunction
+
+  task automatic expect_freq(int group, real freq, string what);
+    logic [31:0] data;
+    real seen;
+    reg_read32(12'(ADDR_AID_FREQ + group), data);
+    seen = freq16_cycles(data[15:0]);
+    $display("%s: AID_FREQ%0d = 0x%08h (%0.4f cycle per symbol, carrier at %0.4f)", what, group, data, seen, freq);
+    if (!data[31])
+      fail($sformatf("%s: AID_FREQ%0d holds no report", what, group));
+    else if (wrap_cycle(seen - freq) > 0.005 || wrap_cycle(seen - freq) < -0.005)
+      fail($sformatf("%s: AID_FREQ%0d gives %0.4f, carrier at %0.4f", what, group, seen, freq));
+  endtask
+
+  task automatic expect_reseeds(int slice, int low, int high, string what);
+    logic [31:0] data;
+    reg_read32(slice_addr(slice, SEARCH_STATUS), data);
+    $display("%s: slice %0d SEARCH_STATUS 0x%08h", what, slice, data);
+    if (data[31:16] < low || data[31:16] > high)
+      fail($sformatf("%s: slice %0d counted %0d reseeds, expected %0d to %0d", what, slice, data[31:16], low, high));
+    if (data[15:0] != 0)
+      fail($sformatf("%s: slice %0d still has busy positions 0x%04h", what, slice, data[15:0]));
+  endtask
+
+  // LOCK_STATUS of one slice
+  task automatic expect_lock_status(int slice, logic [31:0] expected, string what);
+    logic [31:0] data;
+    reg_read32(slice_addr(slice, LOCK_STATUS), data);
+    if (data != expected)
+      fail($sformatf("%s: slice %0d LOCK_STATUS 0x%08h, expected 0x%08h", what, slice, data, expected));
+  endtask
+
+  // LOCK_STATUS and the lock counts against the model; a bit that moves during the read may read either way
+  task automatic expect_model_locks(string what);
+    logic [31:0] earlier, later, data, moving;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!slice_modeled[slice]) continue;
+      earlier = model_locks[slice];
+      reg_read32(slice_addr(slice, LOCK_STATUS), data);
+      later = model_locks[slice];
+      moving = earlier ^ later;
+      if ((data & ~moving) != (later & ~moving))
+        fail($sformatf("%s: slice %0d LOCK_STATUS 0x%08h, model 0x%08h", what, slice, data, later));
+    end
+    for (int word = 0; word < 2; word++) begin
+      earlier = {8'($countones(model_locks[4 * word + 3])), 8'($countones(model_locks[4 * word + 2])),
+                8'($countones(model_locks[4 * word + 1])), 8'($countones(model_locks[4 * word]))};
+      reg_read32((word == 1) ? ADDR_LOCK_COUNT1 : ADDR_LOCK_COUNT0, data);
+      later = {8'($countones(model_locks[4 * word + 3])), 8'($countones(model_locks[4 * word + 2])),
+               8'($countones(model_locks[4 * word + 1])), 8'($countones(model_locks[4 * word]))};
+      for (int slice = 4 * word; slice < 4 * word + 4; slice++) begin
+        int seen, first, last;
+        if (!slice_modeled[slice]) continue;
+        seen = data[8 * (slice % 4) +: 8];
+        first = earlier[8 * (slice % 4) +: 8];
+        last = later[8 * (slice % 4) +: 8];
+        if (seen < ((first < last) ? first : last) || seen > ((first < last) ? last : first))
+          fail($sformatf("%s: lock count of slice %0d reads %0d, model %0d", what, slice, seen, last));
+      end
+    end
+  endtask
+
+  // Full traffic: every slot of every lane, one symbol a cycle
+  function automatic void full_traffic(real spread, int seed);
+    real freq;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_schedule(lane, 0, 32, 32);
+      for (int slot = 0; slot < 32; slot++) begin
+        freq = spread * ($itor((slot * 7 + lane * 3) % 9) - 4.0) / 4.0;
+        carrier(lane, slot, ((slot + lane) % 3) != 0, freq, seed + 32 * lane + slot);
+      end
+    end
+  endfunction
+
+  // Vector cases
+
+  task automatic run_case(string name, bit workload);
+    string files[3];
+    int handle, entries, traffic;
+    logic [47:0] entry;
+    bit terminated;
+    real start_ns, end_ns, msps;
+    int latency_min, latency_max, latency;
+
+    watchdog_cycles = 1500000;
+    files[0] = {"tests/cases/", name, ".cfg.hex"};
+    files[1] = {"tests/cases/", name, ".in.hex"};
+    files[2] = {"tests/cases/", name, ".out.hex"};
+    foreach (files[index]) begin
+      handle = $fopen(files[index], "r");
+      if (handle == 0) begin
+        fail($sformatf("case file %s is missing", files[index]));
+        return;
+      end
+      $fclose(handle);
+    end
+
+    start_run(16, 4);
+
+    // Apply the register writes of the case
+    foreach (case_config[index])
+      case_config[index] = '0;
+    $readmemh(files[0], case_config);
+    terminated = 1'b0;
+    entries = 0;
+    traffic = 0;
+    foreach (case_config[index]) begin
+      entry = case_config[index];
+      if (entry[47:32] == 16'hFFFF) begin
+        traffic = entry[31:0];
+        terminated = 1'b1;
+        break;
+      end
+      reg_write32(entry[43:32], entry[31:0]);
+      entries++;
+    end
+    if (!terminated || traffic <= 0 || traffic * 8 > VECTOR_WORDS) begin
+      fail($sformatf("%s: no FFFF line with the traffic length in %s", name, files[0]));
+      return;
+    end
+    $display("cycle %0d: %s: %0d register writes applied, %0d traffic cycles", cycle, name, entries, traffic);
+
+    // Drive the lanes from the case and compare every output
+    $readmemh(files[1], case_in, 0, traffic * 8 - 1);
+    $readmemh(files[2], case_out, 0, traffic * 8 - 1);
+    wait_cycles(4);
+    vector_base = cycle + 2;
+    vector_cycles = traffic;
+    window_from = vector_base + LANE_LATENCY + ((traffic > 400) ? 100 : 0);
+    window_to = vector_base + LANE_LATENCY + traffic - ((traffic > 400) ? 100 : 0);
+    window_count = 0;
+    vectors_on = 1'b1;
+    wait (cycle >= vector_base);
+    start_ns = $realtime;
+    $display("cycle %0d: %s: traffic starts", cycle, name);
+    while (cycle < vector_base + traffic) begin
+      wait_cycles((vector_base + traffic - cycle < 5000) ? vector_base + traffic - cycle : 5000);
+      if (cycle < vector_base + traffic)
+        $display("cycle %0d: %s: %0d of %0d traffic cycles, %0d outputs compared, %0d errors",
+                 cycle, name, cycle - vector_base, traffic, checked_exact, errors);
+    end
+    end_ns = $realtime;
+    wait (cycle >= vector_base + traffic + LANE_LATENCY + 8);
+    vectors_on = 1'b0;
+    $display("cycle %0d: %s: %0d outputs compared bit-exactly", cycle, name, checked_exact);
+
+    // Lock status and counts agree with the last lock flag of every carrier
+    for (int slice = 0; slice < 8; slice++)
+      expect_lock_status(slice, case_locks[slice], name);
+    reg_expect(ADDR_LOCK_COUNT0, {8'($countones(case_locks[3])), 8'($countones(case_locks[2])),
+                                  8'($countones(case_locks[1])), 8'($countones(case_locks[0]))},
+               {name, ": LOCK_COUNT0"});
+    reg_expect(ADDR_LOCK_COUNT1, {8'($countones(case_locks[7])), 8'($countones(case_locks[6])),
+                                  8'($countones(case_locks[5])), 8'($countones(case_locks[4]))},
+               {name, ": LOCK_COUNT1"});
+
+    // Latency from the first symbol in to the first symbol out on each lane
+    latency_min = 1000;
+    latency_max = -1;
+    for (int lane = 0; lane < 8; lane++)
+      if (vector_first_in[lane] >= 0 && vector_first_out[lane] >= 0) begin
+        latency = vector_first_out[lane] - vector_first_in[lane];
+        if (latency < latency_min) latency_min = latency;
+        if (latency > latency_max) latency_max = latency;
+      end
+    if (latency_max < 0)
+      fail($sformatf("%s: no lane carried a symbol through", name));
+    else if (latency_min != LANE_LATENCY || latency_max != LANE_LATENCY)
+      fail($sformatf("%s: lane latency %0d to %0d cycles, expected %0d", name, latency_min, latency_max,
+                     LANE_LATENCY));
+
+    if (workload) begin
+      msps = $itor(window_count) * 1000.0 / ($itor(window_to - window_from) * period_ns);
+      $display("FIGURE bank_msps %0d", $rtoi(msps + 0.5));
+      $display("FIGURE port_latency_cycles %0d", latency_max);
+      $display("FIGURE traffic_start_ns %0d", $rtoi(start_ns));
+      $display("FIGURE traffic_end_ns %0d", $rtoi(end_ns));
+    end else begin
+      $display("%s: %0d valid outputs in the steady window, latency %0d cycles", name, window_count, latency_max);
+    end
+  endtask
+
+  // MBIST under full traffic
+
+  task automatic run_march();
+    string stuck;
+    string macro_names[4];
+    int stuck_slice, stuck_macro, req_cycle, ack_cycle, done_cycle, polls, cycles;
+    logic [31:0] data, expected_fail;
+    bit busy_seen;
+
+    watchdog_cycles = 200000;
+    macro_names = '{"u_ctx_nco", "u_ctx_track", "u_sym_mem", "u_bin_mem"};
+    stuck_slice = -1;
+    stuck_macro = -1;
+    expected_fail = 32'h0;
+    if ($value$plusargs("mbist_stuck=%s", stuck)) begin
+      for (int slice = 0; slice < 8; slice++)
+        for (int macro = 0; macro < 4; macro++)
+          if (stuck == $sformatf("u_slice_%0d.%s", slice, macro_names[macro])) begin
+            stuck_slice = slice;
+            stuck_macro = macro;
+          end
+      if (stuck_slice < 0)
+        fail($sformatf("mbist_stuck=%s names no macro", stuck));
+      else
+        expected_fail[4 * stuck_slice + stuck_macro] = 1'b1;
+      $display("march: stuck bit in %s, MBIST_FAIL must read 0x%08h", stuck, expected_fail);
+    end
+
+    start_run(16, 4);
+
+    // Slices 1 to 7 track by the loop alone and are checked bit-exactly
+    full_traffic(0.003, 11);
+    for (int slice = 1; slice < 8; slice++) begin
+      slice_write(slice, SLOT_ENABLE, 32'hFFFF_FFFF >> slice);
+      slice_write(slice, SLOT_QPSK, {4{8'b1011_0110}} >> slice);
+      slice_write(slice, LOOP_GAIN, GAIN_SEARCHED);
+    end
+    for (int slice = 1; slice < 8; slice++)
+      for (int slot = 0; slot < 32; slot++)
+        carrier_qpsk[slice][slot] = loop_config[slice].qpsk[slot];
+
+    // Slice 0 searches: slot 0 silent so that position 0 is always busy, slot 2 far off
+    carrier(0, 0, 1'b1, 0.0, 6);
+    carrier_amplitude[0][0] = 0.0;
+    carrier(0, 2, 1'b1, 0.07, 5);
+    for (int slot = 0; slot < 32; slot++)
+      carrier_qpsk[0][slot] = (slot % 2) == 0;
+    slice_write(0, SLOT_ENABLE, 32'h0000_00FF);
+    slice_write(0, SLOT_QPSK, 32'h5555_5555);
+    searcher_setup(0, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    watch(0, 2, 1'b1);
+    claim_exact(0);
+    lanes_start();
+    $display("cycle %0d: march: traffic on all lanes, slice 0 searching", cycle);
+
+    wait_locked('{0}, '{2}, 20000, "march: slice 0 slot 2 acquired before the march");
+    wait_cycles(1000);
+    expect_model_locks("march: before");
+    reg_read32(slice_addr(0, SEARCH_STATUS), data);
+    if (data[0] != 1'b1)
+      fail($sformatf("march: SEARCH_STATUS 0x%08h, the silent carrier holds no position before the march", data));
+
+    // Start the march under traffic
+    strict_now = 1'b0;
+    history_relax();
+    req_raise(1'b1, ADDR_MBIST_CTRL, 32'h1);
+    req_cycle = cycle;
+    wait_ack();
+    ack_cycle = cycle;
+    quiet_from[1] = ack_cycle + 16;
+    quiet_to[1] = req_cycle + 1280;
+    clear_at = ack_cycle + 16;
+    clear_config = 1'b0;
+    req_release();
+    $display("cycle %0d: march: started, lanes must stay quiet from cycle %0d to %0d", cycle, quiet_from[1],
+             quiet_to[1]);
+
+    // A second start while busy is ignored
+    reg_write32(ADDR_MBIST_CTRL, 32'h1);
+
+    busy_seen = 1'b0;
+    polls = 0;
+    done_cycle = -1;
+    while (done_cycle < 0 && polls < 100) begin
+      reg_read32(ADDR_STATUS, data);
+      polls++;
+      if (data[1]) busy_seen = 1'b1;
+      if (data[2] && !data[1]) done_cycle = cycle;
+      if (data[0] != 1'b1)
+        fail($sformatf("march: STATUS 0x%08h lost initialized", data));
+    end
+    strict_now = 1'b1;
+    if (done_cycle < 0) begin
+      fail("march: STATUS never showed done");
+      return;
+    end
+    if (!busy_seen)
+      fail("march: STATUS never showed busy");
+    $display("cycle %0d: march: done after %0d polls", cycle, polls);
+
+    reg_read32(ADDR_MBIST_FAIL, data);
+    $display("march: MBIST_FAIL 0x%08h", data);
+    if (data != expected_fail)
+      fail($sformatf("march: MBIST_FAIL 0x%08h, expected 0x%08h", data, expected_fail));
+    reg_expect(ADDR_STATUS, {28'h0, expected_fail == 0, 3'b101}, "march: STATUS after the march");
+    reg_read32(ADDR_MBIST_CYCLES, data);
+    cycles = data;
+    $display("FIGURE march_cycles %0d", cycles);
+    if (cycles < 1280 || cycles > 5000)
+      fail($sformatf("march: MBIST_CYCLES %0d outside 1280 to 5000", cycles));
+    if (cycles > done_cycle - req_cycle)
+      fail($sformatf("march: MBIST_CYCLES %0d longer than the %0d cycles seen at the port", cycles,
+                     done_cycle - req_cycle));
+    reg_expect(ADDR_MBIST_CTRL, 32'h0, "march: MBIST_CTRL");
+    reg_expect(ADDR_LOCK_COUNT0, 32'h0, "march: lock counts cleared");
+    reg_expect(ADDR_LOCK_COUNT1, 32'h0, "march: lock counts cleared");
+
+    // Slices restart from cleared contexts; the stuck slice is checked only for the march result
+    if (stuck_slice >= 0 && stuck_macro < 2)
+      model_drop(stuck_slice);
+    if (stuck_slice != 0) begin
+      wait_locked('{0}, '{2}, 20000, "march: slice 0 slot 2 acquired again from a clean searcher");
+      wait_cycles(1000);
+      expect_tracking(0, 2, "march: after");
+    end
+    wait_cycles(3000);
+    expect_model_locks("march: after");
+    for (int slice = 1; slice < 8; slice++)
+      if (slice_modeled[slice] && model_locks[slice] == 0)
+        fail($sformatf("march: no carrier of slice %0d locked again after the march", slice));
+
+    // No further march was started by the ignored write
+    reg_expect(ADDR_STATUS, {28'h0, expected_fail == 0, 3'b101}, "march: STATUS at the end");
+  endtask
+
+  // Searcher acquisition
+
+  task automatic run_acquire();
+    int lane_list[$], slot_list[$], steps_seen[$], step_index, run_length, order_errors;
+    real delta, step_freq;
+    logic [31:0] data;
+
+    watchdog_cycles = 300000;
+    start_run(16, 4);
+    for (int word = 0; word < 32; word++)
+      aid_map_image[word] = 0;
+
+    // Lane 0: QPSK at +0.08 with the sweep from -0.1, reported through aid group 1
+    carrier(0, 2, 1'b1, 0.08, 21);
+    lane_schedule(0, 2, 1, 10);
+    slice_write(0, SLOT_ENABLE, 32'h0000_0004);
+    slice_write(0, SLOT_QPSK, 32'h0000_0004);
+    searcher_setup(0, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    aid_map_set(0, 2, 1);
+
+    // Lane 1: QPSK at -0.03, swept with no peak good enough until the threshold comes down
+    carrier(1, 7, 1'b1, -0.03, 22);
+    lane_schedule(1, 7, 1, 10);
+    slice_write(1, SLOT_ENABLE, 32'h0000_0080);
+    slice_write(1, SLOT_QPSK, 32'h0000_0080);
+    searcher_setup(1, -0.1, 0.05, 4, 1, 32'hFFFF_FFFF);
+
+    // Lane 2: BPSK at -0.15 returning every 9 cycles, reported through aid group 2
+    carrier(2, 11, 1'b0, -0.15, 23);
+    lane_schedule(2, 11, 1, 9);
+    slice_write(2, SLOT_ENABLE, 32'h0000_0800);
+    searcher_setup(2, -0.2, 0.1, 4, 1, PEAK_PER_BLOCK);
+    aid_map_set(2, 11, 2);
+
+    // Lane 3: silent carriers hold every position, stop, and a late carrier must still be acquired
+    for (int slot = 0; slot < positions; slot++) begin
+      carrier(3, slot, 1'b1, 0.0, 40 + slot);
+      carrier_amplitude[3][slot] = 0.0;
+    end
+    lane_schedule(3, 0, positions, (positions + 1 > 9) ? positions + 1 : 9);
+    pattern[3][positions] = 20;
+    slice_write(3, SLOT_ENABLE, ((32'h1 << positions) - 1) | 32'h0010_0000);
+    slice_write(3, SLOT_QPSK, 32'hFFFF_FFFF);
+    slice_write(3, SEARCH_TIMEOUT, 32'd600);
+    searcher_setup(3, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+
+    // Lane 4: two QPSK carriers and one BPSK carrier, every 9 cycles, dwell of two blocks
+    carrier(4, 0, 1'b1, -0.11, 24);
+    carrier(4, 1, 1'b1, 0.10, 25);
+    carrier(4, 2, 1'b0, 0.20, 26);
+    lane_schedule(4, 0, 3, 9);
+    slice_write(4, SLOT_ENABLE, 32'h0000_0007);
+    slice_write(4, SLOT_QPSK, 32'h0000_0003);
+    searcher_setup(4, -0.1, 0.05, 4, 2, 2 * PEAK_PER_BLOCK);
+
+    // Lane 5: QPSK at +0.3 with the Doppler window centred on +0.2, so the wrap must use the centre
+    carrier(5, 3, 1'b1, 0.30, 27);
+    lane_schedule(5, 3, 1, 12);
+    slice_write(5, SLOT_ENABLE, 32'h0000_0008);
+    slice_write(5, SLOT_QPSK, 32'h0000_0008);
+    searcher_setup(5, 0.1, 0.05, 4, 1, PEAK_PER_BLOCK, 0.2);
+
+    aid_map_write();
+    reg_write32(ADDR_CONTROL, 32'h1);
+    for (int lane = 6; lane < 8; lane++)
+      lane_idle(lane);
+
+    watch(0, 2, 1'b1);
+    watch(1, 7, 1'b1);
+    watch(2, 11, 1'b1);
+    watch(3, 20, 1'b1);
+    watch(4, 0, 1'b1);
+    watch(4, 1, 1'b1);
+    watch(4, 2, 1'b1);
+    watch(5, 3, 1'b1);
+    plateau_lane = 1;
+    plateau_slot = 7;
+    plateau_count = 0;
+    claim_exact(0);
+    claim_exact(1);
+    claim_exact(2);
+    claim_exact(4);
+    claim_exact(5);
+    lanes_start();
+    $display("cycle %0d: acquire: traffic starts", cycle);
+
+    // Silent carriers take every position
+    wait_cycles(600);
+    reg_read32(slice_addr(3, SEARCH_STATUS), data);
+    if (positions <= 16 && data[15:0] != 16'((32'h1 << positions) - 1))
+      fail($sformatf("acquire: busy positions 0x%04h with %0d silent carriers", data[15:0], positions));
+    for (int slot = 0; slot < positions; slot++)
+      carrier_on[3][slot] = 1'b0;
+    carrier(3, 20, 1'b1, 0.05, 30);
+    $display("cycle %0d: acquire: silent carriers stop, lane 3 slot 20 starts", cycle);
+
+    // Sweep of lane 1: the step frequency seen in the derotated symbols
+    wait (plateau_count >= 10 || cycle > 60000);
+    steps_seen = {};
+    for (int index = 0; index < plateau_count; index++) begin
+      if (plateau_length[index] < fft_points - 2) continue;
+      if (plateau_length[index] > 2 * fft_points - 1)
+        fail($sformatf("acquire: a sweep step held for %0d symbols with a dwell of one %0d-point block",
+                       plateau_length[index], fft_points));
+      step_freq = carrier_freq[1][7] - plateau_delta[index];
+      step_index = $rtoi($floor((step_freq + 0.1) / 0.05 + 0.5));
+      if (step_index < 0 || step_index > 3 ||
+          wrap_cycle(step_freq - (-0.1 + 0.05 * step_index)) > 0.001 ||
+          wrap_cycle(step_freq - (-0.1 + 0.05 * step_index)) < -0.001) begin
+        fail($sformatf("acquire: sweep step at %0.4f cycle per symbol is none of the four", step_freq));
+        continue;
+      end
+      steps_seen.push_back(step_index);
+      $display("acquire: sweep step %0d held for %0d symbols", step_index, plateau_length[index]);
+    end
+    order_errors = 0;
+    for (int index = 1; index < steps_seen.size(); index++)
+      if (steps_seen[index] != (steps_seen[index - 1] + 1) % 4)
+        order_errors++;
+    if (steps_seen.size() < 6)
+      fail($sformatf("acquire: only %0d sweep steps seen", steps_seen.size()));
+    else if (order_errors != 0)
+      fail("acquire: sweep steps out of order");
+    else if (steps_seen[0] != 0)
+      fail("acquire: sweep did not start at the first step");
+
+    // Lower the threshold: the next decision reseeds
+    slice_write(1, SEARCH_THRESH, PEAK_PER_BLOCK);
+    $display("cycle %0d: acquire: lane 1 threshold lowered", cycle);
+
+    lane_list = '{0, 1, 2, 3, 4, 4, 4, 5};
+    slot_list = '{2, 7, 11, 20, 0, 1, 2, 3};
+    wait_locked(lane_list, slot_list, 60000, "acquire: all carriers locked");
+    wait_cycles(2000);
+    foreach (lane_list[index])
+      expect_tracking(lane_list[index], slot_list[index], "acquire");
+
+    expect_freq(1, 0.08, "acquire: QPSK +0.08 after a sweep from -0.1");
+    expect_freq(2, -0.15, "acquire: BPSK -0.15");
+    expect_reseeds(0, 1, 1, "acquire");
+    expect_reseeds(1, 1, 1, "acquire");
+    expect_reseeds(2, 1, 1, "acquire");
+    expect_reseeds(3, 1, 1, "acquire");
+    expect_reseeds(4, 3, 3, "acquire");
+    expect_reseeds(5, 1, 1, "acquire: window centred on +0.2");
+    expect_lock_status(0, 32'h0000_0004, "acquire");
+    expect_lock_status(3, 32'h0010_0000, "acquire");
+    expect_lock_status(4, 32'h0000_0007, "acquire");
+    reg_expect(ADDR_LOCK_COUNT0, 32'h0101_0101, "acquire: LOCK_COUNT0");
+    expect_lock_status(5, 32'h0000_0008, "acquire");
+    reg_expect(ADDR_LOCK_COUNT1, 32'h0000_0103, "acquire: LOCK_COUNT1");
+  endtask
+
+  // Doppler aid
+
+  task automatic run_aid();
+    int members_lane[$], members_slot[$], members_group[$], reporter_lane[16], reporter_slot[16];
+    int lane_list[$], slot_list[$], slice4_period, slice4_carriers;
+    real group_freq[16];
+    logic [31:0] data, mask4;
+
+    watchdog_cycles = 400000;
+    start_run(16, 4);
+    for (int word = 0; word < 32; word++)
+      aid_map_image[word] = 0;
+
+    // Lanes 0 and 1: identical reporters of groups 1 and 2, so that both lock in one cycle
+    group_freq[1] = 0.06;
+    group_freq[2] = 0.06;
+    for (int lane = 0; lane < 2; lane++) begin
+      carrier(lane, 0, 1'b1, 0.06, 100);
+      lane_schedule(lane, 0, 1, 10);
+      slice_write(lane, SLOT_ENABLE, 32'h1);
+      slice_write(lane, SLOT_QPSK, 32'h1);
+      searcher_setup(lane, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    end
+    aid_map_set(0, 0, 1);
+    aid_map_set(1, 0, 2);
+    reporter_lane[1] = 0; reporter_slot[1] = 0;
+    reporter_lane[2] = 1; reporter_slot[2] = 0;
+
+    // Lane 6: reporters of groups 3 and 4 (BPSK, one rate and a quarter of it), 5 and 6 (QPSK)
+    group_freq[3] = 0.05;
+    group_freq[4] = 0.20;
+    group_freq[5] = -0.07;
+    group_freq[6] = 0.045;
+    carrier(6, 1, 1'b0, group_freq[3], 61);
+    carrier(6, 2, 1'b0, group_freq[4], 62);
+    carrier(6, 5, 1'b1, group_freq[5], 65);
+    carrier(6, 6, 1'b1, group_freq[6], 66);
+    lane_schedule(6, 0, 0, 40);
+    for (int position = 0; position < 40; position += 10) begin
+      pattern[6][position] = 1;
+      pattern[6][position + 1] = 5;
+      pattern[6][position + 2] = 6;
+    end
+    pattern[6][3] = 2;
+    slice_write(6, SLOT_ENABLE, 32'h0000_0066);
+    slice_write(6, SLOT_QPSK, 32'h0000_0060);
+    searcher_setup(6, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    aid_map_set(6, 1, 3);
+    aid_map_set(6, 2, 4);
+    aid_map_set(6, 5, 5);
+    aid_map_set(6, 6, 6);
+    reporter_lane[3] = 6; reporter_slot[3] = 1;
+    reporter_lane[4] = 6; reporter_slot[4] = 2;
+    reporter_lane[5] = 6; reporter_slot[5] = 5;
+    reporter_lane[6] = 6; reporter_slot[6] = 6;
+
+    // Lanes 2 and 3: members of groups 1 to 4 with no searcher; slot 4 of lane 2 is in group 1 but not enabled
+    for (int lane = 2; lane < 4; lane++) begin
+      carrier(lane, 0, 1'b1, group_freq[1], 200 + 10 * lane);
+      carrier(lane, 1, 1'b1, group_freq[2], 201 + 10 * lane);
+      carrier(lane, 2, 1'b0, group_freq[3], 202 + 10 * lane);
+      carrier(lane, 3, 1'b0, group_freq[4], 203 + 10 * lane);
+      lane_schedule(lane, 0, 0, 40);
+      for (int position = 0; position < 40; position += 10) begin
+        pattern[lane][position] = 0;
+        pattern[lane][position + 1] = 1;
+        pattern[lane][position + 2] = 2;
+        pattern[lane][position + 3] = (lane == 2) ? 4 : -1;
+      end
+      pattern[lane][5] = 3;
+      model_drop(lane);
+      slice_write(lane, SLOT_ENABLE, 32'h0000_000F);
+      slice_write(lane, SLOT_QPSK, 32'h0000_0003);
+      slice_write(lane, LOOP_GAIN, GAIN_SEARCHED);
+      slice_write(lane, LOCK_COUNT, COUNT_SEARCHED);
+      for (int group = 1; group <= 4; group++) begin
+        aid_map_set(lane, group - 1, group);
+        members_lane.push_back(lane);
+        members_slot.push_back(group - 1);
+        members_group.push_back(group);
+      end
+    end
+    carrier(2, 4, 1'b1, group_freq[1], 240);
+    aid_map_set(2, 4, 1);
+    exact_left[2][4] = EXACT_ALWAYS;
+
+    // Lane 4: every position searches a member of group 6 on a long dwell when the aid arrives
+    slice4_carriers = positions + 4;
+    slice4_period = (slice4_carriers > 9) ? slice4_carriers : 9;
+    lane_schedule(4, 0, slice4_carriers, slice4_period);
+    for (int slot = 0; slot < positions; slot++) begin
+      carrier(4, slot, 1'b1, group_freq[6], 400 + slot);
+      aid_map_set(4, slot, 6);
+      members_lane.push_back(4);
+      members_slot.push_back(slot);
+      members_group.push_back(6);
+    end
+    carrier(4, positions, 1'b1, -0.1, 420);
+    carrier(4, positions + 1, 1'b1, -0.03, 421);
+    carrier(4, positions + 2, 1'b1, 0.07, 422);
+    carrier(4, positions + 3, 1'b1, 0.11, 423);
+    mask4 = (32'h1 << slice4_carriers) - 1;
+    slice_write(4, SLOT_ENABLE, mask4);
+    slice_write(4, SLOT_QPSK, mask4);
+    searcher_setup(4, -0.1, 0.05, 4, 16, 16 * PEAK_PER_BLOCK);
+
+    // Lane 5: five carriers lock first, then slot 5 is the only unlocked carrier
+    for (int slot = 0; slot < 5; slot++)
+      carrier(5, slot, 1'b1, 0.002 * (slot - 2), 500 + slot);
+    carrier(5, 5, 1'b1, 0.1, 505);
+    carrier_on[5][5] = 1'b0;
+    lane_schedule(5, 0, 6, 9);
+    slice_write(5, SLOT_ENABLE, 32'h0000_003F);
+    slice_write(5, SLOT_QPSK, 32'h0000_003F);
+    searcher_setup(5, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+
+    // Lane 7: 31 members of group 5 while the searcher keeps stepping
+    for (int slot = 0; slot < 31; slot++) begin
+      carrier(7, slot, 1'b1, group_freq[5], 700 + slot);
+      aid_map_set(7, slot, 5);
+      members_lane.push_back(7);
+      members_slot.push_back(slot);
+      members_group.push_back(5);
+    end
+    lane_schedule(7, 0, 31, 32);
+    slice_write(7, SLOT_ENABLE, 32'h7FFF_FFFF);
+    slice_write(7, SLOT_QPSK, 32'h7FFF_FFFF);
+    searcher_setup(7, -0.1, 0.05, 4, 1, 32'hFFFF_FFFF);
+
+    aid_map_write();
+    reg_write32(ADDR_CONTROL, 32'h1);
+
+    for (int group = 1; group <= 6; group++)
+      watch(reporter_lane[group], reporter_slot[group], 1'b1);
+    foreach (members_lane[index])
+      watch(members_lane[index], members_slot[index], 1'b1);
+    for (int slot = positions; slot < slice4_carriers; slot++)
+      watch(4, slot, 1'b1);
+    for (int slot = 0; slot < 6; slot++)
+      watch(5, slot, 1'b1);
+    claim_exact(0);
+    claim_exact(1);
+    claim_exact(5);
+    claim_exact(6);
+    lanes_start();
+    $display("cycle %0d: aid: traffic starts", cycle);
+
+    // Two reports in one cycle
+    wait_locked('{0, 1}, '{0, 0}, 20000, "aid: reporters of groups 1 and 2");
+    if (watch_lock_cycle[0][0] != watch_lock_cycle[1][0])
+      fail($sformatf("aid: reporters of groups 1 and 2 locked in cycles %0d and %0d, not together",
+                     watch_lock_cycle[0][0], watch_lock_cycle[1][0]));
+
+    // The only unlocked carrier
+    wait_locked('{5, 5, 5, 5, 5}, '{0, 1, 2, 3, 4}, 20000, "aid: lane 5 carriers before slot 5");
+    carrier(5, 5, 1'b1, 0.1, 505);
+    $display("cycle %0d: aid: lane 5 slot 5 starts as the only unlocked carrier", cycle);
+
+    // Everything locks
+    lane_list = {};
+    slot_list = {};
+    for (int group = 1; group <= 6; group++) begin
+      lane_list.push_back(reporter_lane[group]);
+      slot_list.push_back(reporter_slot[group]);
+    end
+    foreach (members_lane[index]) begin
+      lane_list.push_back(members_lane[index]);
+      slot_list.push_back(members_slot[index]);
+    end
+    for (int slot = positions; slot < slice4_carriers; slot++) begin
+      lane_list.push_back(4);
+      slot_list.push_back(slot);
+    end
+    lane_list.push_back(5);
+    slot_list.push_back(5);
+    wait_locked(lane_list, slot_list, 120000, "aid: every carrier locked");
+    wait_cycles(1500);
+    foreach (lane_list[index])
+      expect_tracking(lane_list[index], slot_list[index], "aid");
+
+    // Members locked only after their group's report
+    foreach (members_lane[index])
+      if (watch_lock_cycle[members_lane[index]][members_slot[index]] <
+          watch_lock_cycle[reporter_lane[members_group[index]]][reporter_slot[members_group[index]]])
+        fail($sformatf("aid: lane %0d slot %0d locked before its group %0d was reported",
+                       members_lane[index], members_slot[index], members_group[index]));
+
+    for (int group = 1; group <= 6; group++)
+      expect_freq(group, group_freq[group], "aid");
+    reg_expect(12'(ADDR_AID_FREQ + 7), 32'h0, "aid: unused group");
+
+    expect_reseeds(0, 1, 1, "aid");
+    expect_reseeds(1, 1, 1, "aid");
+    expect_reseeds(4, 4, 4, "aid: freed positions reused only for their own carriers");
+    expect_reseeds(5, 2, 6, "aid: slot 5 handed to the loop once");
+    expect_reseeds(6, 4, 4, "aid");
+    expect_reseeds(7, 0, 0, "aid: burst of 31 seeds");
+    expect_lock_status(2, 32'h0000_000F, "aid");
+    expect_lock_status(3, 32'h0000_000F, "aid");
+    expect_lock_status(4, mask4, "aid");
+    expect_lock_status(5, 32'h0000_003F, "aid");
+    expect_lock_status(6, 32'h0000_0066, "aid");
+    expect_lock_status(7, 32'h7FFF_FFFF, "aid");
+    reg_expect(ADDR_LOCK_COUNT0, {8'd4, 8'd4, 8'd1, 8'd1}, "aid: LOCK_COUNT0");
+    reg_expect(ADDR_LOCK_COUNT1, {8'd31, 8'd4, 8'd6, 8'(slice4_carriers)}, "aid: LOCK_COUNT1");
+  endtask
+
+  // Resets
+
+  // Known settings of every slice, written with the lanes paused
+  task automatic resets_config();
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_write(slice, SLOT_ENABLE, 32'hF0F0_F0F0 >> slice);
+      slice_write(slice, SLOT_QPSK, 32'hCCCC_CCCC >> slice);
+      slice_write(slice, LOOP_GAIN, GAIN_SEARCHED);
+      for (int slot = 0; slot < 32; slot++)
+        carrier_qpsk[slice][slot] = loop_config[slice].qpsk[slot];
+    end
+  endtask
+
+  task automatic expect_config_lost(string what);
+    reg_expect(ADDR_SCRATCH, 32'h0, what);
+    reg_expect(slice_addr(3, SLOT_ENABLE), 32'h0, what);
+    reg_expect(slice_addr(5, LOOP_GAIN), LOOP_GAIN_RESET, what);
+    reg_expect(ADDR_STATUS, 32'h1, what);
+  endtask
+
+  task automatic expect_config_kept(string what);
+    reg_expect(slice_addr(3, SLOT_ENABLE), 32'hF0F0_F0F0 >> 3, what);
+    reg_expect(slice_addr(5, LOOP_GAIN), GAIN_SEARCHED, what);
+  endtask
+
+  // Write SCRATCH or read it back while rst_n pulses a given number of core cycles after reg_req rises
+  task automatic core_reset_in_transfer(int offset, bit write, output int outcome);
+    logic [31:0] pattern, data;
+    bit acked_before;
+    pattern = 32'hC0DE_0000 | offset;
+    if (!write)
+      reg_write32(ADDR_SCRATCH, pattern);
+    acked_before = 1'b0;
+    fork
+      begin
+        req_raise(write, ADDR_SCRATCH, pattern);
+        wait_ack();
+        data = port_rdata;
+        req_release();
+      end
+      begin
+        @(posedge reg_req);
+        repeat (offset) @(negedge clk);
+        acked_before = (reg_ack === 1'b1);
+        core_reset(8);
+      end
+    join
+    if (write) begin
+      reg_read32(ADDR_SCRATCH, data);
+      outcome = (data == pattern) ? 1 : (data == 0) ? 0 : -1;
+      if (outcome < 0 || (acked_before && outcome != 0) || (offset == 0 && outcome != 1))
+        fail($sformatf("resets: write with rst_n %0d cycles into the transfer left SCRATCH 0x%08h (acknowledged before: %0d)",
+                       offset, data, acked_before));
+    end else begin
+      outcome = (data == pattern) ? 1 : (data == 0) ? 0 : -1;
+      if (outcome < 0 || (acked_before && outcome != 1) || (offset == 0 && outcome != 0))
+        fail($sformatf("resets: read with rst_n %0d cycles into the transfer returned 0x%08h (acknowledged before: %0d)",
+                       offset, data, acked_before));
+    end
+  endtask
+
+  task automatic run_resets();
+    int outcome, carried, cleared;
+    logic [31:0] data;
+
+    watchdog_cycles = 300000;
+
+    // Both resets at their minimum length from the random start state
+    start_run(8, 3);
+    expect_config_lost("resets: after the first reset");
+
+    full_traffic(0.003, 31);
+    resets_config();
+    lanes_start();
+    reg_write32(ADDR_SCRATCH, 32'h1234_5678);
+    wait_cycles(1500);
+
+    // Core reset alone under traffic, then an access in the first register cycle after it
+    $display("cycle %0d: resets: rst_n alone for 8 cycles under traffic", cycle);
+    core_reset(8);
+    req_raise(1'b0, ADDR_ID, 32'h0);
+    wait_ack();
+    data = port_rdata;
+    req_release();
+    if (data[31:16] != 16'h4352)
+      fail($sformatf("resets: ID read right after rst_n gives 0x%08h", data));
+    expect_config_lost("resets: after rst_n");
+    resets_config();
+    wait_cycles(1500);
+
+    // Register port reset alone under traffic; the access starts in its first cycle after release
+    $display("cycle %0d: resets: reg_rst_n alone for 3 cycles under traffic", cycle);
+    reg_write32(ADDR_SCRATCH, 32'h1234_5678);
+    reg_reset_assert();
+    repeat (3) @(negedge reg_clk);
+    reg_reset_release();
+    reg_write = 1'b0;
+    reg_addr = slice_addr(3, SLOT_ENABLE);
+    access_read = 1'b1;
+    reg_req = 1'b1;
+    wait_ack();
+    data = port_rdata;
+    req_release();
+    if (data != (32'hF0F0_F0F0 >> 3))
+      fail($sformatf("resets: SLOT_ENABLE of slice 3 read right after reg_rst_n gives 0x%08h", data));
+    expect_config_kept("resets: after reg_rst_n");
+    reg_expect(ADDR_SCRATCH, 32'h1234_5678, "resets: SCRATCH kept through reg_rst_n");
+    wait_cycles(500);
+
+    // Both together at their minimum length under traffic
+    $display("cycle %0d: resets: both resets together at their minimum length", cycle);
+    both_resets(8, 3);
+    expect_config_lost("resets: after both resets");
+    resets_config();
+    wait_cycles(1000);
+
+    // Core reset in every phase of a register transfer
+    $display("cycle %0d: resets: rst_n swept through a register transfer", cycle);
+    carried = 0;
+    cleared = 0;
+    for (int offset = 0; offset < 150; offset += 4) begin
+      core_reset_in_transfer(offset, (offset % 8) == 0, outcome);
+      if (outcome == 1) carried++;
+      if (outcome == 0) cleared++;
+    end
+    $display("resets: rst_n sweep: %0d transfers kept their value, %0d saw it cleared", carried, cleared);
+    if (carried == 0 || cleared == 0)
+      fail("resets: the rst_n sweep never reached both sides of the acknowledge");
+    resets_config();
+
+    // An acknowledged MBIST start is not repeated by a core reset while reg_req is held
+    $display("cycle %0d: resets: rst_n after an acknowledged MBIST start, reg_req held", cycle);
+    strict_now = 1'b0;
+    history_relax();
+    req_raise(1'b1, ADDR_MBIST_CTRL, 32'h1);
+    wait_ack();
+    wait_cycles(30);
+    core_reset(8);
+    wait_cycles(100);
+    if (reg_ack !== 1'b1)
+      fail("resets: reg_ack fell during rst_n while reg_req was held");
+    req_release();
+    reg_expect(ADDR_STATUS, 32'h1, "resets: no march after rst_n");
+    resets_config();
+    wait_cycles(2000);
+    reg_expect(ADDR_STATUS, 32'h1, "resets: still no march");
+    reg_expect(ADDR_MBIST_CYCLES, 32'h0, "resets: MBIST_CYCLES");
+
+    // A core reset during a march clears the controller and its results
+    $display("cycle %0d: resets: rst_n in the middle of a march", cycle);
+    strict_now = 1'b0;
+    history_relax();
+    reg_write32(ADDR_MBIST_CTRL, 32'h1);
+    wait_cycles(600);
+    core_reset(8);
+    reg_expect(ADDR_STATUS, 32'h1, "resets: STATUS after a march cut by rst_n");
+    reg_expect(ADDR_MBIST_FAIL, 32'h0, "resets: MBIST_FAIL after a march cut by rst_n");
+    reg_expect(ADDR_MBIST_CYCLES, 32'h0, "resets: MBIST_CYCLES after a march cut by rst_n");
+    resets_config();
+    wait_cycles(1000);
+
+    // Register port reset in every cycle of a transfer, with reg_req held through it
+    $display("cycle %0d: resets: reg_rst_n swept through a register transfer", cycle);
+    for (int offset = 0; offset < 14; offset++) begin
+      req_raise(1'b1, ADDR_SCRATCH, 32'h5A00_0000 | offset);
+      repeat (offset) @(negedge reg_clk);
+      reg_reset(3);
+      wait_ack();
+      req_release();
+      reg_expect(ADDR_SCRATCH, 32'h5A00_0000 | offset, "resets: write held through reg_rst_n");
+    end
+    expect_config_kept("resets: after the reg_rst_n sweep");
+
+    // Both resets in the middle of a write
+    $display("cycle %0d: resets: both resets in the middle of a write", cycle);
+    req_raise(1'b1, ADDR_SCRATCH, 32'h0BAD_CAFE);
+    repeat (3) @(negedge reg_clk);
+    both_resets(8, 3);
+    wait_ack();
+    req_release();
+    reg_read32(ADDR_SCRATCH, data);
+    if (data != 32'h0BAD_CAFE)
+      fail($sformatf("resets: write held through both resets left SCRATCH 0x%08h", data));
+    resets_config();
+    wait_cycles(1500);
+    expect_model_locks("resets: end");
+  endtask
+
+  // Register map
+
+  function automatic logic [31:0] slice_pattern(int slice, int offset);
+    logic [31:0] value;
+    value = 32'h9E37_79B9 * (slice * 16 + offset + 1);
+    return value ^ (value >> 13);
+  endfunction
+
+  localparam logic [31:0] DISABLED_LIVE = 32'h0F0F_0F0F;
+
+  task automatic run_registers();
+    logic [31:0] data, expected, id;
+    logic [11:0] unlisted[$];
+
+    watchdog_cycles = 400000;
+    start_run(20, 4);
+
+    // Reset values of every register
+    $display("cycle %0d: registers: reset values", cycle);
+    reg_expect(ADDR_ID, {16'h4352, 8'd1, 8'(fft_points)}, "ID");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS");
+    reg_expect(ADDR_MBIST_CTRL, 32'h0, "MBIST_CTRL");
+    reg_expect(ADDR_MBIST_FAIL, 32'h0, "MBIST_FAIL");
+    reg_expect(ADDR_MBIST_CYCLES, 32'h0, "MBIST_CYCLES");
+    reg_expect(ADDR_LOCK_COUNT0, 32'h0, "LOCK_COUNT0");
+    reg_expect(ADDR_LOCK_COUNT1, 32'h0, "LOCK_COUNT1");
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH");
+    for (int word = 0; word < 32; word++)
+      reg_expect(12'(ADDR_AID_MAP + word), 32'h0, "AID_MAP");
+    for (int group = 1; group < 16; group++)
+      reg_expect(12'(ADDR_AID_FREQ + group), 32'h0, "AID_FREQ");
+    for (int slice = 0; slice < 8; slice++)
+      for (int offset = 0; offset < SLICE_REGS; offset++)
+        reg_expect(slice_addr(slice, offset), slice_reset(offset), slice_reg_name(offset));
+
+    // Unlisted addresses read 0 and ignore writes
+    $display("cycle %0d: registers: unlisted addresses", cycle);
+    unlisted = '{12'h009, 12'h00F, 12'h0FF, 12'h120, 12'h130, 12'h1FF, 12'h200, 12'h208, 12'h301,
+                 12'h4A5, 12'h5FF, 12'h600, 12'h7FF};
+    for (int slice = 0; slice < 8; slice++) begin
+      unlisted.push_back(slice_addr(slice, 'h0C));
+      unlisted.push_back(slice_addr(slice, 'hFF));
+    end
+    foreach (unlisted[index]) begin
+      reg_write32(unlisted[index], 32'hFFFF_FFFF);
+      reg_expect(unlisted[index], 32'h0, "unlisted address");
+    end
+    reg_expect(ADDR_SCRATCH, 32'h0, "SCRATCH after writes to unlisted addresses");
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL after writes to unlisted addresses");
+
+    // Global read-write registers
+    $display("cycle %0d: registers: global page", cycle);
+    begin
+      logic [31:0] patterns[5];
+      patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A, 32'h0123_4567};
+      foreach (patterns[index]) begin
+        reg_write32(ADDR_SCRATCH, patterns[index]);
+        reg_expect(ADDR_SCRATCH, patterns[index], "SCRATCH");
+      end
+    end
+    reg_write32(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_expect(ADDR_CONTROL, 32'h1, "CONTROL");
+    reg_write32(ADDR_CONTROL, 32'h0);
+    reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
+
+    // Read-only and write-only registers
+    begin
+      logic [11:0] read_only[6];
+      read_only = '{ADDR_ID, ADDR_STATUS, ADDR_MBIST_FAIL, ADDR_MBIST_CYCLES, ADDR_LOCK_COUNT0, ADDR_LOCK_COUNT1};
+      foreach (read_only[index]) begin
+        reg_read32(read_only[index], expected);
+        reg_write32(read_only[index], ~expected);
+        reg_expect(read_only[index], expected, "read-only register after a write");
+      end
+    end
+    reg_write32(ADDR_MBIST_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_MBIST_CTRL, 32'h0, "MBIST_CTRL");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after MBIST_CTRL written with bit 0 clear");
+    for (int group = 1; group < 16; group += 7) begin
+      reg_write32(12'(ADDR_AID_FREQ + group), 32'hFFFF_FFFF);
+      reg_expect(12'(ADDR_AID_FREQ + group), 32'h0, "AID_FREQ after a write");
+    end
+
+    // AID_MAP: all words hold their own value
+    $display("cycle %0d: registers: Doppler-aid page", cycle);
+    for (int word = 0; word < 32; word++)
+      reg_write32(12'(ADDR_AID_MAP + word), slice_pattern(9, word));
+    for (int word = 0; word < 32; word++)
+      reg_expect(12'(ADDR_AID_MAP + word), slice_pattern(9, word), "AID_MAP");
+
+    // Slice pages: every slice holds its own values
+    $display("cycle %0d: registers: slice pages", cycle);
+    for (int slice = 0; slice < 8; slice++)
+      for (int offset = 0; offset < SLICE_REGS; offset++)
+        reg_write32(slice_addr(slice, offset), slice_pattern(slice, offset));
+    for (int slice = 0; slice < 8; slice++)
+      for (int offset = 0; offset < SLICE_REGS; offset++) begin
+        if (offset == LOCK_STATUS || offset == SEARCH_STATUS)
+          expected = 32'h0;
+        else
+          expected = slice_pattern(slice, offset) & slice_mask(offset);
+        reg_expect(slice_addr(slice, offset), expected, slice_reg_name(offset));
+      end
+
+    // Per-slice loop settings under traffic, checked bit-exactly against the model
+    $display("cycle %0d: registers: each slice with its own loop settings", cycle);
+    for (int slice = 0; slice < 8; slice++) begin
+      reg_write32(slice_addr(slice, SEARCH_CTRL), 32'h0);
+      slice_write(slice, SLOT_ENABLE, 32'hFFFF_FFFF ^ (32'h1 << (3 * slice)) ^ (32'h1 << (31 - slice)));
+      slice_write(slice, SLOT_QPSK, slice_pattern(slice, 20));
+      slice_write(slice, LOOP_GAIN, {12'h0, 4'(3 + slice % 3), 3'b0, 5'(8 + slice % 3), 3'b0, 5'(2 + slice % 3)});
+      slice_write(slice, LOCK_THRESH, {16'(150 + 20 * slice), 16'(400 + 30 * slice)});
+      slice_write(slice, LOCK_COUNT, {16'h0, 8'h20, 8'(4 + 3 * slice)});
+    end
+    full_traffic(0.003, 51);
+    for (int slice = 0; slice < 8; slice++)
+      for (int slot = 0; slot < 32; slot++)
+        carrier_qpsk[slice][slot] = loop_config[slice].qpsk[slot];
+    reg_write32(ADDR_CONTROL, 32'h0);
+    lanes_start();
+    wait_cycles(6000);
+    expect_model_locks("registers: per-slice settings");
+    for (int slice = 0; slice < 8; slice++)
+      if (model_locks[slice] == 0)
+        fail($sformatf("registers: nothing locked in slice %0d", slice));
+    // Aid groups are mapped but CONTROL[0] is clear: no report is stored
+    for (int group = 1; group < 16; group++)
+      reg_expect(12'(ADDR_AID_FREQ + group), 32'h0, "AID_FREQ with the aid disabled");
+
+    // Slots enabled between two symbols of a running lane, checked against the model
+    $display("cycle %0d: registers: slice 6 slots 18 and 25 enabled with the lane running", cycle);
+    slice_write(6, SLOT_ENABLE, 32'hFFFF_FFFF);
+    wait_cycles(4000);
+    expect_model_locks("registers: slots enabled under traffic");
+
+    // A slice page written under traffic: disabled slots drop lock, the others keep it
+    $display("cycle %0d: registers: slice 5 written under traffic", cycle);
+    data = model_locks[5];
+    for (int slot = 0; slot < 32; slot++)
+      if (data[slot])
+        watch(5, slot, !DISABLED_LIVE[slot]);
+    slice_write_live(5, SLOT_ENABLE, loop_config[5].enable & ~DISABLED_LIVE);
+    wait_cycles(800);
+    reg_read32(slice_addr(5, LOCK_STATUS), expected);
+    if ((expected & DISABLED_LIVE) != 0)
+      fail($sformatf("registers: slice 5 LOCK_STATUS 0x%08h after slots 0x%08h were disabled", expected,
+                     DISABLED_LIVE));
+    for (int slot = 0; slot < 32; slot++)
+      if (data[slot] && !DISABLED_LIVE[slot]) begin
+        expect_tracking(5, slot, "registers: carriers left enabled");
+        if (!expected[slot])
+          fail($sformatf("registers: slice 5 slot %0d lost lock after another slot was disabled", slot));
+      end
+  endtask
