@@ -53,7 +53,9 @@ module crb_aid_table (
     if (!rst_n) begin
       group_map <= '0;
     end else if (map_write) begin
-      group_map[8*map_index +: 8] <= map_wdata;
+      for (int j = 0; j < 8; j++) begin
+        group_map[{map_index, 3'(j)}] <= map_wdata[4*j +: 4];
+      end
     end
   end
 
@@ -194,7 +196,9 @@ module crb_aid_table (
   always_comb begin
     read_data = 32'd0;
     if (read_addr[7:5] == 3'd0) begin
-      read_data = group_map[8*read_addr[4:0] +: 8];
+      for (int j = 0; j < 8; j++) begin
+        read_data[4*j +: 4] = group_map[{read_addr[4:0], 3'(j)}];
+      end
     end
     for (int g = 1; g < 16; g++) begin
       if (read_addr == 8'h20 + 8'(g)) begin
