@@ -40,6 +40,22 @@ module fakeregfile_128x64 (
     end
   endfunction
 
+  // Drop the escapes and spaces that a netlist puts into instance names
+  function [8*256-1:0] plain_path;
+    input [8*256-1:0] text;
+    integer k;
+    integer n;
+    begin
+      plain_path = {256{8'd0}};
+      n = 0;
+      for (k = 255; k >= 0; k = k - 1)
+        if (text[8*k +: 8] != 8'd0 && text[8*k +: 8] != 8'h5c && text[8*k +: 8] != 8'h20) begin
+          plain_path = {plain_path[8*255-1:0], text[8*k +: 8]};
+          n = n + 1;
+        end
+    end
+  endfunction
+
   function contains;
     input [8*256-1:0] text;
     input [8*256-1:0] part;
@@ -71,7 +87,7 @@ module fakeregfile_128x64 (
     path_text = {256{8'd0}};
     if ($value$plusargs("mbist_stuck=%s", stuck_text)) begin
       $sformat(path_text, "%m");
-      if (contains(path_text, {{128{8'd0}}, stuck_text}))
+      if (contains(plain_path(path_text), {{128{8'd0}}, stuck_text}))
         stuck_mask[5] = 1'b1;
     end
   end
