@@ -63,6 +63,8 @@
       "+test=march +mbist_stuck=u_slice_3.u_bin_mem",
       "+test=acquire",
       "+test=aid",
+      "+test=sweep",
+      "+test=peak",
       "+test=resets",
       "+test=registers"
     ],
@@ -70,7 +72,7 @@
       "tests/cases"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 13
+    "seconds": 16
   },
   "spec": "doc/plan.rst",
   "model": "model/crb_model.py",

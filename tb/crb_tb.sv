@@ -396,6 +396,8 @@ module crb_tb;
   loop_config_t loop_config[8];
   int           exact_left[8][32] = '{default: '{default: 0}};
   int           claim_symbols[8][32] = '{default: '{default: 0}};
+  int           block_i[8][32][64];
+  int           block_q[8][32][64];
   bit           searcher_on[8] = '{default: 0};
   logic [15:0]  sweep_first[8] = '{default: 0};
 
@@ -482,9 +484,72 @@ module crb_tb;
       contexts[lane][slot] = ctx;
       model_locks[lane][slot] = 1'b0;
     end
+    if (claim_symbols[lane][slot] >= 2 && claim_symbols[lane][slot] < fft_points + 2) begin
+      block_i[lane][slot][claim_symbols[lane][slot] - 2] = out_i;
+      block_q[lane][slot][claim_symbols[lane][slot] - 2] = out_q;
+    end
     claim_symbols[lane][slot]++;
     if (claim_symbols[lane][slot] >= fft_points + 3)
       exact_left[lane][slot] = EXACT_NONE;
+  endfunction
+
+  // Peak of the first block of a claimed slot
+  function automatic longint sat16_long(longint value);
+    return (value > 32767) ? 32767 : (value < -32768) ? -32768 : value;
+  endfunction
+
+  function automatic void first_block_peak(int lane, int slot, output longint level, output int peak_bin);
+    longint re[64], im[64], a, b, a1, b1, c, sn, a_re, a_im, d_re, d_im, power;
+    int half, bits, reversed;
+    real angle;
+    for (int n = 0; n < fft_points; n++) begin
+      a = longint'(block_i[lane][slot][n]) * block_i[lane][slot][n] - longint'(block_q[lane][slot][n]) * block_q[lane][slot][n];
+      b = 2 * longint'(block_i[lane][slot][n]) * block_q[lane][slot][n];
+      a1 = sat16_long(a >>> 7);
+      b1 = sat16_long(b >>> 7);
+      if (loop_config[lane].qpsk[slot]) begin
+        re[n] = sat16_long((a1 * a1 - b1 * b1) >>> 15);
+        im[n] = sat16_long((2 * a1 * b1) >>> 15);
+      end else begin
+        re[n] = a1;
+        im[n] = b1;
+      end
+    end
+
+    // Decimation in frequency, with the product applied at every twiddle
+    half = fft_points;
+    for (int stage = 0; (1 << stage) < fft_points; stage++) begin
+      half = half / 2;
+      for (int group = 0; group < fft_points; group += 2 * half)
+        for (int j = 0; j < half; j++) begin
+          angle = 6.28318530717958647692 * $itor(j << stage) / $itor(fft_points);
+          c = $rtoi($floor(32767.0 * $cos(angle) + 0.5));
+          sn = $rtoi($floor(32767.0 * $sin(angle) + 0.5));
+          a_re = re[group + j];
+          a_im = im[group + j];
+          d_re = (a_re - re[group + j + half]) >>> 1;
+          d_im = (a_im - im[group + j + half]) >>> 1;
+          re[group + j] = (a_re + re[group + j + half]) >>> 1;
+          im[group + j] = (a_im + im[group + j + half]) >>> 1;
+          re[group + j + half] = sat16_long((d_re * c + d_im * sn + 16384) >>> 15);
+          im[group + j + half] = sat16_long((d_im * c - d_re * sn + 16384) >>> 15);
+        end
+    end
+
+    // Largest power in output order, the earlier output winning a tie
+    bits = $clog2(fft_points);
+    level = -1;
+    peak_bin = 0;
+    for (int n = 0; n < fft_points; n++) begin
+      power = (re[n] * re[n] + im[n] * im[n]) >>> 8;
+      if (power > level) begin
+        level = power;
+        reversed = 0;
+        for (int bit_index = 0; bit_index < bits; bit_index++)
+          reversed |= ((n >> bit_index) & 1) << (bits - 1 - bit_index);
+        peak_bin = reversed;
+      end
+    end
   endfunction
 
   // Contexts start from zero after reset and after MBIST; only modeled slices stay bit-exact
@@ -699,6 +764,31 @@ module crb_tb;
           watch(lane, slot, watch_no_drop[lane][slot]);
   endfunction
 
+  // Sweep order of every searched carrier, from the plateaus of its rotation rate
+  bit  sweep_watch[8][32] = '{default: '{default: 0}};
+  int  sweep_last[8][32] = '{default: '{default: -1}};
+  int  sweep_seen[8][32] = '{default: '{default: 0}};
+  real sweep_start_freq[8] = '{default: 0};
+  real sweep_size[8] = '{default: 0};
+  int  sweep_steps[8] = '{default: 1};
+
+  function automatic void sweep_plateau(int lane, int slot);
+    real step_freq, offset;
+    int step_index;
+    step_freq = carrier_freq[lane][slot] - watch_run_delta[lane][slot];
+    step_index = $rtoi($floor(wrap_cycle(step_freq - sweep_start_freq[lane]) / sweep_size[lane] + 0.5));
+    offset = wrap_cycle(step_freq - sweep_start_freq[lane] - sweep_size[lane] * step_index);
+    if (step_index < 0 || step_index >= sweep_steps[lane] || offset > 0.001 || offset < -0.001) begin
+      fail($sformatf("lane %0d slot %0d held at %0.4f cycle per symbol for %0d symbols, which is no sweep step",
+                     lane, slot, step_freq, watch_run_length[lane][slot]));
+    end else if (step_index != ((sweep_last[lane][slot] < 0) ? 0 : (sweep_last[lane][slot] + 1) % sweep_steps[lane])) begin
+      fail($sformatf("lane %0d slot %0d went from sweep step %0d to step %0d", lane, slot,
+                     sweep_last[lane][slot], step_index));
+    end
+    sweep_last[lane][slot] = step_index;
+    sweep_seen[lane][slot]++;
+  endfunction
+
   function automatic void plateau_close(int lane, int slot);
     if (lane == plateau_lane && slot == plateau_slot && watch_run_length[lane][slot] >= 4 &&
         plateau_count < 64) begin
@@ -706,6 +796,8 @@ module crb_tb;
       plateau_length[plateau_count] = watch_run_length[lane][slot];
       plateau_count++;
     end
+    if (sweep_watch[lane][slot] && watch_run_length[lane][slot] >= fft_points - 2)
+      sweep_plateau(lane, slot);
   endfunction
 
   function automatic void watch_output(int lane, int slot, int out_i, int out_q, int data, bit lock);
@@ -937,8 +1029,12 @@ module crb_tb;
       slice_modeled[lane] = 1'b1;
       lane_idle(lane);
       lane_hold[lane] = 1'b0;
-      for (int slot = 0; slot < 32; slot++)
+      for (int slot = 0; slot < 32; slot++) begin
         watch_on[lane][slot] = 1'b0;
+        sweep_watch[lane][slot] = 1'b0;
+        sweep_last[lane][slot] = -1;
+        sweep_seen[lane][slot] = 0;
+      end
     end
     carriers_off();
     model_clear(1'b1);
@@ -994,7 +1090,7 @@ module crb_tb;
       test_name = "workload";
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
     if (!run_is("workload") && !run_is("partial") && !run_is("corners") && !run_is("march") && !run_is("acquire") &&
-        !run_is("aid") && !run_is("resets") && !run_is("registers")) begin
+        !run_is("aid") && !run_is("resets") && !run_is("registers") && !run_is("sweep") && !run_is("peak")) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1027,6 +1123,16 @@ module crb_tb;
 
   initial if (run_is("aid")) begin
     run_aid();
+    finish_run();
+  end
+
+  initial if (run_is("peak")) begin
+    run_peak();
+    finish_run();
+  end
+
+  initial if (run_is("sweep")) begin
+    run_sweep();
     finish_run();
   end
 

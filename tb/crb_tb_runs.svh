@@ -744,6 +744,188 @@
     reg_expect(ADDR_LOCK_COUNT1, {8'd31, 8'd4, 8'd6, 8'(slice4_carriers)}, "aid: LOCK_COUNT1");
   endtask
 
+  // Peak of the first block against the threshold, to the unit
+
+  localparam int PEAK_PERIOD = 40;
+
+  task automatic run_peak();
+    longint level[8], seen_level;
+    int slot[8], peak_bin, waiting;
+    real bin;
+    logic [31:0] data;
+
+    watchdog_cycles = 200000;
+    start_run(16, 4);
+
+    // Pass 0 finds each level, pass 1 sets the threshold to it and pass 2 one below
+    for (int pass = 0; pass < 3; pass++) begin
+      if (pass > 0) begin
+        for (int lane = 0; lane < 8; lane++)
+          lane_idle(lane);
+        carriers_off();
+        wait_cycles(20);
+        core_reset(8);
+      end
+
+      // One carrier a lane, off its bin, with its peak in a bin that the second FFT stage turns
+      for (int lane = 0; lane < 8; lane++) begin
+        slot[lane] = (5 * lane + 2) % 32;
+        if (lane % 2 == 0) begin
+          bin = (lane % 4 == 0) ? 2.37 - 2.0 * lane : 6.37 - 2.0 * lane;
+          carrier(lane, slot[lane], 1'b1, bin / 64.0, 3000 + lane);
+        end else begin
+          bin = (lane % 4 == 1) ? 3.3 : -4.7;
+          carrier(lane, slot[lane], 1'b0, bin / 32.0, 3000 + lane);
+        end
+        lane_schedule(lane, slot[lane], 1, PEAK_PERIOD);
+        slice_write(lane, SLOT_ENABLE, 32'h1 << slot[lane]);
+        slice_write(lane, SLOT_QPSK, (lane % 2 == 0) ? (32'h1 << slot[lane]) : 32'h0);
+        searcher_setup(lane, 0.0, 0.05, 4, 1, (pass == 0) ? 32'hFFFF_FFFF : 32'(level[lane] - pass + 1));
+        claim_exact(lane);
+      end
+      lanes_start();
+      $display("cycle %0d: peak: pass %0d starts", cycle, pass);
+
+      // First block complete on every lane
+      waiting = 0;
+      for (int lane = 0; lane < 8; lane++)
+        while (claim_symbols[lane][slot[lane]] < fft_points + 3 && waiting < 5000) begin
+          wait_cycles(10);
+          waiting += 10;
+        end
+      for (int lane = 0; lane < 8; lane++) begin
+        first_block_peak(lane, slot[lane], seen_level, peak_bin);
+        if (pass == 0) begin
+          level[lane] = seen_level;
+          $display("peak: slice %0d first block peaks at bin %0d with %0d", lane, peak_bin, seen_level);
+          if (seen_level < 2 || seen_level > 32'h7FFF_FFFF)
+            fail($sformatf("peak: slice %0d first block peak %0d out of range", lane, seen_level));
+        end else if (seen_level != level[lane]) begin
+          fail($sformatf("peak: slice %0d first block peak %0d in pass %0d, %0d in pass 0", lane, seen_level,
+                         pass, level[lane]));
+        end
+      end
+
+      // Read the counts well before a second block can be complete
+      wait_cycles(150);
+      for (int lane = 0; lane < 8; lane++) begin
+        reg_read32(slice_addr(lane, SEARCH_STATUS), data);
+        if (data[31:16] != ((pass == 2) ? 1 : 0))
+          fail($sformatf("peak: slice %0d counted %0d reseeds with its threshold %s the first block peak of %0d",
+                         lane, data[31:16], (pass == 0) ? "at its maximum, over" :
+                         (pass == 1) ? "equal to" : "one below", level[lane]));
+      end
+    end
+  endtask
+
+  // Full sweep in every slice
+
+  localparam int SWEEP_CARRIERS = 16;
+  localparam int SWEEP_PERIOD = 20;
+
+  // Slots of the swept carriers, in claim order
+  function automatic int sweep_slot(int index);
+    return (index < 13) ? index : 14 + index;
+  endfunction
+
+  task automatic run_sweep();
+    int lane_list[$], slot_list[$], slot, whole_bins, short_count;
+    real first, size, bin, freq;
+    logic [31:0] mask, qpsk_mask, data;
+
+    watchdog_cycles = 300000;
+    start_run(16, 4);
+
+    // Sweep steps four bins apart for QPSK, so that every step sees a carrier on the same bin fraction
+    first = -0.09375;
+    size = 0.0625;
+    for (int lane = 0; lane < 8; lane++) begin
+      mask = 32'h0;
+      qpsk_mask = 32'h0;
+      pattern_length[lane] = (lane == 5) ? 2 * SWEEP_PERIOD : SWEEP_PERIOD;
+      pattern_position[lane] = 0;
+      for (int position = 0; position < pattern_length[lane]; position++)
+        pattern[lane][position] = -1;
+      for (int index = 0; index < SWEEP_CARRIERS; index++) begin
+        slot = sweep_slot(index);
+        pattern[lane][index] = slot;
+        if (lane == 5 && index != 12)
+          pattern[lane][SWEEP_PERIOD + index] = slot;
+        whole_bins = ((7 * index + 3 * lane) % 11) - 5;
+        bin = $itor(whole_bins) + 0.25 * $itor(((index + 2 * lane) % 3) - 1);
+        if (((index + lane) % 3) != 0) begin
+          freq = bin / 64.0;
+          qpsk_mask[slot] = 1'b1;
+        end else begin
+          freq = bin / 32.0;
+        end
+        carrier(lane, slot, qpsk_mask[slot], freq, 1000 + 32 * lane + slot);
+        mask[slot] = 1'b1;
+        lane_list.push_back(lane);
+        slot_list.push_back(slot);
+      end
+      lane_ready[lane] = 1'b1;
+      slice_write(lane, SLOT_ENABLE, mask);
+      slice_write(lane, SLOT_QPSK, qpsk_mask);
+      if (lane == 0)
+        slice_write(lane, SEARCH_TIMEOUT, 32'd30);
+      searcher_setup(lane, first, size, 4, (lane == 1) ? 2 : 1, 32'hFFFF_FFFF);
+      sweep_start_freq[lane] = first;
+      sweep_size[lane] = size;
+      sweep_steps[lane] = 4;
+      claim_exact(lane);
+      for (int index = 0; index < SWEEP_CARRIERS; index++) begin
+        watch(lane, sweep_slot(index), 1'b1);
+        sweep_watch[lane][sweep_slot(index)] = 1'b1;
+      end
+    end
+    lanes_start();
+    $display("cycle %0d: sweep: %0d carriers on every lane, every position searching", cycle, SWEEP_CARRIERS);
+
+    // Every position is taken, and every carrier goes through the steps in order
+    wait_cycles(600);
+    for (int lane = 0; lane < 8; lane++) begin
+      reg_read32(slice_addr(lane, SEARCH_STATUS), data);
+      if (data != 32'h0000_FFFF)
+        fail($sformatf("sweep: slice %0d SEARCH_STATUS 0x%08h with %0d carriers searched", lane, data,
+                       SWEEP_CARRIERS));
+    end
+    for (int waited = 0; waited < 40000; waited += 500) begin
+      short_count = 0;
+      foreach (lane_list[index])
+        if (sweep_seen[lane_list[index]][slot_list[index]] < 5)
+          short_count++;
+      if (short_count == 0) break;
+      wait_cycles(500);
+    end
+    foreach (lane_list[index])
+      if (sweep_seen[lane_list[index]][slot_list[index]] < 5)
+        fail($sformatf("sweep: lane %0d slot %0d went through only %0d sweep steps", lane_list[index],
+                       slot_list[index], sweep_seen[lane_list[index]][slot_list[index]]));
+    $display("cycle %0d: sweep: every carrier went through the four steps and back to the first", cycle);
+
+    // Lower every threshold, then expect one reseed and a lock per carrier
+    for (int lane = 0; lane < 8; lane++)
+      for (int slot = 0; slot < 32; slot++)
+        sweep_watch[lane][slot] = 1'b0;
+    for (int lane = 0; lane < 8; lane++)
+      slice_write(lane, SEARCH_THRESH, ((lane == 1) ? 2 : 1) * PEAK_PER_BLOCK);
+    $display("cycle %0d: sweep: thresholds lowered", cycle);
+    wait_locked(lane_list, slot_list, 40000, "sweep: all carriers locked");
+    wait_cycles(1000);
+    foreach (lane_list[index])
+      expect_tracking(lane_list[index], slot_list[index], "sweep");
+    for (int lane = 0; lane < 8; lane++) begin
+      mask = 32'h0;
+      for (int index = 0; index < SWEEP_CARRIERS; index++)
+        mask[sweep_slot(index)] = 1'b1;
+      expect_reseeds(lane, SWEEP_CARRIERS, SWEEP_CARRIERS, "sweep");
+      expect_lock_status(lane, mask, "sweep");
+    end
+    reg_expect(ADDR_LOCK_COUNT0, {4{8'(SWEEP_CARRIERS)}}, "sweep: LOCK_COUNT0");
+    reg_expect(ADDR_LOCK_COUNT1, {4{8'(SWEEP_CARRIERS)}}, "sweep: LOCK_COUNT1");
+  endtask
+
   // Resets
 
   // Known settings of every slice, written with the lanes paused
@@ -803,6 +985,84 @@
         fail($sformatf("resets: read with rst_n %0d cycles into the transfer returned 0x%08h (acknowledged before: %0d)",
                        offset, data, acked_before));
     end
+  endtask
+
+  // Count reg_clk edges until reg_ack
+  task automatic ack_edges(output int edges);
+    edges = 0;
+    while (reg_ack !== 1'b1 && edges < 100) begin
+      @(posedge reg_clk);
+      #(0.1);
+      edges++;
+    end
+  endtask
+
+  // The reg_clk side leaves reset on the second edge after reg_rst_n rises, so a request held
+  // through the release is acknowledged exactly two reg_clk cycles later than on a running port
+  task automatic reg_release_timing();
+    int running, released;
+    logic [31:0] data;
+    @(negedge reg_clk);
+    reg_write = 1'b0;
+    reg_addr = ADDR_ID;
+    access_read = 1'b1;
+    reg_req = 1'b1;
+    ack_edges(running);
+    data = reg_rdata;
+    @(negedge reg_clk);
+    req_release();
+    if (data[31:16] != 16'h4352)
+      fail($sformatf("resets: ID reads 0x%08h", data));
+
+    reg_reset_assert();
+    reg_req = 1'b1;
+    repeat (3) @(negedge reg_clk);
+    reg_reset_release();
+    ack_edges(released);
+    data = reg_rdata;
+    @(negedge reg_clk);
+    req_release();
+    $display("resets: reg_ack after %0d reg_clk edges on a running port, %0d after the release of reg_rst_n",
+             running, released);
+    if (released != running + 2)
+      fail($sformatf("resets: a read held through reg_rst_n took %0d reg_clk edges after the release, expected %0d",
+                     released, running + 2));
+    if (data[31:16] != 16'h4352)
+      fail($sformatf("resets: ID read held through reg_rst_n gives 0x%08h", data));
+  endtask
+
+  // With test_mode set the register port runs on clk, so reg_ack moves only on a rising edge of clk
+  realtime clk_rise_time = 0;
+  bit      clk_aligned_check = 1'b0;
+
+  always @(posedge clk)
+    clk_rise_time = $realtime;
+
+  always @(reg_ack)
+    if (clk_aligned_check && $realtime != clk_rise_time)
+      fail($sformatf("resets: reg_ack moved %0.2f ns after a rising edge of clk in test mode",
+                     $realtime - clk_rise_time));
+
+  task automatic test_mode_access();
+    logic [31:0] data;
+    int edges;
+
+    // Switch while both clocks are low. The handshake checks on reg_clk do not apply in test mode.
+    @(negedge reg_clk);
+    @(negedge clk);
+    reg_checks_on = 1'b0;
+    test_mode = 1'b1;
+    clk_aligned_check = 1'b1;
+    $display("cycle %0d: resets: register accesses with test_mode set", cycle);
+    reg_write32(ADDR_SCRATCH, 32'h7E57_0001);
+    reg_expect(ADDR_SCRATCH, 32'h7E57_0001, "resets: SCRATCH in test mode");
+    reg_expect(slice_addr(5, LOOP_GAIN), GAIN_SEARCHED, "resets: LOOP_GAIN of slice 5 in test mode");
+    @(negedge reg_clk);
+    @(negedge clk);
+    clk_aligned_check = 1'b0;
+    test_mode = 1'b0;
+    reg_checks_on = 1'b1;
+    reg_expect(ADDR_SCRATCH, 32'h7E57_0001, "resets: SCRATCH after test mode");
   endtask
 
   task automatic run_resets();
@@ -929,6 +1189,10 @@
       fail($sformatf("resets: write held through both resets left SCRATCH 0x%08h", data));
     resets_config();
     wait_cycles(1500);
+
+    $display("cycle %0d: resets: reg_ack timing after the release of reg_rst_n", cycle);
+    reg_release_timing();
+    test_mode_access();
     expect_model_locks("resets: end");
   endtask
 
