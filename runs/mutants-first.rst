@@ -40,3 +40,49 @@ register port and a carry bit of the loop's adders in one slice. The bench
 checks the searcher by outcome in a few slices, and several rules are only
 met in one slice, which explains most of them. Each gets a better test; the
 design is not changed to remove any.
+
+Third attempt, after the new tests. Two runs were added and one extended,
+all from the specification: ``sweep`` keeps all 16 searcher positions of every
+slice busy and checks each claim, the order of the sweep steps, the dwell and
+every reseed; ``peak`` computes the first block's peak level to the unit and
+sets the threshold at it and one below; ``resets`` checks that a read held
+through ``reg_rst_n`` is acknowledged exactly 2 ``reg_clk`` cycles later than on
+a running port, and that ``reg_ack`` follows ``clk`` in test mode::
+
+    PASS  bench        15 of 15 items passed, 42 s
+    PASS  coverage     3 of 3 items passed, 53 s
+    PASS  mutants      2 of 2 items passed, 723 s
+      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+      70 % (at least 70), 14 of 20 caught (0 others proved equivalent)
+
+The control bar is met with no margin. The remaining survivors and the reason
+each is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test catches it
+   * - 14, lock count saturation at 255
+     - a carrier locks before its count reaches 255 with any lock count the
+       register allows, so the saturation is never reached
+   * - 92, searcher release under reset
+     - the 32-cycle context clear after reset also clears the searcher, so only
+       one cycle inside the reset differs
+   * - 96, ``aid_lock_slot`` while ``aid_lock_valid`` is low
+     - the value is free while the report is not valid, and the top ignores it
+   * - 94, aid seed accepted for a locked slot
+     - such a seed is always taken by a symbol whose context says locked, so it
+       is discarded and nothing changes at the ports
+   * - 95 and 107, a second read of an unchanged word
+     - nothing downstream changes
+   * - 11 and 29, an extra internal FFT valid and the done position
+     - the bin accumulator ignores the extra valid, and the done position is
+       the same block's either way
+   * - 98, a cancelled position counted as busy
+     - the difference lasts at most the 46 cycles that its block stays in the
+       engine, a window that cannot be placed from the ports
+
+Mutant 94 shows that the check on a locked slot at the aid intake is
+redundant with the discard at e7; it stays, because the specification states
+both.
