@@ -80,6 +80,27 @@ module fakeregfile_32x46 (
     end
   endfunction
 
+  // Each part of the text between dots must stand in the path, so that the flat
+  // netlist names of a gate-level run (u_slice_3.u_u_bin_mem.u_macro) match too
+  function contains_parts;
+    input [8*256-1:0] path;
+    input [8*128-1:0] text;
+    reg [8*256-1:0] part;
+    integer k;
+    begin
+      contains_parts = 1'b1;
+      part = {256{8'd0}};
+      for (k = 127; k >= -1; k = k - 1)
+        if (k < 0 || text[8*k +: 8] == 8'h2e) begin
+          if (text_length(part) > 0 && !contains(path, part))
+            contains_parts = 1'b0;
+          part = {256{8'd0}};
+        end else if (text[8*k +: 8] != 8'd0) begin
+          part = {part[8*255-1:0], text[8*k +: 8]};
+        end
+    end
+  endfunction
+
   // Hold bit 5 at 1 on read in the instance that +mbist_stuck names
   initial begin
     stuck_mask = {46{1'b0}};
@@ -87,7 +108,7 @@ module fakeregfile_32x46 (
     path_text = {256{8'd0}};
     if ($value$plusargs("mbist_stuck=%s", stuck_text)) begin
       $sformat(path_text, "%m");
-      if (contains(plain_path(path_text), {{128{8'd0}}, stuck_text}))
+      if (contains_parts(plain_path(path_text), stuck_text))
         stuck_mask[5] = 1'b1;
     end
   end
