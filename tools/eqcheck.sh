@@ -1,7 +1,21 @@
 #!/usr/bin/env bash
 # Equivalence of a placed netlist with the RTL
-#   tools/eqcheck.sh TOP RESET NETLIST STAGES WORK RTL...
+#   tools/eqcheck.sh [--remove-port PORT].. [--constant PORT=VALUE].. TOP RESET NETLIST STAGES WORK RTL...
 set -euo pipefail
+
+# Read the outputs left out of the proof, such as stitched scan outputs, and the inputs held constant
+removed=()
+constants=()
+while [ $# -gt 0 ]; do
+    case $1 in
+        --remove-port) removed+=("$2"); shift 2 ;;
+        --constant) constants+=("$2"); shift 2 ;;
+        *) break ;;
+    esac
+done
+if [ ${#constants[@]} -eq 0 ]; then
+    constants=(scan_en=0)
+fi
 
 top=$1
 reset=$2
@@ -25,6 +39,23 @@ work=$(realpath "$work")
 rm -rf "$work/inputs"
 mkdir -p "$work/inputs"
 cp "$netlist" "$work/inputs/netlist.v"
+for port in "${removed[@]}"; do
+    python3 - "$work/inputs/netlist.v" "$port" <<'STRIP'
+import re
+import sys
+
+# Turn the output into a plain wire of the module, out of its port list
+path, port = sys.argv[1], sys.argv[2]
+text = open(path).read()
+head, _, rest = text.partition(";")
+names = [name.strip() for name in head[head.index("(") + 1:head.rindex(")")].split(",")]
+head = head[:head.index("(") + 1] + ",\n    ".join(name for name in names if name != port) + ")"
+rest, count = re.subn(r"\boutput(\s*\[[^\]]*\])?\s+%s\s*;" % re.escape(port), r"wire\1 %s;" % port, rest)
+if count != 1:
+    sys.exit("no output %s in %s" % (port, path))
+open(path, "w").write(head + ";" + rest)
+STRIP
+done
 cp -r "$stages" "$work/inputs/stages"
 
 echo "eqcheck: writing the reference of $top"
@@ -32,11 +63,16 @@ lib_args=()
 for lib in "${libs[@]}"; do
     lib_args+=(--lib "$lib")
 done
+removed_args=()
+for port in "${removed[@]}"; do
+    removed_args+=(--remove-port "$port")
+done
 gatesyn ref --top "$top" "${lib_args[@]}" --lib "$lib_dir/fakeregfile_32x46.lib" \
-    --lib "$lib_dir/fakeregfile_128x64.lib" --findings "$work/inputs/ref.found" \
+    --lib "$lib_dir/fakeregfile_128x64.lib" "${removed_args[@]}" --findings "$work/inputs/ref.found" \
     -o "$work/inputs/ref.v" "$@" > "$work/ref.log" 2>&1
 
 quoted=$(printf "'%s', " "${libs[@]}" "$lib_dir/fakeregfile_32x46.lib" "$lib_dir/fakeregfile_128x64.lib")
+held=$(printf "%s, " "${constants[@]/=/: }")
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['inputs/ref.v', 'inputs/ref.v.boxes']
@@ -50,7 +86,7 @@ reset_cycles: 4
 golden_x: free
 coarse_cells: true
 clock: ['clk']
-constants: {scan_en: 0}
+constants: {${held%, }}
 ignored_cells: ['TAPCELL_ASAP7_75t_L']
 hints: ['inputs/stages']
 threads: 4

@@ -27,3 +27,6 @@ check-tools:
 	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK); do \
 		command -v $$tool > /dev/null || { echo "$$tool is not installed"; exit 1; }; \
 		echo "found $$tool"; done
+
+# Router settings of the top, sourced by its floorplan step and kept in its database
+TOP_LAYOUT_HOOK = LAYOUT_HOOK=$(CURDIR)/tools/top_layout.tcl
