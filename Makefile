@@ -9,11 +9,12 @@ export FLOW_HOME PLATFORM_DIR
 
 include tools/tools.mk
 
-.PHONY: all synth-slice synth-top floorplan-slice place-slice views-slice floorplan-top place-top \
+.PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice route-slice gds-slice views-slice \
+	signoff-slice chain-map-slice shift-slice clock-report-slice picture-slice floorplan-top place-top \
 	equivalence-slice check-floorplan check-floorplan-cases early early-slice early-top ci-flow clean FORCE
 FORCE:
 
-all: place-slice place-top early
+all: place-slice gds-slice views-slice place-top early
 
 # Sources, from the lists that the RTL keeps
 SLICE_RTL = $(shell cat rtl/crb_slice.f)
@@ -42,11 +43,11 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
-# Layout flow of one level: $(call orfs,LEVEL,TARGETS)
+# Layout flow of one level: $(call orfs,LEVEL,TARGETS[,THREADS]), on 4 threads unless told
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
 	PROJECT_ROOT=$(PROJECT_ROOT) LEVEL_BUILD=$(BUILD)/$(1) \
-	WORK_HOME=$(BUILD)/$(1)/orfs FLOW_VARIANT=base NUM_CORES=4 \
+	WORK_HOME=$(BUILD)/$(1)/orfs FLOW_VARIANT=base NUM_CORES=$(or $(3),4) \
 	DONT_USE_CELLS='$(DONT_USE)' $(LAYOUT_TOOL) $(2)
 orfs_results = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
 
@@ -104,7 +105,7 @@ synth-top: $(TOP)/synth/synth.v
 
 # Slice floorplan, pins, macros and grid
 SLICE_FLOORPLAN_FILES = $(SLICE)/synth/synth.v $(SLICE_SDC) scripts/floorplan.py \
-	flow/crb_slice/config.mk flow/crb_slice/pins.tcl flow/crb_slice/floorplan.tcl \
+	flow/crb_slice/config.mk flow/crb_slice/pins.tcl flow/crb_slice/floorplan.tcl flow/scan_swap.tcl \
 	flow/crb_slice/macros.tcl flow/crb_slice/pdn.tcl flow/common/dont_use.tcl
 
 $(SLICE)/floorplan.inputs: FORCE $(SLICE)/synth/synth.v
@@ -114,32 +115,88 @@ $(SLICE)/floorplan.done: $(SLICE)/floorplan.inputs
 	@echo "Floorplanning crb_slice"
 	$(PYTHON) scripts/floorplan.py slice --netlist $(SLICE)/synth/synth.v \
 		--lef $(CELL_LEFS) $(MACRO_LEFS) --out $(SLICE)/floorplan
-	$(call orfs_start,crb_slice,constraints/crb_slice.func.sdc)
-	$(call orfs,crb_slice,do-1_synth do-floorplan)
+	$(call orfs_start,crb_slice,constraints/crb_slice.layout.sdc)
+	$(call orfs,crb_slice,do-1_synth do-floorplan,8)
 	$(call check_unmatched,crb_slice)
 	touch $@
 
 floorplan-slice: $(SLICE)/floorplan.done
 
-# Slice global placement, with its reports, DEF and netlist
+# Slice global placement and scan stitching, with its reports, DEF and netlist
+# A new floorplan clears the later results, so a stage also runs again where its result is missing.
 $(SLICE)/place.inputs: FORCE $(SLICE)/floorplan.done
-	$(call stamp,$(SLICE_RESULTS)/2_floorplan.odb flow/crb_slice/config.mk flow/common/placed_reports.tcl,)
+	@test -f $(SLICE_RESULTS)/3_3_place_gp.odb || rm -f $@
+	$(call stamp,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
+		flow/crb_slice/config.mk flow/crb_slice/place.tcl \
+		flow/scan_stitch.tcl flow/common/placed_reports.tcl,)
 
 $(SLICE)/place.done: $(SLICE)/place.inputs
 	@echo "Placing crb_slice"
 	rm -rf $(SLICE)/placed
-	$(call orfs,crb_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call orfs,crb_slice,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,8)
 	$(PYTHON) scripts/placed_summary.py $(SLICE)/placed | tee $(SLICE)/placed/summary.txt
 	touch $@
 
 place-slice: $(SLICE)/place.done
 
-# Slice views for the top, one corner a session: $(call slice_view,CORNER,LIBS)
+# Slice scan chains, traced and shifted in the stitched netlist
+chain-map-slice: $(SLICE)/place.done
+	$(PYTHON) scripts/chain_map.py $(SLICE)/placed/placed.v --top crb_slice
+
+shift-slice: $(SLICE)/place.done
+	$(PYTHON) scripts/shift_sim.py $(SLICE)/placed/placed.v --top crb_slice --out $(SLICE)/shift
+
+# Slice legalization, clock tree and timing repair on the tree
+$(SLICE)/cts.inputs: FORCE $(SLICE)/place.done
+	@test -f $(SLICE_RESULTS)/4_cts.odb || rm -f $@
+	$(call stamp,$(SLICE_RESULTS)/3_3_place_gp.odb flow/crb_slice/config.mk \
+		flow/crb_slice/clock_sinks.tcl flow/crb_slice/cts.tcl,)
+
+$(SLICE)/cts.done: $(SLICE)/cts.inputs
+	@echo "Building the clock tree of crb_slice"
+	$(call orfs,crb_slice,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts,8)
+	touch $@
+
+cts-slice: $(SLICE)/cts.done
+
+# Slice routing, fill and final reports, with the DEF for the sign-off
+$(SLICE)/route.inputs: FORCE $(SLICE)/cts.done
+	@test -f $(SLICE_RESULTS)/6_final.odb || rm -f $@
+	$(call stamp,$(SLICE_RESULTS)/4_cts.odb flow/crb_slice/config.mk,)
+
+$(SLICE)/route.done: $(SLICE)/route.inputs
+	@echo "Routing crb_slice"
+	$(call orfs,crb_slice,do-route do-finish,8)
+	touch $@
+
+route-slice: $(SLICE)/route.done
+
+$(SLICE)/gds.done: $(SLICE)/route.done
+	@echo "Streaming crb_slice"
+	$(call orfs,crb_slice,do-gds,8)
+	touch $@
+
+gds-slice: $(SLICE)/gds.done
+
+# Clock tree report of the routed slice, one corner a session: $(call slice_clock_report,CORNER,LIBS)
+slice_clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(2)' CLOCK_DB=$(SLICE_RESULTS)/6_final.odb \
+	CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef CLOCK_SDC=constraints/crb_slice.func.sdc \
+	CLOCK_OUT=$(SLICE)/clock/$(1).rpt $(call layout_script,scripts/clock_report.tcl,$(SLICE)/clock/$(1).log)
+
+clock-report-slice: $(SLICE)/route.done
+	mkdir -p $(SLICE)/clock
+	$(call slice_clock_report,slow,$(SLOW_LIBS))
+	$(call slice_clock_report,typical,$(TYPICAL_LIBS))
+	$(call slice_clock_report,fast,$(FAST_LIBS))
+	cat $(SLICE)/clock/slow.rpt $(SLICE)/clock/typical.rpt $(SLICE)/clock/fast.rpt
+
+# Slice views for the top from the routed slice, one corner a session: $(call slice_view,CORNER,LIBS)
 slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_DESIGN=crb_slice VIEW_OUT=$(SLICE)/views TIMING_VIEW=1 \
-	VIEW_DB=$(SLICE_RESULTS)/3_3_place_gp.odb VIEW_SDC=constraints/crb_slice.func.sdc \
+	VIEW_DB=$(SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(SLICE_RESULTS)/6_final.spef VIEW_CLOCK_TREE=1 \
+	VIEW_SDC=constraints/crb_slice.func.sdc \
 	$(call layout_script,flow/common/write_views.tcl,$(SLICE)/views/$(1).log)
 
-$(SLICE)/views.done: $(SLICE)/place.done flow/common/write_views.tcl scripts/open_bands.py
+$(SLICE)/views.done: $(SLICE)/route.done flow/common/write_views.tcl scripts/open_bands.py
 	@echo "Writing the views of crb_slice"
 	mkdir -p $(SLICE)/views
 	$(call slice_view,slow,$(SLOW_LIBS))
@@ -150,11 +207,25 @@ $(SLICE)/views.done: $(SLICE)/place.done flow/common/write_views.tcl scripts/ope
 
 views-slice: $(SLICE)/views.done
 
+# Whole sign-off of the routed slice
+signoff-slice: $(SLICE)/gds.done
+	signoff run signoff/crb_slice.toml -j 8 --out $(BUILD)/signoff/crb_slice
+
+# Picture of the routed slice for the documents, drawn by OpenROAD from the DEF
+doc/images/crb_slice.png: $(SLICE)/route.done flow/common/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS)' \
+		PICTURE_DEF=$(SLICE_RESULTS)/6_final.def PICTURE_WIDTH=800 PICTURE_OUT=$@ \
+		openroad -threads 4 -no_splash -exit flow/common/layout_picture.tcl > $(SLICE)/picture.log 2>&1 \
+		|| { tail -20 $(SLICE)/picture.log; exit 1; }
+
+picture-slice: doc/images/crb_slice.png
+
 # Top floorplan, with the slices placed as blocks
 TOP_FLOORPLAN_FILES = $(TOP)/synth/synth.v $(TOP_SDC) scripts/floorplan.py $(SLICE)/views/crb_slice.lef \
 	$(SLICE)/views/crb_slice_slow.lib $(SLICE)/views/crb_slice_fast.lib \
 	flow/crb_top/config.mk flow/crb_top/pins.tcl flow/crb_top/slices.tcl flow/crb_top/pdn.tcl \
-	flow/common/dont_use.tcl
+	flow/crb_top/floorplan.tcl flow/crb_top/fastroute.tcl flow/scan_swap.tcl flow/common/dont_use.tcl \
+	tools/top_layout.tcl
 
 $(TOP)/floorplan.inputs: FORCE $(TOP)/synth/synth.v $(SLICE)/views.done
 	$(call stamp,$(TOP_FLOORPLAN_FILES),$(DONT_USE))
@@ -163,8 +234,8 @@ $(TOP)/floorplan.done: $(TOP)/floorplan.inputs
 	@echo "Floorplanning crb_top"
 	$(PYTHON) scripts/floorplan.py top --netlist $(TOP)/synth/synth.v \
 		--lef $(SLICE)/views/crb_slice.lef --out $(TOP)/floorplan
-	$(call orfs_start,crb_top,constraints/crb_top.func.sdc)
-	$(call orfs,crb_top,do-1_synth do-floorplan)
+	$(call orfs_start,crb_top,constraints/crb_top.flow.sdc)
+	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-1_synth do-floorplan)
 	$(call check_unmatched,crb_top)
 	touch $@
 
@@ -172,20 +243,135 @@ floorplan-top: $(TOP)/floorplan.done
 
 # Top global placement
 $(TOP)/place.inputs: FORCE $(TOP)/floorplan.done
-	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb flow/crb_top/config.mk flow/common/placed_reports.tcl,)
+	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/crb_top/config.mk flow/crb_top/place.tcl \
+		flow/scan_stitch.tcl flow/common/placed_reports.tcl,)
 
-$(TOP)/place.done: $(TOP)/place.inputs
+$(TOP)/place.done: $(TOP)/place.inputs $(TOP)/floorplan.done
 	@echo "Placing crb_top"
 	rm -rf $(TOP)/placed
-	$(call orfs,crb_top,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(PYTHON) scripts/placed_summary.py $(TOP)/placed | tee $(TOP)/placed/summary.txt
 	touch $@
 
 place-top: $(TOP)/place.done
 
-# Proof of the placed slice against its RTL
+.PHONY: cts-top grt-top route-top gds-top clock-report-top flat-timing chain-map-top shift-top \
+	picture-top signoff-top-timing signoff-top
+
+# Top clock tree: the trunk and column taps by script, the tree builder below them, then repair
+$(TOP)/cts.inputs: FORCE $(TOP)/place.done
+	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb flow/crb_top/config.mk flow/crb_top/clock_tree.tcl \
+		flow/crb_top/cts_repair.tcl flow/crb_top/shift_hold.tcl $(TOP_SDC),)
+
+$(TOP)/cts.done: $(TOP)/cts.inputs $(TOP)/place.done
+	@echo "Building the clock tree of crb_top"
+	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-4_1_cts do-4_cts,6)
+	touch $@
+
+cts-top: $(TOP)/cts.done
+
+# Top global route, judged on its overflow before the detailed route starts. Edges short of real
+# tracks fail it; a few edges over the adjusted capacity whose tracks are free are reported.
+$(TOP)/grt.done: $(TOP)/cts.done flow/crb_top/global_route.tcl flow/crb_top/shift_hold.tcl
+	@echo "Routing crb_top globally"
+	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-5_1_grt)
+	@sed -n '/^Global route: full route/,$$p' $(BUILD)/crb_top/orfs/logs/asap7/crb_top/base/5_1_grt.log \
+		| grep -E 'GRT-|worst slack' || true
+	@if sed -n '/^Global route: full route/,$$p' $(BUILD)/crb_top/orfs/logs/asap7/crb_top/base/5_1_grt.log \
+		| grep -E 'GRT-0116|GRT-9010' | grep -v 'all have free tracks'; then \
+		echo "Global route of crb_top overflows"; exit 1; fi
+	touch $@
+
+grt-top: $(TOP)/grt.done
+
+# Top detailed route, fill and final views: DEF, netlist and parasitics for the sign-off
+$(TOP)/route.done: $(TOP)/grt.done flow/crb_top/final.tcl
+	@echo "Routing crb_top"
+	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
+		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6)
+	touch $@
+
+route-top: $(TOP)/route.done
+
+# Top GDS with the eight slices merged, once the slice has its own
+SLICE_GDS = $(SLICE_RESULTS)/6_final.gds
+
+$(TOP_RESULTS)/6_final.gds: $(TOP)/route.done $(SLICE_GDS)
+	@echo "Streaming crb_top with the slice GDS"
+	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) ADDITIONAL_GDS=$(SLICE_GDS) GDS_ALLOW_EMPTY='fake.*' do-gds)
+
+$(SLICE_GDS):
+	@echo "The slice has no GDS yet: route it first"; exit 1
+
+gds-top: $(TOP_RESULTS)/6_final.gds
+
+# Clock report of the top, one corner a session: taps, slice clock pins, lane port register spread
+# and the slew at every clock pin. The slew limit is the sign-off's 60 ps at typical and the
+# libraries' 320 ps at the other corners. CLOCK_STAGE=4_cts reports the placed tree of the routed run.
+CLOCK_STAGE ?= 6_final
+top_clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(2)' CLOCK_SLEW_LIMIT=$(3) \
+	TAP_SKEW_LIMIT=$(or $(TAP_SKEW_LIMIT),10) PORT_SPREAD_LIMIT=$(or $(PORT_SPREAD_LIMIT),30) \
+	CLOCK_DB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(TOP_RESULTS)/$(CLOCK_STAGE).spef \
+	CLOCK_SDC=constraints/crb_top.func.sdc \
+	$(call layout_script,scripts/clock_report_top.tcl,$(TOP)/clock/$(1).log)
+
+clock-report-top: $(TOP)/route.done
+	@mkdir -p $(TOP)/clock
+	@status=0; \
+	( $(call top_clock_report,slow,$(SLOW_LIBS) $(SLICE)/views/crb_slice_slow.lib,320) ) || status=1; \
+	( $(call top_clock_report,typical,$(TYPICAL_LIBS) $(SLICE)/views/crb_slice_typical.lib,60) ) || status=1; \
+	( $(call top_clock_report,fast,$(FAST_LIBS) $(SLICE)/views/crb_slice_fast.lib,320) ) || status=1; \
+	grep -h -E '^(Clock report|tap|skew|slice|spread|slew|Lane|PASS|FAIL)' $(TOP)/clock/slow.log \
+		$(TOP)/clock/typical.log $(TOP)/clock/fast.log; exit $$status
+
+# Flat timing of both levels from their final netlists and extracted parasitics, one mode and corner
+# a session. The kit has one set of extraction rules, so both corners read the same parasitics.
+SLICE_FINAL = $(SLICE_RESULTS)/6_final
+TOP_FINAL = $(TOP_RESULTS)/6_final
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP)/flat \
+	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
+	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(SLICE_FINAL).spef \
+	$(call layout_script,scripts/flat_timing.tcl,$(TOP)/flat/$(1)_$(2).log)
+
+flat-timing: $(TOP)/route.done
+	@mkdir -p $(TOP)/flat
+	@status=0; for mode in func shift mbist; do \
+		( $(call flat_session,$${mode},slow,$(SLOW_LIBS)) ) || status=1; \
+		( $(call flat_session,$${mode},fast,$(FAST_LIBS)) ) || status=1; \
+	done; \
+	grep -h -E '^(setup|hold|MISS|PASS)' $(TOP)/flat/*.log; exit $$status
+
+# Scan chain map and shift simulation of the stitched top with its routed slices. The top is taken
+# as stitched, ahead of its hold repair, whose chains of up to a dozen buffers at a scan input the
+# chain tracer does not follow; the repair adds buffers only and leaves the order of every chain.
+chain-map-top: $(TOP)/place.done
+	$(PYTHON) scripts/chain_map.py $(TOP)/placed/placed.def --block crb_slice=$(SLICE_FINAL).def --out doc/chain_map.rst
+
+shift-top: $(TOP)/place.done
+	$(PYTHON) scripts/shift_sim.py $(TOP)/placed/placed.v --top crb_top --block crb_slice=$(SLICE_FINAL).v \
+		--out $(TOP)/shift
+
+# Picture of the routed top for the documents, drawn by OpenROAD from the DEF
+TOP_LEFS = $(CELL_LEFS) $(SLICE)/views/crb_slice.lef
+doc/images/crb_top.png: $(TOP)/route.done flow/common/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)' \
+		PICTURE_DEF=$(TOP_FINAL).def PICTURE_WIDTH=800 PICTURE_OUT=$@ \
+		openroad -threads 4 -no_splash -exit flow/common/layout_picture.tcl > $(TOP)/picture.log 2>&1 \
+		|| { tail -20 $(TOP)/picture.log; exit 1; }
+
+picture-top: doc/images/crb_top.png
+
+# Top sign-off, timing and layout first; drc at the top is most of a whole run
+signoff-top-timing: $(TOP)/route.done
+	signoff run signoff/crb_top.toml --only timing,layout -j 8 --out build/signoff/crb_top_tl
+
+signoff-top: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/crb_top.toml -j 8 --out build/signoff/crb_top
+
+# Proof of the placed and stitched slice against its RTL, with the scan outputs left out and scan off
 $(SLICE)/equivalence.done: $(SLICE)/place.done $(EQUIVALENCE_SCRIPT)
-	$(equivalence) crb_slice rst_n $(SLICE)/placed/placed.v $(SLICE)/synth/stages $(SLICE)/equivalence $(SLICE_RTL)
+	$(equivalence) --remove-port scan_out --constant scan_en=0 --constant test_mode=0 \
+		crb_slice rst_n $(SLICE)/placed/placed.v $(SLICE)/synth/stages $(SLICE)/equivalence $(SLICE_RTL)
 	touch $@
 
 equivalence-slice: $(SLICE)/equivalence.done

@@ -33,13 +33,14 @@ set_input_delay {*}$lane_edge -min 0 [get_ports lane_in_*]
 set_output_delay {*}$lane_edge -max 400 [get_ports lane_out_*]
 set_output_delay {*}$lane_edge -min 0 [get_ports lane_out_*]
 
-# Register port
+# Register port, 45% of its clock's period outside: 4.5 ns on reg_clk, 2.25 ns on the shift clock
 set register_edge [at_mean_arrival $register_clock]
+set register_budget [expr {0.45 * [get_property [get_clocks $register_clock] period]}]
 set register_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
 set register_outputs [get_ports {reg_ack reg_rdata*}]
-set_input_delay {*}$register_edge -max 4500 $register_inputs
+set_input_delay {*}$register_edge -max $register_budget $register_inputs
 set_input_delay {*}$register_edge -min 0 $register_inputs
-set_output_delay {*}$register_edge -max 4500 $register_outputs
+set_output_delay {*}$register_edge -max $register_budget $register_outputs
 set_output_delay {*}$register_edge -min 0 $register_outputs
 
 # Scan ports, a fifth of the cycle outside

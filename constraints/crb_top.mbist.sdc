@@ -26,3 +26,15 @@ foreach collar_pin [get_pins -quiet u_slice_*/u_bist.collar_sel*/QN] {
 
 source constraints/crb_top.common.sdc
 source constraints/crb_top.crossing.sdc
+
+# Lockup latches
+# The lockup latches lie on the scan chains alone, which shift only on the 5 ns shift clock, so the
+# paths into and out of them get five core cycles here. Hold stays on the launching edge. They are
+# stitched in by the layout, so a netlist from synthesis has none.
+set lockup_latches [get_cells -quiet scan_lockup_*]
+if {[llength $lockup_latches]} {
+    set_multicycle_path -setup 5 -from $lockup_latches
+    set_multicycle_path -hold 4 -from $lockup_latches
+    set_multicycle_path -setup 5 -to [get_pins scan_lockup_*/D]
+    set_multicycle_path -hold 4 -to [get_pins scan_lockup_*/D]
+}

@@ -29,10 +29,15 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan chains are stitched after placement, so the RTL ties the scan outputs low"
+reason = "the RTL ties the scan outputs low, because the flops are swapped for scan flops after the floorplan and stitched into three chains after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "nothing inside the slice reads test_mode, because it has no asynchronous reset to release and no clock mux. The port stays for the top's test wiring"
 
 # Slice port budgets, from the spine stations of the top
 [[timing.port]]
@@ -71,6 +76,18 @@ load_ff = 10
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 

@@ -10,7 +10,8 @@ export CORNER = WC
 
 # Netlist and constraints from the project's synthesis
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/synth.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_slice.func.sdc
+export LAYOUT_SDC = $(PROJECT_ROOT)/constraints/crb_slice.layout.sdc
+export SDC_FILE = $(LAYOUT_SDC)
 
 # Register files
 REGISTER_FILES = fakeregfile_32x46 fakeregfile_128x64
@@ -37,9 +38,21 @@ export PDN_TCL = $(PROJECT_ROOT)/flow/crb_slice/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
-# Placement, then the timing reports and the DEF
+# Placement, then the scan chains, the timing reports and the DEF
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_reports.tcl
+export SCAN_CHAINS = 3
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/crb_slice/place.tcl
+
+# Clock tree of BUFx12 cells with bounded skew, timing repaired on the built tree
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
+	-root_buf BUFx12_ASAP7_75t_L -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/crb_slice/clock_sinks.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/crb_slice/cts.tcl
+
+# Repair margins. The hold margin covers the gap between the layout's timing and the sign-off's.
+export SETUP_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 20
 export LEVEL_BUILD PROJECT_ROOT

@@ -14,3 +14,6 @@ foreach band $m6_bands {
         [expr {round($die_x1 * $units)}] [expr {round($high * $units)}]
 }
 puts "Reserved [llength $m6_bands] M6 bands for the top"
+
+# Swap the flops for their scan twins before the macros and the grid go in
+source $::env(PROJECT_ROOT)/flow/scan_swap.tcl

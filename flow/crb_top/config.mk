@@ -10,7 +10,9 @@ export CORNER = WC
 
 # Netlist and constraints from the project's synthesis
 export SYNTH_NETLIST_FILES = $(LEVEL_BUILD)/synth/synth.v
-export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_top.func.sdc
+export SDC_FILE = $(PROJECT_ROOT)/constraints/crb_top.flow.sdc
+export LEVEL_SDC = $(SDC_FILE)
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/crb_top.shift.sdc
 
 # The slice, from its own views
 SLICE_VIEWS = $(LEVEL_BUILD)/../crb_slice/views
@@ -27,6 +29,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/crb_slice_fast.lib
 include $(LEVEL_BUILD)/floorplan/floorplan.mk
 export FLOORPLAN_PLAN = $(LEVEL_BUILD)/floorplan/plan.tcl
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/crb_top/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/crb_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/crb_top/slices.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -34,13 +37,33 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PROJECT_ROOT)/flow/crb_top/pdn.tcl
 
-# Routing layers
+# Routing layers, signals up to M7 and the supply straps above
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_ROOT)/flow/crb_top/fastroute.tcl
 
-# Placement, then the timing reports and the DEF
-export PLACE_DENSITY = 0.55
+# Scan: 24 chains, each through one chain of a slice
+export SCAN_CHAINS = 24
+export SCAN_BLOCK_MASTER = crb_slice
+export SCAN_BLOCK_CHAINS = 3
+
+# Placement, then the stitch, the timing reports and the DEF
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/placed_reports.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/crb_top/place.tcl
+
+# Clock tree: trunk and column taps by script, the tree builder below the taps, then repair
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/crb_top/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/crb_top/cts_repair.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 10
+
+# Global route, routed again in full after its repairs
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/crb_top/global_route.tcl
+
+# Routing and sign-off views
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/crb_top/final.tcl
+export SKIP_REPORT_METRICS = 1
 export LEVEL_BUILD PROJECT_ROOT

@@ -12,7 +12,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 0.8 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.5 -pitch 21.6 -offset 5.0
+# The M9 pairs stand at a tenth of the column pitch, 1.6 um wide, one pair centred over each slice.
+# The sign-off draws a slice's whole current at its centre, and the drop grew with the way from
+# there along the slice's M6 straps to the nearest M9 strap: 7.7% with 0.8 um straps at a pitch of
+# 21.6 um, 2.2% and 3.2% with 0.8 um straps over the centres.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.5 -pitch 11.205 -offset 7.614
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

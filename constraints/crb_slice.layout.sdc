@@ -1,0 +1,16 @@
+# Slice timing for the layout
+
+# Core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set port_clock core_clk
+
+# Test controls
+# test_mode and scan_en stay free here, unlike in the sign-off modes, so that the layout times the
+# shift paths from each scan flop to the next and repairs their hold.
+
+source constraints/crb_slice.common.sdc
+
+# Scan enable
+# scan_en gets the budget of the other inputs, so that its tree to every scan flop is built and timed.
+set_input_delay {*}$port_edge -max 400 [get_ports scan_en]
+set_input_delay {*}$port_edge -min 0 [get_ports scan_en]

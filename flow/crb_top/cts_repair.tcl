@@ -1,0 +1,19 @@
+# Top repair after the clock tree
+
+# Read the constraints again with the tree built, so that the port delays count from the mean
+# arrival at the port registers
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold with the margin
+repair_timing_helper
+
+# Repair hold in scan shift too, then legalize
+set shift_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/crb_top/shift_hold.tcl
+detailed_placement
+check_placement -verbose
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -1,0 +1,5 @@
+# Top final report settings
+
+# Give the supply straps on M8 and M9 the resistance of the extraction rules, which the platform leaves out
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,68 @@
+# Top scan chains and placed reports
+
+# Stitch the chains by place, through the slices' own chains
+source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
+
+# Move the lockup latch at the end of each chain beside its scan_out pin on the west edge. Left at
+# the slice, it opens on the falling edge and then has to cross up to 400 um of the die in what is
+# left of the cycle; beside the pin the long wire lies ahead of it, where it borrows.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match {scan_out*} [$bterm getName]]} continue
+    set driver [[$bterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match DLL* [[[$driver getInst] getMaster] getName]]} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set latch [$driver getInst]
+    $latch setLocation [expr {[$core xMin] + 2 * $units}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    incr moved
+}
+puts "Scan stitch: moved $moved end latches beside their scan_out pins"
+
+# Buffer each scan output and the register port clock at its pin, which the flow's port buffering
+# leaves out: the scan outputs were stitched after it, and it skips clock inputs
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_out*} $name] && $name ne "reg_clk"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {[$core xMin] / double($units) + 1}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]
+    regsub -all {[^A-Za-z0-9]+} $name _ base
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+        -buffer_name port_buffer_$base -net_name port_net_$base
+}
+
+# Give the slices' test_mode pins a buffer of their own beside the pin, so that the port's net keeps
+# only the loads near the west edge: the clock mux and the reset release
+set pin_box [[lindex [[$block findBTerm test_mode] getBPins] 0] getBBox]
+insert_buffer -load_pins [get_pins u_slice_*/test_mode] -buffer_cell BUFx4_ASAP7_75t_L \
+    -location [list [expr {[$core xMin] / double($units) + 1}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $units}]] \
+    -buffer_name test_mode_slices -net_name test_mode_slices
+
+# Keep the scan muxes, the reset releases, the scan enable inverter, test_mode and the nets from
+# the muxes and releases to their flops as the scan scripts built them. Pin swaps and buffers there
+# would move the scan data and resets off the paths that the chain tracer follows; hold buffers go
+# ahead of the muxes instead.
+set kept 0
+foreach inst [$block getInsts] {
+    if {[regexp {(_scan_mux|^scan_reset_bypass_\d+|^scan_en_inverter)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr kept
+    }
+}
+foreach net [$block getNets] {
+    if {[string match *_scan_d [$net getName]] || [string match *_test_released [$net getName]]} {
+        $net setDoNotTouch 1
+        incr kept
+    }
+}
+[[$block findBTerm test_mode] getNet] setDoNotTouch 1
+puts "Scan stitch: $kept scan cells and nets kept as built"
+
+# Read the constraints again, for the exceptions on the new lockup latches
+read_sdc $::env(LEVEL_SDC)
+
+# Report the placement and keep it as DEF and netlist
+source $::env(PROJECT_ROOT)/flow/common/placed_reports.tcl
