@@ -3,7 +3,7 @@ Scan chain map
 
 .. Generated from the stitched design; do not edit.
 
-``crb_top`` has 24 scan chains, which hold 51,985 flops. 3,233 are its own, in one segment for each chain, and the rest are in its 8 slices. Chain *c* enters at ``scan_in[c]``, runs through its own segment and then through one chain of a slice, and leaves at ``scan_out[c]``, so it ends at the last flop of that slice chain.
+``crb_top`` has 24 scan chains, which hold 49,113 flops. 3,233 are its own, in one segment for each chain, and the rest are in its 8 slices. Chain *c* enters at ``scan_in[c]``, runs through its own segment and then through one chain of a slice, and leaves at ``scan_out[c]``, so it ends at the last flop of that slice chain.
 
 You shift with ``test_mode`` and ``scan_en`` high and ``clk`` running. A chain gives its bits after as many cycles as it holds flops, and inverted when that number is odd, because every scan flop of the kit drives only QN.
 
@@ -22,197 +22,197 @@ Chains
      - lockup latches
      - inverted
    * - 0
-     - 2,166
+     - 2,047
      - 135
-     - ``u_reg_reset_sync.stage1$_DFF_PN0_``
+     - ``u_reset_tree.column_rst_n[0]$_DFF_P_``
      - ``u_slice_0`` chain 0
-     - 2,031
+     - 1,912
      - 3
-     - no
+     - yes
    * - 1
-     - 2,167
+     - 2,046
      - 135
-     - ``u_reg_port.reg_rdata[13]$_DFFE_PP_``
+     - ``u_reg_core.init_count[4]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
-     - 2,032
-     - 3
-     - yes
+     - 1,911
+     - 2
+     - no
    * - 2
-     - 2,166
+     - 2,047
      - 135
-     - ``u_aid_table.group_map[521]$_SDFFE_PP0P_``
+     - ``u_reg_core.cfg_addr[1]$_DFF_P_``
      - ``u_slice_0`` chain 2
-     - 2,031
+     - 1,912
      - 2
-     - no
+     - yes
    * - 3
-     - 2,166
+     - 2,047
      - 135
-     - ``u_aid_table.group_map[266]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[461]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
-     - 2,031
+     - 1,912
      - 2
-     - no
+     - yes
    * - 4
-     - 2,167
+     - 2,046
      - 135
-     - ``u_reg_core.cross_rdata[27]$_DFFE_PP_``
+     - ``u_aid_table.group_map[827]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
-     - 2,032
+     - 1,911
      - 2
-     - yes
+     - no
    * - 5
-     - 2,166
+     - 2,047
      - 135
-     - ``u_aid_table.group_known[13]$_SDFF_PP0_``
+     - ``u_aid_table.group_map[1011]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 2
-     - 2,031
-     - 2
-     - no
-   * - 6
-     - 2,166
-     - 135
-     - ``u_aid_table.group_map[247]$_SDFFE_PP0P_``
-     - ``u_slice_2`` chain 0
-     - 2,031
-     - 2
-     - no
-   * - 7
-     - 2,167
-     - 135
-     - ``u_aid_table.group_freq[15][14]$_SDFFE_PP0P_``
-     - ``u_slice_2`` chain 1
-     - 2,032
+     - 1,912
      - 2
      - yes
+   * - 6
+     - 2,047
+     - 135
+     - ``u_aid_table.seed_freq[7]$_DFF_P_``
+     - ``u_slice_2`` chain 0
+     - 1,912
+     - 2
+     - yes
+   * - 7
+     - 2,046
+     - 135
+     - ``u_aid_table.seed_freq[35]$_DFF_P_``
+     - ``u_slice_2`` chain 1
+     - 1,911
+     - 2
+     - no
    * - 8
-     - 2,166
+     - 2,047
      - 135
-     - ``g_lane[2].u_output_station.out_data[6]$_DFF_P_``
+     - ``u_aid_table.seed_freq[61]$_DFF_P_``
      - ``u_slice_2`` chain 2
-     - 2,031
+     - 1,912
      - 2
-     - no
+     - yes
    * - 9
-     - 2,166
-     - 135
-     - ``g_lane[0].u_output_register.out_data[6]$_DFF_P_``
+     - 2,045
+     - 133
+     - ``g_lane[4].u_input_register.out_data[0]$_DFF_P_``
      - ``u_slice_3`` chain 0
-     - 2,031
+     - 1,912
      - 2
-     - no
+     - yes
    * - 10
-     - 2,167
-     - 135
-     - ``u_reg_core.access_addr[3]$_DFFE_PP_``
+     - 2,043
+     - 132
+     - ``g_lane[4].u_output_station.out_data[23]$_DFF_P_``
      - ``u_slice_3`` chain 1
-     - 2,032
+     - 1,911
      - 2
      - yes
    * - 11
-     - 2,166
-     - 135
-     - ``u_aid_table.group_map[204]$_SDFFE_PP0P_``
-     - ``u_slice_3`` chain 2
-     - 2,031
-     - 2
-     - no
-   * - 12
-     - 2,166
-     - 135
-     - ``g_lane[5].u_input_register.out_data[3]$_DFF_P_``
-     - ``u_slice_4`` chain 0
-     - 2,031
-     - 3
-     - no
-   * - 13
-     - 2,167
-     - 135
-     - ``g_lane[5].u_output_station.out_data[19]$_DFF_P_``
-     - ``u_slice_4`` chain 1
-     - 2,032
-     - 2
-     - yes
-   * - 14
-     - 2,166
-     - 135
-     - ``u_aid_table.group_map[650]$_SDFFE_PP0P_``
-     - ``u_slice_4`` chain 2
-     - 2,031
-     - 2
-     - no
-   * - 15
-     - 2,166
-     - 135
-     - ``u_aid_table.group_map[973]$_SDFFE_PP0P_``
-     - ``u_slice_5`` chain 0
-     - 2,031
-     - 2
-     - no
-   * - 16
-     - 2,167
-     - 135
-     - ``u_mbist_ctrl.fail[22]$_SDFFE_PP0P_``
-     - ``u_slice_5`` chain 1
-     - 2,032
-     - 2
-     - yes
-   * - 17
-     - 2,166
-     - 135
-     - ``u_aid_table.pending[5][13]$_SDFF_PP0_``
-     - ``u_slice_5`` chain 2
-     - 2,031
-     - 2
-     - no
-   * - 18
-     - 2,166
-     - 135
-     - ``u_aid_table.group_map[983]$_SDFFE_PP0P_``
-     - ``u_slice_6`` chain 0
-     - 2,031
-     - 2
-     - no
-   * - 19
-     - 2,167
-     - 135
-     - ``g_lane[6].u_input_station.out_data[21]$_DFF_P_``
-     - ``u_slice_6`` chain 1
-     - 2,032
-     - 2
-     - yes
-   * - 20
-     - 2,166
-     - 135
-     - ``g_lane[6].u_output_register.out_data[26]$_DFF_P_``
-     - ``u_slice_6`` chain 2
-     - 2,031
-     - 2
-     - no
-   * - 21
-     - 2,164
+     - 2,045
      - 133
-     - ``g_lane[4].u_input_register.out_data[3]$_DFF_P_``
-     - ``u_slice_7`` chain 0
-     - 2,031
+     - ``u_aid_table.group_map[296]$_SDFFE_PP0P_``
+     - ``u_slice_3`` chain 2
+     - 1,912
+     - 2
+     - yes
+   * - 12
+     - 2,047
+     - 135
+     - ``g_lane[0].u_output_register.out_data[7]$_DFF_P_``
+     - ``u_slice_4`` chain 0
+     - 1,912
+     - 3
+     - yes
+   * - 13
+     - 2,046
+     - 135
+     - ``g_lane[5].u_input_station.out_data[21]$_DFF_P_``
+     - ``u_slice_4`` chain 1
+     - 1,911
      - 2
      - no
+   * - 14
+     - 2,047
+     - 135
+     - ``g_lane[1].u_output_register.out_data[11]$_DFF_P_``
+     - ``u_slice_4`` chain 2
+     - 1,912
+     - 2
+     - yes
+   * - 15
+     - 2,047
+     - 135
+     - ``u_aid_table.group_map[755]$_SDFFE_PP0P_``
+     - ``u_slice_5`` chain 0
+     - 1,912
+     - 2
+     - yes
+   * - 16
+     - 2,046
+     - 135
+     - ``u_aid_table.group_map[864]$_SDFFE_PP0P_``
+     - ``u_slice_5`` chain 1
+     - 1,911
+     - 2
+     - no
+   * - 17
+     - 2,047
+     - 135
+     - ``u_aid_table.pending[5][8]$_SDFF_PP0_``
+     - ``u_slice_5`` chain 2
+     - 1,912
+     - 2
+     - yes
+   * - 18
+     - 2,047
+     - 135
+     - ``g_lane[6].u_output_station.out_data[0]$_DFF_P_``
+     - ``u_slice_6`` chain 0
+     - 1,912
+     - 2
+     - yes
+   * - 19
+     - 2,046
+     - 135
+     - ``g_lane[6].u_output_station.out_data[13]$_DFF_P_``
+     - ``u_slice_6`` chain 1
+     - 1,911
+     - 2
+     - no
+   * - 20
+     - 2,047
+     - 135
+     - ``g_lane[7].u_output_station.out_data[6]$_DFF_P_``
+     - ``u_slice_6`` chain 2
+     - 1,912
+     - 2
+     - yes
+   * - 21
+     - 2,047
+     - 135
+     - ``g_lane[4].u_output_station.out_data[10]$_DFF_P_``
+     - ``u_slice_7`` chain 0
+     - 1,912
+     - 2
+     - yes
    * - 22
-     - 2,164
-     - 132
-     - ``g_lane[5].u_input_register.out_data[10]$_DFF_P_``
+     - 2,046
+     - 135
+     - ``g_lane[5].u_output_register.out_data[10]$_DFF_P_``
      - ``u_slice_7`` chain 1
-     - 2,032
+     - 1,911
      - 2
      - no
    * - 23
-     - 2,164
-     - 133
-     - ``g_lane[6].u_input_register.out_data[9]$_DFF_P_``
+     - 2,047
+     - 135
+     - ``g_lane[6].u_output_station.out_data[1]$_DFF_P_``
      - ``u_slice_7`` chain 2
-     - 2,031
+     - 1,912
      - 2
-     - no
+     - yes
 
 Chains of ``crb_slice``
 -----------------------
@@ -228,20 +228,20 @@ Every copy of ``crb_slice`` has the same chains, stitched in its own layout.
      - last flop
      - inverted
    * - 0
-     - 2,031
+     - 1,912
      - ``u_ctx_nco.rd_data[4]$_DFF_P_``
-     - ``u_loop.carry_e4[46]$_DFF_P_``
-     - yes
-   * - 1
-     - 2,032
-     - ``u_loop.carry_e4[48]$_DFF_P_``
-     - ``cfg_addr_q[4]$_DFF_P_``
+     - ``u_loop.carry_e3[39]$_DFF_P_``
      - no
-   * - 2
-     - 2,031
-     - ``u_seeds.freq[13][7]$_DFFE_PP_``
-     - ``u_seeds.freq[4][2]$_DFFE_PP_``
+   * - 1
+     - 1,911
+     - ``u_loop.carry_e6[47]$_DFF_P_``
+     - ``aid_freq_q[9]$_DFF_P_``
      - yes
+   * - 2
+     - 1,912
+     - ``cfg_wdata_q[25]$_DFF_P_``
+     - ``u_searcher.decide_4_freq[7]$_DFF_P_``
+     - no
 
 Lockup latches
 --------------
@@ -258,14 +258,14 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - clock
    * - 0
      - ``scan_lockup_0_0``
-     - ``u_reg_port.reg_rdata[23]$_DFFE_PP_``
-     - ``u_core_reset_sync.stage1$_DFF_PN0_``
-     - ``_09475_`` (from ``_20047_``)
+     - ``u_reset_tree.column_rst_n[1]$_DFF_P_``
+     - ``u_reg_port.cross_addr[1]$_DFFE_PP_``
+     - ``clk``
    * - 0
      - ``scan_lockup_0_1``
-     - ``u_aid_table.seed_freq[3]$_DFF_P_``
+     - ``u_reg_port.reg_rdata[20]$_DFFE_PP_``
      - ``u_slice_0`` chain 0
-     - ``clk``
+     - ``_09495_`` (from ``_20265_``)
    * - 0
      - ``scan_lockup_0_2``
      - ``u_slice_0`` chain 0
@@ -273,22 +273,17 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 1
      - ``scan_lockup_1_0``
-     - ``u_reg_port.reg_rdata[4]$_DFFE_PP_``
-     - ``u_reg_core.cross_rdata[21]$_DFFE_PP_``
-     - ``_09475_`` (from ``_20047_``)
-   * - 1
-     - ``scan_lockup_1_1``
-     - ``u_aid_table.group_map[605]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[251]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
      - ``clk``
    * - 1
-     - ``scan_lockup_1_2``
+     - ``scan_lockup_1_1``
      - ``u_slice_0`` chain 1
      - ``scan_out[1]``
      - ``clk``
    * - 2
      - ``scan_lockup_2_0``
-     - ``u_aid_table.group_map[561]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[527]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
      - ``clk``
    * - 2
@@ -298,7 +293,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 3
      - ``scan_lockup_3_0``
-     - ``u_aid_table.group_map[292]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[884]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - ``clk``
    * - 3
@@ -308,7 +303,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 4
      - ``scan_lockup_4_0``
-     - ``u_aid_table.group_known[11]$_SDFF_PP0_``
+     - ``u_aid_table.group_map[1008]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
      - ``clk``
    * - 4
@@ -318,7 +313,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 5
      - ``scan_lockup_5_0``
-     - ``u_aid_table.group_freq[5][12]$_SDFFE_PP0P_``
+     - ``u_lock_count.loss[7]$_SDFF_PP0_``
      - ``u_slice_1`` chain 2
      - ``clk``
    * - 5
@@ -328,7 +323,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 6
      - ``scan_lockup_6_0``
-     - ``u_aid_table.group_freq[7][7]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[3][4]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 0
      - ``clk``
    * - 6
@@ -338,7 +333,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 7
      - ``scan_lockup_7_0``
-     - ``u_aid_table.seed_freq[36]$_DFF_P_``
+     - ``u_aid_table.seed_freq[55]$_DFF_P_``
      - ``u_slice_2`` chain 1
      - ``clk``
    * - 7
@@ -348,7 +343,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 8
      - ``scan_lockup_8_0``
-     - ``g_lane[3].u_output_station.out_data[6]$_DFF_P_``
+     - ``g_lane[3].u_output_station.out_data[24]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - ``clk``
    * - 8
@@ -358,7 +353,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 9
      - ``scan_lockup_9_0``
-     - ``u_aid_table.group_map[86]$_SDFFE_PP0P_``
+     - ``g_lane[4].u_output_register.out_data[26]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - ``clk``
    * - 9
@@ -368,7 +363,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 10
      - ``scan_lockup_10_0``
-     - ``u_aid_table.group_map[215]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[671]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 1
      - ``clk``
    * - 10
@@ -378,7 +373,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 11
      - ``scan_lockup_11_0``
-     - ``g_lane[3].u_output_register.out_data[8]$_DFF_P_``
+     - ``u_aid_table.seed_freq[73]$_DFF_P_``
      - ``u_slice_3`` chain 2
      - ``clk``
    * - 11
@@ -388,14 +383,14 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 12
      - ``scan_lockup_12_0``
-     - ``g_lane[5].u_input_station.out_data[12]$_DFF_P_``
-     - ``u_reg_port.reg_rdata[14]$_DFFE_PP_``
+     - ``g_lane[1].u_output_station.out_data[18]$_DFF_P_``
+     - ``u_reg_port.reg_rdata[7]$_DFFE_PP_``
      - ``clk``
    * - 12
      - ``scan_lockup_12_1``
-     - ``u_reg_port.reg_rdata[2]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[15]$_DFFE_PP_``
      - ``u_slice_4`` chain 0
-     - ``_09475_`` (from ``_20047_``)
+     - ``_09495_`` (from ``_20265_``)
    * - 12
      - ``scan_lockup_12_2``
      - ``u_slice_4`` chain 0
@@ -403,7 +398,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 13
      - ``scan_lockup_13_0``
-     - ``g_lane[5].u_output_station.out_data[25]$_DFF_P_``
+     - ``g_lane[1].u_output_station.out_data[23]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - ``clk``
    * - 13
@@ -413,7 +408,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 14
      - ``scan_lockup_14_0``
-     - ``u_aid_table.group_map[975]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[611]$_SDFFE_PP0P_``
      - ``u_slice_4`` chain 2
      - ``clk``
    * - 14
@@ -423,7 +418,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 15
      - ``scan_lockup_15_0``
-     - ``u_aid_table.seed_freq[92]$_DFF_P_``
+     - ``u_aid_table.group_map[800]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - ``clk``
    * - 15
@@ -433,7 +428,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 16
      - ``scan_lockup_16_0``
-     - ``u_aid_table.pending[6][9]$_SDFF_PP0_``
+     - ``u_aid_table.pending[5][7]$_SDFF_PP0_``
      - ``u_slice_5`` chain 1
      - ``clk``
    * - 16
@@ -443,7 +438,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 17
      - ``scan_lockup_17_0``
-     - ``g_lane[6].u_input_station.out_data[8]$_DFF_P_``
+     - ``u_aid_table.pending[7][10]$_SDFF_PP0_``
      - ``u_slice_5`` chain 2
      - ``clk``
    * - 17
@@ -453,7 +448,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 18
      - ``scan_lockup_18_0``
-     - ``g_lane[6].u_input_station.out_data[17]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[15]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - ``clk``
    * - 18
@@ -463,7 +458,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 19
      - ``scan_lockup_19_0``
-     - ``g_lane[6].u_output_register.out_data[6]$_DFF_P_``
+     - ``u_aid_table.report_freq[6][13]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - ``clk``
    * - 19
@@ -473,7 +468,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 20
      - ``scan_lockup_20_0``
-     - ``g_lane[7].u_input_register.out_data[27]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[25]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - ``clk``
    * - 20
@@ -483,7 +478,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 21
      - ``scan_lockup_21_0``
-     - ``g_lane[4].u_input_station.out_data[23]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[10]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - ``clk``
    * - 21
@@ -493,7 +488,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 22
      - ``scan_lockup_22_0``
-     - ``u_aid_table.group_map[976]$_SDFFE_PP0P_``
+     - ``g_lane[5].u_output_register.out_data[20]$_DFF_P_``
      - ``u_slice_7`` chain 1
      - ``clk``
    * - 22
@@ -503,7 +498,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 23
      - ``scan_lockup_23_0``
-     - ``g_lane[6].u_output_register.out_data[28]$_DFF_P_``
+     - ``g_lane[6].u_output_register.out_data[22]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - ``clk``
    * - 23
@@ -527,10 +522,10 @@ No scan flop of the kit has an asynchronous reset, so each synchronizer stage ke
      - chain 0
      - from ``rst_n``
    * - ``u_reg_core.u_req_sync.stage1$_DFF_PN0_``, ``u_reg_core.u_req_sync.stage2$_DFF_PN0_``
-     - chain 0
+     - chain 12
      - from inside, released by ``test_mode``
    * - ``u_reg_port.u_ack_sync.stage1$_DFF_PN0_``, ``u_reg_port.u_ack_sync.stage2$_DFF_PN0_``
-     - chain 0
+     - chain 12
      - from inside, released by ``test_mode``
    * - ``u_reg_reset_sync.stage1$_DFF_PN0_``, ``u_reg_reset_sync.stage2$_DFF_PN0_``
      - chain 0
@@ -552,11 +547,11 @@ Checks
      - yes
    * - longest chain
      - at most 2,400 flops
-     - 2,167
+     - 2,047
      - yes
    * - balance
      - longest within 10% of the shortest
-     - 2,164 to 2,167 (0.1%)
+     - 2,043 to 2,047 (0.2%)
      - yes
    * - synchronizer stages
      - consecutive, nothing after any stage but the last
@@ -568,7 +563,7 @@ Checks
      - yes
    * - lockup latches
      - one at each step between clock trees
-     - 51 latches, 51 steps between trees
+     - 50 latches, 50 steps between trees
      - yes
    * - steps between partitions
      - spine to slice, slice to spine, or abutting slices
@@ -584,11 +579,11 @@ Checks
      - yes
    * - crb_slice longest chain
      - at most 2,400 flops
-     - 2,032
+     - 1,912
      - yes
    * - crb_slice balance
      - longest within 10% of the shortest
-     - 2,031 to 2,032 (0.0%)
+     - 1,911 to 1,912 (0.1%)
      - yes
    * - crb_slice synchronizer stages
      - consecutive, nothing after any stage but the last
@@ -599,4 +594,4 @@ Checks
      - 0 flops reset from inside
      - yes
 
-This page is generated from the stitched layouts by ``python3 scripts/chain_map.py build/scan/top/stitched.def --block crb_slice=build/scan/orfs_slice/placed.def --out doc/chain_map.rst``. After a change to the stitching you run it again rather than editing the page.
+This page is generated from the stitched layouts by ``python3 scripts/chain_map.py build/crb_top/placed/placed.def --block crb_slice=/work/main/build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def --out doc/chain_map.rst``. After a change to the stitching you run it again rather than editing the page.

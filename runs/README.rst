@@ -65,3 +65,58 @@ fill, taps or macros.
      - see record
      - 18a9863
      - place-first
+   * - signoff-1
+     - slice
+     - sign-off, 7 checks fail
+     - +37.3
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 5,214
+     - uncommitted
+     - slice-first-signoff
+   * - signoff-2
+     - slice
+     - sign-off, 2 bench checks fail
+     - +41.8
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 5,207
+     - uncommitted
+     - slice-first-signoff
+   * - signoff-3
+     - slice
+     - sign-off, 2 bench checks fail
+     - +41.8
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 5,207
+     - uncommitted
+     - slice-first-signoff
+   * - signoff-1
+     - top
+     - sign-off, 8 checks fail
+     - +78.2
+     - 0
+     - +10.2
+     - 4, free tracks
+     - 0 (router), 4 deck rules
+     - 2,816
+     - uncommitted
+     - top-first-pass
+   * - signoff-2
+     - top
+     - timing, layout and logic, equiv and rtl fail
+     - +61.7
+     - 0
+     - +6.4
+     - 1, free tracks
+     - 0 (router), deck not run
+     - 2,825
+     - uncommitted
+     - top-first-pass
