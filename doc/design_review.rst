@@ -83,8 +83,8 @@ First review
      - serious
      - Clock to the spine centre, then a balanced two-level H-tree to the four
        column taps, at most 10 ps apart.
-     - sign-off clocks check at the top and the project's skew script on the
-       routed top (not yet run: the top is not routed)
+     - sign-off clocks check at the top and ``make clock-report-top`` on the
+       routed top
    * - R8
      - A carrier that returns every 9 cycles has about 5 samples of its next
        block derotated at the old step, because sampling restarts before the
@@ -104,8 +104,7 @@ First review
      - minor
      - Each synchronizer's stages are stitched consecutively, with no segment
        end or lockup latch after any stage but the last.
-     - sign-off crossings check after scan stitching, and the chain map (not yet
-       run: scan is not stitched)
+     - sign-off crossings check after scan stitching, and ``make chain-map-top``
 
 Second review
 -------------

@@ -538,3 +538,12 @@ about 200 ps from its station to a slice pin, and about 130 ps from a slice pin 
 
 The same budgets hold in the MBIST and scan shift modes, on the clock of the mode. ``test_mode``
 and ``scan_en`` are held by case analysis in every mode and have no budget.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that wrote the aid map element by element
+(59c50cf). From there on an RTL change needs a reason from a report, a review
+or a failing test, named in its commit. At the freeze the slice is 102.06 um by
+93.42 um with 5,207 um² of cells after routing, and the top is 448.2 um by
+221.94 um with about 2,800 um² of cells of its own.

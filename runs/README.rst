@@ -74,7 +74,7 @@ fill, taps or macros.
      - 0
      - 0
      - 5,214
-     - uncommitted
+     - 9725bfe
      - slice-first-signoff
    * - signoff-2
      - slice
@@ -85,7 +85,7 @@ fill, taps or macros.
      - 0
      - 0
      - 5,207
-     - uncommitted
+     - 9725bfe
      - slice-first-signoff
    * - signoff-3
      - slice
@@ -96,7 +96,7 @@ fill, taps or macros.
      - 0
      - 0
      - 5,207
-     - uncommitted
+     - 9725bfe
      - slice-first-signoff
    * - signoff-1
      - top
@@ -107,7 +107,7 @@ fill, taps or macros.
      - 4, free tracks
      - 0 (router), 4 deck rules
      - 2,816
-     - uncommitted
+     - 9725bfe
      - top-first-pass
    * - signoff-2
      - top
@@ -118,5 +118,5 @@ fill, taps or macros.
      - 1, free tracks
      - 0 (router), deck not run
      - 2,825
-     - uncommitted
+     - 9725bfe
      - top-first-pass
