@@ -255,7 +255,7 @@ $(TOP)/place.done: $(TOP)/place.inputs $(TOP)/floorplan.done
 
 place-top: $(TOP)/place.done
 
-.PHONY: cts-top grt-top route-top gds-top clock-report-top flat-timing chain-map-top shift-top \
+.PHONY: signoff cts-top grt-top route-top gds-top clock-report-top flat-timing chain-map-top shift-top \
 	picture-top signoff-top-timing signoff-top
 
 # Top clock tree: the trunk and column taps by script, the tree builder below them, then repair
@@ -367,6 +367,14 @@ signoff-top-timing: $(TOP)/route.done
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
 	signoff run signoff/crb_top.toml -j 8 --out build/signoff/crb_top
+
+# Every level from the sources to GDS, the sign-off of each, then the project's own checks.
+# The slice goes first, since the top's levels check reads the slice's run.
+signoff:
+	$(MAKE) --no-print-directory signoff-slice
+	$(MAKE) --no-print-directory clock-report-slice chain-map-slice shift-slice
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory clock-report-top flat-timing chain-map-top shift-top
 
 # Proof of the placed and stitched slice against its RTL, with the scan outputs left out and scan off
 $(SLICE)/equivalence.done: $(SLICE)/place.done $(EQUIVALENCE_SCRIPT)
