@@ -543,7 +543,7 @@
     int members_lane[$], members_slot[$], members_group[$], reporter_lane[16], reporter_slot[16];
     int lane_list[$], slot_list[$], slice4_period, slice4_carriers;
     real group_freq[16];
-    logic [31:0] data, mask4;
+    logic [31:0] data, mask4, members0;
 
     watchdog_cycles = 400000;
     start_run(16, 4);
@@ -742,6 +742,64 @@
     expect_lock_status(7, 32'h7FFF_FFFF, "aid");
     reg_expect(ADDR_LOCK_COUNT0, {8'd4, 8'd4, 8'd1, 8'd1}, "aid: LOCK_COUNT0");
     reg_expect(ADDR_LOCK_COUNT1, {8'd31, 8'd4, 8'd6, 8'(slice4_carriers)}, "aid: LOCK_COUNT1");
+
+    // Slice 0 without its searcher: every slot at one frequency, half of them in a new group
+    watchdog_cycles = cycle + 150000;
+    group_freq[7] = 0.08;
+    slice_write(0, SEARCH_CTRL, 32'h0);
+    searcher_on[0] = 1'b0;
+
+    // Put slots s and s ^ 4 on opposite sides of the group for every s but 0, so that a seed landing
+    // in the wrong slot shows as a missing or an extra lock. Slot 0 stays the locked reporter of group 1.
+    members0 = 32'h0F0F_0F1E;
+    slice_write(0, SLOT_QPSK, 32'hFFFF_FFFF);
+    slice_write(0, SLOT_ENABLE, 32'hFFFF_FFFF);
+    for (int slot = 1; slot < 32; slot++) begin
+      carrier(0, slot, 1'b1, group_freq[7], 800 + slot);
+      aid_map_set(0, slot, members0[slot] ? 7 : 0);
+      watch(0, slot, 1'b1);
+    end
+    aid_map_write();
+    lane_schedule(0, 0, 32, 32);
+    $display("cycle %0d: aid: slice 0 members of group 7 are slots with mask 0x%08h", cycle, members0);
+    wait_cycles(3000);
+
+    // Reporter of group 7 found by the searcher of slice 1
+    slice_write(1, SLOT_QPSK, 32'h3);
+    slice_write(1, SLOT_ENABLE, 32'h3);
+    aid_map_set(1, 1, 7);
+    aid_map_write();
+    carrier(1, 1, 1'b1, group_freq[7], 150);
+    watch(1, 1, 1'b1);
+    lane_schedule(1, 0, 2, 10);
+    lane_list = {1};
+    slot_list = {1};
+    for (int slot = 1; slot < 32; slot++)
+      if (members0[slot]) begin
+        lane_list.push_back(0);
+        slot_list.push_back(slot);
+      end
+    wait_locked(lane_list, slot_list, 30000, "aid: reporter and slice 0 members of group 7");
+    wait_cycles(3000);
+    foreach (lane_list[index])
+      expect_tracking(lane_list[index], slot_list[index], "aid: group 7");
+
+    // Members after the report, the other slots never seeded
+    for (int slot = 1; slot < 32; slot++) begin
+      if (members0[slot]) begin
+        if (watch_locked[0][slot] && watch_lock_cycle[0][slot] < watch_lock_cycle[1][1])
+          fail($sformatf("aid: lane 0 slot %0d locked before group 7 was reported", slot));
+      end else begin
+        if (watch_locked[0][slot])
+          fail($sformatf("aid: lane 0 slot %0d is outside group 7 but locked", slot));
+        else if (wrap_cycle(watch_delta[0][slot] - group_freq[7]) > 0.02 ||
+                 wrap_cycle(watch_delta[0][slot] - group_freq[7]) < -0.02)
+          fail($sformatf("aid: lane 0 slot %0d is outside group 7 but turns %0.4f cycle per symbol",
+                         slot, watch_delta[0][slot]));
+      end
+    end
+    expect_freq(7, group_freq[7], "aid");
+    expect_lock_status(0, members0 | 32'h1, "aid: group 7");
   endtask
 
   // Peak of the first block against the threshold, to the unit
