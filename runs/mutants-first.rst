@@ -86,3 +86,16 @@ each is left:
 Mutant 94 shows that the check on a locked slot at the aid intake is
 redundant with the discard at e7; it stays, because the specification states
 both.
+
+Slice level. The slice's own mutation check places its mutants in the slice
+instance that its design names (``u_slice_0``). With the tests above it caught
+25 of 30 over all modules (bar 26) and passed in control logic. Mutant 5 made
+an accepted aid seed for slot 25 land in slot 29. The ``aid`` run now gives
+group 7 half of slice 0's slots, so that every slot and its neighbour four
+apart fall on opposite sides, and checks after one report that every member
+locks at the group's frequency and every non-member stays off it. The check
+then caught 26 of 30. Still surviving there: the reset value of a write
+address register that loads before it is used (3), the reset value of the
+fourth-power valid (10), the lowest input bit of one butterfly (24) and the
+BIST read enable while the collars are switched (26); in control logic, the
+fourth-power busy term (106).
