@@ -120,3 +120,14 @@ fill, taps or macros.
      - 2,825
      - 9725bfe
      - top-first-pass
+   * - signoff-3
+     - top
+     - whole sign-off, OPEN (25 passed; equiv, rtl, drc, levels, record open)
+     - +61.7
+     - 0
+     - +6.4
+     - 1, free tracks
+     - 0 (router), 4,248 deck markers
+     - 2,825
+     - 9725bfe
+     - top-first-pass

@@ -163,3 +163,42 @@ budget for flat timing. Flat timing reads the slice's SPEF of its own
 extraction, with one set of RC rules for both corners. The grid's via stacks
 break the maximum width of M6 and M7, and the 1.6 um M9 straps widen the M7
 pads further. DRC was not run again on the last layout.
+
+Whole run on the final layout
+-----------------------------
+
+``signoff run signoff/crb_top.toml -j 6`` on the layout of commit 9725bfe,
+with the slice views and GDS from its routed build, ended OPEN::
+
+    PASS  mutants      2 of 2 items passed, 2242 s
+    OPEN  drc          3 of 7 items passed, 2441 s
+    OPEN  levels       0 of 1 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN crb_top (not signed off): 25 passed; open: equiv, rtl, drc, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, SS / TT / FF
+     - +61.7 / +202.1 / +277.9 ps (func and mbist); shift +959.7 ps
+   * - hold WNS, FF / TT / SS
+     - +6.4 / +11.9 / +23.6 ps in every mode
+   * - clock skew, port skew, clock slew
+     - 45.2 ps, 32.3 ps, 21.8 ps
+   * - static IR drop
+     - 1.85% (limit 2.2%)
+   * - power on the workload
+     - 349 mW, of which 341 mW in the slices and register files
+   * - cells (all levels)
+     - 247,681
+   * - deck markers
+     - 4,248 in four rules (M4.W.3 3,772, M6.W.2 263, M7.W.2 189, M4.S.2 24)
+
+The M6 and M7 markers come from the grid's via stacks, whose pads are as wide
+as the M8 and M9 straps; limiting the cut arrays in the grid script is the
+next fix and is untried. The M4 markers are not yet traced. Equivalence and
+the RTL check fail on the 24 slice scan inputs that the stitch rewires, which
+the check's scan entry can name only at top-level ports; the RTL check also
+reports the aid table's pending bits, not yet traced.
