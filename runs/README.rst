@@ -131,3 +131,14 @@ fill, taps or macros.
      - 2,825
      - 9725bfe
      - top-first-pass
+   * - signoff-4
+     - slice
+     - whole sign-off, SIGNOFF PASS (28 passed)
+     - +41.8
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 5,207
+     - 9725bfe
+     - slice-first-signoff

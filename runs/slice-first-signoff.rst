@@ -148,3 +148,26 @@ netlist as on the routed one, and the mutants check catches 66.7% against
 passes with 0.02 points to spare. Utilization after the tree and the hold
 buffers is 65.9%, against the 54% of the floorplan. The timing views are
 written from the routed slice, but no top has been timed against them yet.
+
+Whole run after the bench and model fixes
+-----------------------------------------
+
+The two bench checks that failed came from the testbench side, not the
+layout. The stuck-bit march failed on both netlists because the gate-level runs
+rename the macro instances, so the macro models now match each dotted part of
+the plusarg in the instance path (commit 2a9b26b). The slice-level mutation
+check caught 25 of 30 until the ``aid`` run checked that a group's seeds reach
+exactly its slots in slice 0 (26 of 30). The same layout then passed::
+
+    PASS  gatesim      22 of 22 items passed, 571 s
+    PASS  power        3 of 3 items passed, 635 s
+    PASS  ir           2 of 2 items passed, 671 s
+    PASS  mutants      2 of 2 items passed, 672 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS crb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Figures: setup +41.8 ps at SS, hold +16.1 ps at FF, IR drop 0.78%, clock skew
+6.9 ps and clock-pin slew 24.2 ps at the typical corner, 42.6 mW, 0 router and
+deck violations, 29,214 synthesized cells and 36,737 placed. The slice's
+utilization, 65.9%, is not a sign-off check and stays open against the 54%
+target.
