@@ -400,6 +400,12 @@ check-floorplan-cases:
 			--lef $(CELL_LEFS) $(MACRO_LEFS); then echo "$$case passed, but should fail"; exit 1; fi; \
 	done
 
+check-cell-report-cases:
+	@for case in tests/cases/cells_*.v; do \
+		echo "Expecting $$case to fail"; \
+		if $(PYTHON) scripts/cell_report.py $$case --top crb_slice; then echo "$$case passed, but should fail"; exit 1; fi; \
+	done
+
 # Early sign-off: the slice on its placed DEF, the top on its synthesized netlist
 early-slice: $(SLICE)/place.done
 	signoff run signoff/crb_slice.toml --early $(SLICE)/placed/placed.def -j 4
@@ -410,7 +416,7 @@ early-top: $(TOP)/synth/synth.v $(SLICE)/views.done
 early: early-slice early-top
 
 # Continuous integration: the slice through global placement and its checks
-ci-flow: equivalence-slice check-floorplan check-floorplan-cases
+ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-report-cases
 
 clean:
 	rm -rf $(SLICE) $(TOP)
