@@ -27,8 +27,9 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
 
-# outline: the placed, scan-inserted slice of the frozen RTL (5,033 um2 of
-# cells and register files) at 54% utilization, with the core margins
+# outline: the placed, scan-inserted slice of the frozen RTL (5,479 um2 of
+# cells, scan flops, taps and register files after global placement) at 54%
+# utilization, with 1.08 um core margins and the site and track grid
 [[goal]]
 figure = "die_area_um2"
-max = 9750
+max = 10650

@@ -106,4 +106,4 @@ max = 5000
 # the 25 um spine and the edge margins
 [[goal]]
 figure = "die_area_um2"
-max = 101400
+max = 109700
