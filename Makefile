@@ -106,7 +106,7 @@ synth-top: $(TOP)/synth/synth.v
 # Slice floorplan, pins, macros and grid
 SLICE_FLOORPLAN_FILES = $(SLICE)/synth/synth.v $(SLICE_SDC) scripts/floorplan.py \
 	flow/crb_slice/config.mk flow/crb_slice/pins.tcl flow/crb_slice/floorplan.tcl flow/scan_swap.tcl \
-	flow/crb_slice/macros.tcl flow/crb_slice/pdn.tcl flow/common/dont_use.tcl
+	flow/crb_slice/macros.tcl flow/crb_slice/pdn.tcl flow/crb_slice/pdn_pads.tcl flow/common/dont_use.tcl
 
 $(SLICE)/floorplan.inputs: FORCE $(SLICE)/synth/synth.v
 	$(call stamp,$(SLICE_FLOORPLAN_FILES),$(DONT_USE))
@@ -165,10 +165,7 @@ $(SLICE)/route.done: $(SLICE)/route.inputs
 
 route-slice: $(SLICE)/route.done
 
-$(SLICE)/register_files.gds: scripts/register_file_gds.py
-	$(PYTHON) scripts/register_file_gds.py $(MACRO_LEFS) --out $@
-
-$(SLICE)/gds.done: $(SLICE)/route.done $(SLICE)/register_files.gds
+$(SLICE)/gds.done: $(SLICE)/route.done
 	@echo "Streaming crb_slice"
 	$(call orfs,crb_slice,do-gds,8)
 	touch $@

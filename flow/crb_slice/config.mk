@@ -17,11 +17,9 @@ export SDC_FILE = $(LAYOUT_SDC)
 REGISTER_FILES = fakeregfile_32x46 fakeregfile_128x64
 export ADDITIONAL_LEFS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(REGISTER_FILES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-# The register files have no layout of their own: their GDS is drawn from the pins of their
-# abstracts, which the grid's via pads and the router's wires join, so that the top's deck and
-# trace see them as the slice's do. Rails that the abstract puts 24 nm from a signal pin start
-# 40 nm from it, as M4 needs.
-export ADDITIONAL_GDS = $(LEVEL_BUILD)/register_files.gds
+# The register files' layout is merged by the integrator: the slice GDS leaves their cells empty,
+# and the sign-off takes them as black boxes drawn from their abstracts.
+export GDS_ALLOW_EMPTY = fakeregfile_.*
 
 # Timing corners, register files in both
 export CORNERS = slow fast
@@ -37,6 +35,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/crb_slice/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/crb_slice/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export PDN_TCL = $(PROJECT_ROOT)/flow/crb_slice/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/crb_slice/pdn_pads.tcl
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
