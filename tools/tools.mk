@@ -14,6 +14,9 @@ LAYOUT_TOOL = OPENROAD_EXE=$(LAYPNR)
 # Layout script: $(call layout_script,SCRIPT,LOG)
 layout_script = $(LAYPNR) -threads 4 -no_splash -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 
+# Timing reading of the layout tool for the project's own analyses, as the sign-off's timer reads
+TIMING_READING = $(CURDIR)/tools/timing_reading.tcl
+
 # Messages of the layout tool that mean a constraint named nothing
 UNMATCHED_MESSAGES = STA-[0-9]+\] .*(not found|does nothing)
 
