@@ -5,8 +5,8 @@ create_clock -name core_clk -period 1000 [get_ports clk]
 set port_clock core_clk
 
 # Test controls
-# test_mode and scan_en stay free here, unlike in the sign-off modes, so that the layout times the
-# shift paths from each scan flop to the next and repairs their hold.
+# test_mode and scan_en stay free here, as scan_en does in the shift mode, so that the layout times the
+# shift paths from each scan flop to the next, and the capture paths, at 1 GHz and repairs their hold.
 
 source constraints/crb_slice.common.sdc
 

@@ -4,6 +4,11 @@
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Clock slew
+# One target for every pin of the clock tree, the slices' clock pins included, at every corner: the
+# sign-off's limit on clock pins at the typical corner, which the tree meets at the slow corner too.
+set_max_transition -clock_path 60 [all_clocks]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

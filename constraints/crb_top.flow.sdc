@@ -9,7 +9,7 @@ set register_clock reg_clk
 # Test controls
 # Scan test is off, so the clock mux passes reg_clk to the register port.
 set_case_analysis 0 [get_ports test_mode]
-# scan_en is left free here, unlike in the sign-off modes, so that the repairs see the shift paths
+# scan_en is left free here, as in the shift mode, so that the repairs see the shift paths
 # through the scan inputs and lockup latches and pad them for hold.
 
 source constraints/crb_top.common.sdc

@@ -9,9 +9,13 @@ set register_clock shift_clk
 # Scan test holds for the whole shift, so the clock mux passes clk to the register port and every
 # chain shifts on shift_clk.
 set_case_analysis 1 [get_ports test_mode]
-# The chains shift on every edge.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free: it is high while the chains shift and low for the capture cycle, which runs the
+# functional paths on the shift clock, the register port's through the clock mux. Both are timed here.
 # The tester holds reg_clk low through the shift, since the clock mux takes clk.
 set_case_analysis 0 [get_ports reg_clk]
 
 source constraints/crb_top.common.sdc
+
+# Scan enable, with the scan ports' budget
+set_input_delay {*}$lane_edge -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$lane_edge -min 0 [get_ports scan_en]

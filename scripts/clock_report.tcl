@@ -15,18 +15,15 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef $::env(CLOCK_SPEF)
 
-# Hold the clock pins to 60 ps at the typical corner, or to a limit given for the run.
-# A tighter limit in CLOCK_SLEW_LIMIT (ps) is how the report is shown to fail.
-set limit ""
-if {$corner eq "typical"} {
-    set limit 60
+# Hold every pin of the tree to the constraints' clock slew target, given in CLOCK_SLEW_LIMIT (ps)
+# from the same constraints, and to the Liberty's limits. A tighter CLOCK_SLEW_LIMIT is how the
+# report is shown to fail.
+set limit $::env(CLOCK_SLEW_LIMIT)
+if {![string is double -strict $limit]} {
+    puts "Clock tree: no clock slew target was given"
+    exit 1
 }
-if {[info exists ::env(CLOCK_SLEW_LIMIT)]} {
-    set limit $::env(CLOCK_SLEW_LIMIT)
-}
-if {$limit ne ""} {
-    set_max_transition $limit -clock_path [all_clocks]
-}
+set_max_transition $limit -clock_path [all_clocks]
 
 # Walk the tree from the clock port through its buffers and inverters
 set block [ord::get_db_block]
@@ -35,6 +32,7 @@ set tree_nets {}
 set tree_pins {}
 set sinks {}
 set macro_pins {}
+set driver_pins {}
 while {[llength $nets] > 0} {
     set net [lindex $nets 0]
     set nets [lrange $nets 1 end]
@@ -42,12 +40,14 @@ while {[llength $nets] > 0} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        set name [$inst getName]/[[$iterm getMTerm] getName]
+        set name_base [$inst getName]
+        set name $name_base/[[$iterm getMTerm] getName]
         lappend tree_pins $name
         if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]
+                    lappend driver_pins $name_base/[[$output getMTerm] getName]
                 }
             }
         } else {
@@ -60,9 +60,9 @@ while {[llength $nets] > 0} {
 }
 puts "Clock tree: [llength $tree_nets] nets, [llength $tree_pins] pins, [llength $sinks] sinks"
 
-# Measure slew at every pin of the tree and the insertion delay at every sink
+# Measure slew at every pin of the tree, inputs and buffer outputs, and the insertion delay at every sink
 set channel [open $out w]
-puts $channel "corner $corner"
+puts $channel "corner $corner, constraints $::env(CLOCK_SDC)"
 puts $channel [format "%-70s %8s %8s" pin "slew ps" "delay ps"]
 set worst_slew 0
 set worst_pin ""
@@ -86,6 +86,15 @@ foreach name $tree_pins {
         puts $channel [format "%-70s %8.1f %8s" $name $slew ""]
     }
 }
+foreach name $driver_pins {
+    set pin [get_pins $name]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $name
+    }
+    puts $channel [format "%-70s %8.1f %8s" $name $slew ""]
+}
 set earliest [tcl::mathfunc::min {*}$delays]
 set latest [tcl::mathfunc::max {*}$delays]
 set mean [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
@@ -95,7 +104,14 @@ set register_skew [expr {[tcl::mathfunc::max {*}$register_delays] - [tcl::mathfu
 set violations 0
 foreach net_name $tree_nets {
     with_output_to_variable text [list report_check_types -max_slew -max_count 1000 -net [get_nets $net_name]]
-    incr violations [regexp -all {VIOLATED} $text]
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line]} {
+            incr violations
+            if {$violations <= 10} {
+                puts "Clock tree $corner: over the limit: [string trim $line]"
+            }
+        }
+    }
 }
 
 # Write the summary at the end of the report and on the console
@@ -103,7 +119,7 @@ set summary [list \
     [format "insertion delay %.1f to %.1f ps, mean %.1f ps, at %d sinks" $earliest $latest $mean [llength $delays]] \
     [format "skew %.1f ps at all sinks, %.1f ps at the registers" [expr {$latest - $earliest}] $register_skew] \
     [format "worst slew %.1f ps at %s" $worst_slew $worst_pin] \
-    "slew limit [expr {$limit eq "" ? "of the Liberty and the constraints" : "$limit ps and those of the Liberty and the constraints"}]" \
+    "slew limit $limit ps and those of the Liberty" \
     "pins over the limit $violations"]
 foreach line $summary {
     puts $channel $line

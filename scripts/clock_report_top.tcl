@@ -5,7 +5,7 @@ set tap_skew_limit $::env(TAP_SKEW_LIMIT)
 set spread_limit $::env(PORT_SPREAD_LIMIT)
 set slew_limit $::env(CLOCK_SLEW_LIMIT)
 set misses 0
-puts "Clock report of crb_top at the $corner corner"
+puts "Clock report of crb_top at the $corner corner, constraints $::env(CLOCK_SDC)"
 
 # Load the design at one corner, with the tree propagated
 foreach lib $::env(CLOCK_LIBS) {

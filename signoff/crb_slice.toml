@@ -73,6 +73,14 @@ output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan_en is free in the shift mode, where it selects shift or capture, with the other inputs' budget
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 0.40]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "rst_n"
 input_ns = [0.0, 0.40]

@@ -111,6 +111,14 @@ input_pct = [0, 20]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# scan_en is free in the shift mode, where it selects shift or capture, with the scan ports' budget
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_pct = [0, 20]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0, 20]

@@ -17,8 +17,10 @@ foreach inst [$block getInsts] {
 
 # Give each register file a buffer of its own beside the leaf buffer nearest to it, on the same
 # parent net, so that it is clocked with the flops around it. Its two clock pins would slow the
-# edges of every flop on a shared leaf past the 60 ps that the sign-off allows at typical.
-set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# edges of every flop on a shared leaf past the 60 ps that the sign-off allows at typical. The two
+# pins take 25 fF each: a BUFx12 left 66 to 68 ps at its output at the slow corner, over the clock
+# slew target of the constraints, so the buffer is a BUFx16f.
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set register_files {}
 foreach entry $::register_file_clocks {
     lassign $entry inst_name pin

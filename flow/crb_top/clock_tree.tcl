@@ -94,8 +94,10 @@ foreach side {west east} branch_x [list $branch_west $branch_east] pair {{0 1} {
     set net [clock_buffer clock_repeat_$side $repeat_x $spine_y $centre_net $master]
     set branch_net [clock_buffer clock_branch_$side $branch_x $spine_y $net $master]
     if {$side eq "west"} {
+        # A BUFx12f: a BUFx4 left 65 ps of slew at the mux's clk pin at the slow corner, over the
+        # clock slew target of the constraints.
         set mux_feed [clock_buffer clock_register_tap $branch_x $trunk_y $branch_net \
-            [$db findMaster BUFx4_ASAP7_75t_L]]
+            [$db findMaster BUFx12f_ASAP7_75t_L]]
     }
     foreach column $pair {
         lappend tap_nets [clock_buffer clock_tap_$column [lindex $column_x $column] $spine_y $branch_net]
