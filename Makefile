@@ -180,17 +180,26 @@ chain-map-slice: $(SLICE)/route.done
 shift-slice: $(SLICE)/route.done
 	$(PYTHON) scripts/shift_sim.py $(SLICE_RESULTS)/6_final.v --top crb_slice --out $(SLICE)/shift
 
-# Clock tree report of the routed slice, one corner a session: $(call slice_clock_report,CORNER,LIBS)
-slice_clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(2)' CLOCK_DB=$(SLICE_RESULTS)/6_final.odb \
-	CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef CLOCK_SDC=constraints/crb_slice.func.sdc \
-	CLOCK_OUT=$(SLICE)/clock/$(1).rpt $(call layout_script,scripts/clock_report.tcl,$(SLICE)/clock/$(1).log)
+# Clock tree reports of the routed slice, one mode and corner a session:
+# $(call slice_clock_report,MODE,CORNER,LIBS). Every pin of the tree is held to the one slew target
+# that the constraints set (set_max_transition -clock_path), and to the Liberty's limits.
+CORNER_LIBS_slow = $(SLOW_LIBS)
+CORNER_LIBS_typical = $(TYPICAL_LIBS)
+CORNER_LIBS_fast = $(FAST_LIBS)
+CLOCK_MODES = func shift mbist
+CLOCK_CORNERS = slow typical fast
+clock_slew_target = $(shell sed -n 's/^set_max_transition -clock_path \([0-9.]*\) .*/\1/p' constraints/$(1).common.sdc)
+slice_clock_report = CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" CLOCK_DB=$(SLICE_RESULTS)/6_final.odb \
+	CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef CLOCK_SDC=constraints/crb_slice.$(1).sdc \
+	CLOCK_SLEW_LIMIT=$(or $(CLOCK_SLEW_LIMIT),$(call clock_slew_target,crb_slice)) \
+	CLOCK_OUT=$(SLICE)/clock/$(1)_$(2).rpt $(call layout_script,scripts/clock_report.tcl,$(SLICE)/clock/$(1)_$(2).log)
 
 clock-report-slice: $(SLICE)/route.done
-	mkdir -p $(SLICE)/clock
-	$(call slice_clock_report,slow,$(SLOW_LIBS))
-	$(call slice_clock_report,typical,$(TYPICAL_LIBS))
-	$(call slice_clock_report,fast,$(FAST_LIBS))
-	cat $(SLICE)/clock/slow.rpt $(SLICE)/clock/typical.rpt $(SLICE)/clock/fast.rpt
+	@mkdir -p $(SLICE)/clock
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+		case $$corner in slow) libs='$(SLOW_LIBS)';; typical) libs='$(TYPICAL_LIBS)';; fast) libs='$(FAST_LIBS)';; esac; \
+		( $(call slice_clock_report,$${mode},$${corner},$$libs) ) || status=1; \
+		echo "== $$mode $$corner"; tail -5 $(SLICE)/clock/$${mode}_$${corner}.rpt; done; done; exit $$status
 
 # Slice views for the top from the routed slice, one corner a session: $(call slice_view,CORNER,LIBS)
 slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_DESIGN=crb_slice VIEW_OUT=$(SLICE)/views TIMING_VIEW=1 \
@@ -310,38 +319,47 @@ $(SLICE_GDS):
 
 gds-top: $(TOP_RESULTS)/6_final.gds
 
-# Clock report of the top, one corner a session: taps, slice clock pins, lane port register spread
-# and the slew at every clock pin. The slew limit is the sign-off's 60 ps at typical and the
-# libraries' 320 ps at the other corners. CLOCK_STAGE=4_cts reports the placed tree of the routed run.
+# Clock reports of the top, one mode and corner a session: taps, slice clock pins, lane port register
+# spread and the slew at every clock pin, held to the constraints' one clock slew target.
+# CLOCK_STAGE=4_cts reports the placed tree of the routed run.
 CLOCK_STAGE ?= 6_final
-top_clock_report = CLOCK_CORNER=$(1) CLOCK_LIBS='$(2)' CLOCK_SLEW_LIMIT=$(3) \
+top_clock_report = CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" \
+	CLOCK_SLEW_LIMIT=$(or $(CLOCK_SLEW_LIMIT),$(call clock_slew_target,crb_top)) \
 	TAP_SKEW_LIMIT=$(or $(TAP_SKEW_LIMIT),10) PORT_SPREAD_LIMIT=$(or $(PORT_SPREAD_LIMIT),30) \
 	CLOCK_DB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(TOP_RESULTS)/$(CLOCK_STAGE).spef \
-	CLOCK_SDC=constraints/crb_top.func.sdc \
-	$(call layout_script,scripts/clock_report_top.tcl,$(TOP)/clock/$(1).log)
+	CLOCK_SDC=constraints/crb_top.$(1).sdc \
+	$(call layout_script,scripts/clock_report_top.tcl,$(TOP)/clock/$(1)_$(2).log)
 
 clock-report-top: $(TOP)/route.done
 	@mkdir -p $(TOP)/clock
-	@status=0; \
-	( $(call top_clock_report,slow,$(SLOW_LIBS) $(SLICE)/views/crb_slice_slow.lib,320) ) || status=1; \
-	( $(call top_clock_report,typical,$(TYPICAL_LIBS) $(SLICE)/views/crb_slice_typical.lib,60) ) || status=1; \
-	( $(call top_clock_report,fast,$(FAST_LIBS) $(SLICE)/views/crb_slice_fast.lib,320) ) || status=1; \
-	grep -h -E '^(Clock report|tap|skew|slice|spread|slew|Lane|PASS|FAIL)' $(TOP)/clock/slow.log \
-		$(TOP)/clock/typical.log $(TOP)/clock/fast.log; exit $$status
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+		case $$corner in slow) libs='$(SLOW_LIBS)';; typical) libs='$(TYPICAL_LIBS)';; fast) libs='$(FAST_LIBS)';; esac; \
+		( $(call top_clock_report,$${mode},$${corner},$$libs $(SLICE)/views/crb_slice_$${corner}.lib) ) || status=1; \
+		echo "== $$mode $$corner"; grep -h -E '^(tap|skew|slice|spread|slew|Clock network|PASS|FAIL)' \
+			$(TOP)/clock/$${mode}_$${corner}.log; done; done; exit $$status
 
-# Flat timing of both levels from their final netlists and extracted parasitics, one mode and corner
-# a session. The kit has one set of extraction rules, so both corners read the same parasitics.
+# Flat timing of both levels from their final netlists, one mode and corner a session, with the
+# parasitics that the sign-off extracted from each level (the slow set at the slow corner, the fast
+# one at the fast corner), so that its runs of both levels must come first. The slice's own worst
+# register paths, timed alone, are compared with the same paths in each slice read flat.
 SLICE_FINAL = $(SLICE_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
+FLAT_AGREEMENT_PS ?= 5
+SLICE_PATH_COUNT ?= 20
+signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP)/flat \
-	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
-	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(SLICE_FINAL).spef \
+	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(call signoff_spef,crb_top,$(2)) \
 	REFERENCE_LIBS='$(3) $(SLICE)/views/crb_slice_$(2).lib' REFERENCE_OUT=$(TOP)/flat/reference_$(1)_$(2).tcl \
-	FLAT_REFERENCE=$(TOP)/flat/reference_$(1)_$(2).tcl \
 	$(call layout_script,scripts/port_reference.tcl,$(TOP)/flat/reference_$(1)_$(2).log) && \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP)/flat \
-	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(TOP_FINAL).spef \
-	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(SLICE_FINAL).spef FLAT_REFERENCE=$(TOP)/flat/reference_$(1)_$(2).tcl \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' TIMING_READING=$(TIMING_READING) \
+	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(call signoff_spef,crb_slice,$(2)) \
+	SLICE_PATH_COUNT=$(SLICE_PATH_COUNT) SLICE_PATHS_OUT=$(TOP)/flat/slice_paths_$(1)_$(2).txt \
+	$(call layout_script,scripts/slice_paths.tcl,$(TOP)/flat/slice_paths_$(1)_$(2).log) && \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP)/flat TIMING_READING=$(TIMING_READING) \
+	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(call signoff_spef,crb_top,$(2)) \
+	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(call signoff_spef,crb_slice,$(2)) \
+	FLAT_REFERENCE=$(TOP)/flat/reference_$(1)_$(2).tcl FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
+	SLICE_PATHS=$(TOP)/flat/slice_paths_$(1)_$(2).txt \
 	$(call layout_script,scripts/flat_timing.tcl,$(TOP)/flat/$(1)_$(2).log)
 
 flat-timing: $(TOP)/route.done
@@ -350,7 +368,7 @@ flat-timing: $(TOP)/route.done
 		( $(call flat_session,$${mode},slow,$(SLOW_LIBS)) ) || status=1; \
 		( $(call flat_session,$${mode},fast,$(FAST_LIBS)) ) || status=1; \
 	done; \
-	grep -h -E '^(setup|hold|MISS|PASS)' $(TOP)/flat/*.log; exit $$status
+	grep -h -E '^(setup|hold|slice paths|MISS|PASS)' $(TOP)/flat/*.log; exit $$status
 
 # Scan chain map and shift simulation of the stitched top with its routed slices. The top is taken
 # as stitched, ahead of its hold repair, whose chains of up to a dozen buffers at a scan input the

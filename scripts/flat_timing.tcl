@@ -7,6 +7,9 @@ file mkdir $out
 set report $out/${mode}_$corner.rpt
 puts "Flat timing of crb_top in $mode at the $corner corner"
 
+# Time as the sign-off does, the inputs of each gate one by one
+source $::env(TIMING_READING)
+
 # Read the corner's cells and both final netlists, and link the top through the slice netlist
 foreach lib $::env(FLAT_LIBS) {
     read_liberty $lib
@@ -17,7 +20,7 @@ link_design crb_top
 set slices [lsort -dictionary [lmap cell [get_cells u_slice_*] {get_full_name $cell}]]
 puts "Linked crb_top with [llength $slices] slices read flat"
 
-# Annotate each level with its own extracted parasitics, each slice at its instance
+# Annotate each level with the parasitics that the sign-off extracted from it, each slice at its instance
 read_spef $::env(TOP_SPEF)
 foreach slice $slices {
     read_spef -path $slice $::env(SLICE_SPEF)
@@ -50,9 +53,51 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_b
     -fields {slew capacitance fanout} >> $report
 puts "Worst paths in $report"
 
+# Compare the slice's own worst register paths with the same paths in each slice read flat
+set limit $::env(FLAT_AGREEMENT_PS)
+set compared 0
+set widest 0
+set widest_line ""
+set channel [open $::env(SLICE_PATHS)]
+while {[gets $channel line] >= 0} {
+    lassign $line check start_name end_name alone
+    set start [string map {[ \\[ ] \\]} $start_name]
+    set end [string map {[ \\[ ] \\]} $end_name]
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    foreach slice $slices {
+        set paths [find_timing_paths -path_delay $delay -from [get_cells $slice/$start] -to [get_pins $slice/$end]]
+        if {[llength $paths] == 0} {
+            puts "MISS: no $check path from $slice/$start to $slice/$end read flat"
+            incr misses
+            continue
+        }
+        set flat [get_property [lindex $paths 0] slack]
+        set difference [expr {abs($flat - $alone)}]
+        incr compared
+        if {$difference >= $widest} {
+            set widest $difference
+            set widest_line [format "%s %s/%s -> %s: alone %.1f ps, flat %.1f ps" $check $slice $start_name $end_name $alone $flat]
+        }
+    }
+}
+close $channel
+set line [format "slice paths: %d compared, the widest difference %.1f ps (limit %s ps), %s" \
+    $compared $widest $limit $widest_line]
+puts $line
+set report_channel [open $report a]
+puts $report_channel $line
+close $report_channel
+if {$compared == 0} {
+    puts "MISS: no slice path was compared"
+    incr misses
+} elseif {$widest > $limit} {
+    puts "MISS: the slice's own timing and flat timing differ by more than $limit ps"
+    incr misses
+}
+
 # Give the verdict
 if {$misses > 0} {
     puts "MISS: $misses checks fail in $mode at the $corner corner"
     exit 1
 }
-puts "PASS: setup and hold met in $mode at the $corner corner"
+puts "PASS: setup and hold met in $mode at the $corner corner, slice paths within $limit ps"
