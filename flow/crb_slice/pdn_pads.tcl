@@ -59,4 +59,95 @@ proc redraw_rail_pads {} {
     }
     puts "Redrew $count register-file rail vias with 0.072 um M4 pads"
 }
+
+# Where a strap crosses the end of a rail, its vias sit by the rail's end, and the kit's abstract puts
+# some signal pins 24 nm beyond that end. The router's wire into such a pin then stood 32 nm from the
+# via's M4 pad, under the 40 nm that M4 needs between line ends (32 markers at the top, inside the
+# register files' pins, run s11/top_drc). Vias whose M4 pad comes within 40 nm of a register file's
+# signal pin, beside it on the same track, are removed; the strap keeps its other vias.
+proc clear_pin_ends {} {
+    set block [ord::get_db_block]
+    set m4 [[ord::get_db_tech] findLayer M4]
+    set spacing [expr {round(0.040 * [$block getDbUnitsPerMicron])}]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach mpin [[$iterm getMTerm] getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[$box getTechLayer] ne $m4} {
+                        continue
+                    }
+                    set bbox [$iterm getBBox]
+                    lappend pins [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax]]
+                    break
+                }
+            }
+        }
+        set bbox [$inst getBBox]
+        lappend macros [list [$bbox xMin] [$bbox yMin] [$bbox xMax] [$bbox yMax] $pins]
+    }
+    set removed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} {
+                    continue
+                }
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL" || $via eq ""} {
+                    continue
+                }
+                lassign [$sbox getViaXY] x y
+                set pad ""
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] eq $m4} {
+                        set pad [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                    }
+                }
+                if {$pad eq ""} {
+                    continue
+                }
+                lassign $pad px0 py0 px1 py1
+                set near 0
+                foreach macro $macros {
+                    lassign $macro mx0 my0 mx1 my1 pins
+                    if {$px1 < $mx0 || $px0 > $mx1 || $py1 < $my0 || $py0 > $my1} {
+                        continue
+                    }
+                    foreach pin $pins {
+                        lassign $pin qx0 qy0 qx1 qy1
+                        if {$py1 <= $qy0 || $py0 >= $qy1} {
+                            continue
+                        }
+                        if {($qx0 >= $px1 && $qx0 - $px1 < $spacing) || ($px0 >= $qx1 && $px0 - $qx1 < $spacing)} {
+                            set near 1
+                            break
+                        }
+                    }
+                    if {$near} {
+                        break
+                    }
+                }
+                if {$near} {
+                    odb::dbSBox_destroy $sbox
+                    incr removed
+                }
+            }
+        }
+    }
+    puts "Removed $removed grid vias within 40 nm of a register file's signal pin"
+}
+
 redraw_rail_pads
+clear_pin_ends
