@@ -442,6 +442,24 @@ check-cell-report-cases:
 		if $(PYTHON) scripts/cell_report.py $$case --top crb_slice; then echo "$$case passed, but should fail"; exit 1; fi; \
 	done
 
+# The top's DRC markers of the given rules, placed in the slices' register files: each must lie inside
+# a register file's pin on its own layer. DRC_MARKERS names the marker list of a top sign-off run.
+DRC_MARKERS ?= $(BUILD)/signoff/crb_top/drc/violations.txt
+DRC_MARKER_RULES ?= M4.S.2
+drc_markers = $(PYTHON) scripts/drc_markers.py --violations $(1) --rules $(DRC_MARKER_RULES) \
+	--top-def $(TOP_RESULTS)/6_final.def --slice-def $(SLICE_RESULTS)/6_final.def \
+	--slice-lef $(SLICE)/views/crb_slice.lef --macro-lef $(MACRO_LEFS)
+
+drc-markers: $(TOP)/route.done
+	$(call drc_markers,$(DRC_MARKERS)) --out $(TOP)/drc_markers.txt
+
+# The placement must refuse a marker outside every pin (four markers of run s11/top_drc and one
+# made up, outside any register file)
+check-drc-markers-cases: $(TOP)/route.done
+	@echo "Expecting tests/cases/drc_markers_outside.txt to fail"
+	@if $(call drc_markers,tests/cases/drc_markers_outside.txt); then \
+		echo "tests/cases/drc_markers_outside.txt passed, but should fail"; exit 1; fi
+
 # Early sign-off: the slice on its placed DEF, the top on its synthesized netlist
 early-slice: $(SLICE)/place.done
 	signoff run signoff/crb_slice.toml --early $(SLICE)/placed/placed.def -j 4
