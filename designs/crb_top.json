@@ -76,6 +76,7 @@
       "+test=aid",
       "+test=sweep",
       "+test=peak",
+      "+test=handover",
       "+test=resets",
       "+test=registers"
     ],

@@ -800,6 +800,63 @@ module crb_tb;
       sweep_plateau(lane, slot);
   endfunction
 
+  // Handover of an aided carrier that is claimed again at once (settle count 0): it leaves its sweep
+  // step for one symbol, turning at the group frequency, and is then held at the first step
+  bit  handover_watch[8][32] = '{default: '{default: 0}};
+  int  handover_state[8][32] = '{default: '{default: 0}};
+  int  handover_length[8][32] = '{default: '{default: 0}};
+  int  handover_count[8][32] = '{default: '{default: 0}};
+  real handover_group[8][32] = '{default: '{default: 0}};
+  real handover_between[8][32] = '{default: '{default: 0}};
+
+  localparam int HANDOVER_WAIT = 0;
+  localparam int HANDOVER_ARMED = 1;
+  localparam int HANDOVER_BETWEEN = 2;
+
+  function automatic bit near(real value, real target);
+    return wrap_cycle(value - target) < 0.004 && wrap_cycle(value - target) > -0.004;
+  endfunction
+
+  // Rotation of a carrier held at one of the sweep steps of its slice
+  function automatic bit at_step(int lane, int slot, real delta, int first_step, int last_step);
+    for (int step = first_step; step <= last_step; step++)
+      if (near(delta, carrier_freq[lane][slot] - sweep_start_freq[lane] - step * sweep_size[lane]))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void handover_follow(int lane, int slot, real delta);
+    case (handover_state[lane][slot])
+      HANDOVER_WAIT:
+        if (watch_run_length[lane][slot] >= fft_points - 2 && at_step(lane, slot, delta, 0, sweep_steps[lane] - 1))
+          handover_state[lane][slot] = HANDOVER_ARMED;
+      HANDOVER_ARMED:
+        if (!at_step(lane, slot, delta, 0, sweep_steps[lane] - 1)) begin
+          handover_state[lane][slot] = HANDOVER_BETWEEN;
+          handover_length[lane][slot] = 1;
+          handover_between[lane][slot] = delta;
+        end
+      HANDOVER_BETWEEN:
+        if (at_step(lane, slot, delta, 0, 0) || handover_length[lane][slot] >= 8) begin
+          handover_state[lane][slot] = HANDOVER_WAIT;
+          handover_count[lane][slot]++;
+          $display("cycle %0d: lane %0d slot %0d left its sweep step for %0d symbol(s) at %0.4f cycle per symbol",
+                   cycle, lane, slot, handover_length[lane][slot],
+                   carrier_freq[lane][slot] - handover_between[lane][slot]);
+          if (handover_length[lane][slot] != 1)
+            fail($sformatf("lane %0d slot %0d took %0d symbols from its aid seed to the first sweep step, expected 1",
+                           lane, slot, handover_length[lane][slot]));
+          else if (!near(handover_between[lane][slot], carrier_freq[lane][slot] - handover_group[lane][slot]))
+            fail($sformatf("lane %0d slot %0d turned at %0.4f cycle per symbol between two sweeps, not at its group's %0.4f",
+                           lane, slot, carrier_freq[lane][slot] - handover_between[lane][slot],
+                           handover_group[lane][slot]));
+        end else begin
+          handover_length[lane][slot]++;
+        end
+      default: ;
+    endcase
+  endfunction
+
   function automatic void watch_output(int lane, int slot, int out_i, int out_q, int data, bit lock);
     real rotation, delta;
     rotation = $atan2($itor(out_q), $itor(out_i)) / 6.28318530717958647692
@@ -815,6 +872,8 @@ module crb_tb;
         watch_run_length[lane][slot] = 1;
         watch_run_delta[lane][slot] = delta;
       end
+      if (handover_watch[lane][slot])
+        handover_follow(lane, slot, delta);
       if (lock && watch_locked[lane][slot]) begin
         watch_locked_symbols[lane][slot]++;
         if (delta > 0.03 || delta < -0.03) begin
@@ -1022,6 +1081,10 @@ module crb_tb;
     repeat (count) @(posedge clk);
   endtask
 
+  // Writes raised while the resets are still asserted, so that the first is carried out as soon as
+  // the core has initialized; each entry is {address, data}
+  logic [43:0] start_writes[$];
+
   // Reset at the start of a run, then read ID for the FFT size
   task automatic start_run(int core_cycles, int reg_cycles);
     logic [31:0] id;
@@ -1034,6 +1097,9 @@ module crb_tb;
         sweep_watch[lane][slot] = 1'b0;
         sweep_last[lane][slot] = -1;
         sweep_seen[lane][slot] = 0;
+        handover_watch[lane][slot] = 1'b0;
+        handover_state[lane][slot] = HANDOVER_WAIT;
+        handover_count[lane][slot] = 0;
       end
     end
     carriers_off();
@@ -1060,6 +1126,9 @@ module crb_tb;
         checks_on = 1'b1;
       end
     join
+    foreach (start_writes[index])
+      reg_write32(start_writes[index][43:32], start_writes[index][31:0]);
+    start_writes = {};
     reg_read32(ADDR_ID, id);
     if (id[31:16] != 16'h4352 || id[15:8] != 8'd1)
       fail($sformatf("ID reads 0x%08h", id));
@@ -1090,7 +1159,8 @@ module crb_tb;
       test_name = "workload";
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
     if (!run_is("workload") && !run_is("partial") && !run_is("corners") && !run_is("march") && !run_is("acquire") &&
-        !run_is("aid") && !run_is("resets") && !run_is("registers") && !run_is("sweep") && !run_is("peak")) begin
+        !run_is("aid") && !run_is("resets") && !run_is("registers") && !run_is("sweep") && !run_is("peak") &&
+        !run_is("handover")) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1133,6 +1203,11 @@ module crb_tb;
 
   initial if (run_is("sweep")) begin
     run_sweep();
+    finish_run();
+  end
+
+  initial if (run_is("handover")) begin
+    run_handover();
     finish_run();
   end
 

@@ -802,6 +802,124 @@
     expect_lock_status(0, members0 | 32'h1, "aid: group 7");
   endtask
 
+  // Aided carriers handed straight back to the searcher
+
+  localparam int HANDOVER_FILLERS = 6;
+  localparam int HANDOVER_MEMBERS = 10;
+  localparam int HANDOVER_REPORTS = 6;
+  localparam int HANDOVER_TIMEOUT = 300;
+
+  // The first report is placed so that in slice 1 the aid seed of the member in the last position
+  // arrives while its block is in the engine, and lands before the block has left it
+  localparam int HANDOVER_DELAY = 90;
+
+  // Wait until every member is armed (reports < 0) or has been handed over the given number of times
+  task automatic handover_wait(int reports, int limit, string what, output bit done);
+    int waited, open_count;
+    waited = 0;
+    do begin
+      wait_cycles(100);
+      waited += 100;
+      open_count = 0;
+      for (int lane = 1; lane < 8; lane++)
+        for (int slot = HANDOVER_FILLERS; slot < HANDOVER_FILLERS + HANDOVER_MEMBERS; slot++)
+          if ((reports < 0) ? (handover_state[lane][slot] != HANDOVER_ARMED)
+                            : (handover_count[lane][slot] < reports))
+            open_count++;
+    end while (open_count > 0 && waited < limit);
+    done = (open_count == 0);
+    if (!done)
+      fail($sformatf("handover: %0d members %s", open_count, what));
+  endtask
+
+  task automatic run_handover();
+    real first, size;
+    logic [31:0] slots;
+    bit done;
+
+    watchdog_cycles = 60000;
+    start_run(16, 4);
+    for (int word = 0; word < 32; word++)
+      aid_map_image[word] = 0;
+
+    // Slices 1 to 7: silent fillers take the low positions, so that the ten QPSK members of group 1
+    // that follow hold the top ones. No settle count after a seed.
+    first = -0.09375;
+    size = 0.0625;
+    slots = (32'h1 << (HANDOVER_FILLERS + HANDOVER_MEMBERS)) - 1;
+    for (int lane = 1; lane < 8; lane++) begin
+      lane_schedule(lane, 0, HANDOVER_FILLERS + HANDOVER_MEMBERS, 19 + 2 * lane);
+      for (int slot = 0; slot < HANDOVER_FILLERS; slot++) begin
+        carrier(lane, slot, 1'b1, 0.0, 1400 + 32 * lane + slot);
+        carrier_amplitude[lane][slot] = 0.0;
+      end
+      for (int slot = HANDOVER_FILLERS; slot < HANDOVER_FILLERS + HANDOVER_MEMBERS; slot++) begin
+        carrier(lane, slot, 1'b1, 0.0, 1500 + 32 * lane + slot);
+        aid_map_set(lane, slot, 1);
+        watch(lane, slot, 1'b0);
+        handover_watch[lane][slot] = 1'b1;
+        handover_group[lane][slot] = 0.0;
+      end
+      sweep_start_freq[lane] = first;
+      sweep_size[lane] = size;
+      sweep_steps[lane] = 4;
+      slice_write(lane, SLOT_ENABLE, slots);
+      slice_write(lane, SLOT_QPSK, slots);
+      slice_write(lane, SEARCH_TIMEOUT, HANDOVER_TIMEOUT);
+      searcher_setup(lane, first, size, 4, 1, 32'hFFFF_FFFF);
+      slice_write(lane, LOCK_COUNT, 32'h0000_0010);
+      claim_exact(lane);
+    end
+
+    // Slice 0 reports group 1 from one new carrier a report, which its loop locks alone. The later
+    // reporters are members as well and take the aid seeds of the earlier reports.
+    model_drop(0);
+    lane_schedule(0, 0, HANDOVER_REPORTS, 10);
+    slice_write(0, SLOT_ENABLE, (32'h1 << HANDOVER_REPORTS) - 1);
+    slice_write(0, SLOT_QPSK, (32'h1 << HANDOVER_REPORTS) - 1);
+    for (int slot = 0; slot < HANDOVER_REPORTS; slot++)
+      aid_map_set(0, slot, 1);
+    aid_map_write();
+    reg_write32(ADDR_CONTROL, 32'h1);
+    lanes_start();
+    $display("cycle %0d: handover: %0d fillers and %0d members searched in each of slices 1 to 7", cycle,
+             HANDOVER_FILLERS, HANDOVER_MEMBERS);
+
+    // Every position busy, then the fillers stop and time out, which leaves free positions below
+    wait_cycles(600);
+    for (int lane = 1; lane < 8; lane++) begin
+      reg_read32(slice_addr(lane, SEARCH_STATUS), slots);
+      if (slots[15:0] != 16'hFFFF)
+        fail($sformatf("handover: slice %0d SEARCH_STATUS 0x%08h with 16 carriers searched", lane, slots));
+    end
+    handover_wait(-1, 5000, "never searched a full step", done);
+    if (!done) return;
+    for (int lane = 1; lane < 8; lane++)
+      for (int slot = 0; slot < HANDOVER_FILLERS; slot++)
+        carrier_on[lane][slot] = 1'b0;
+    wait_cycles(HANDOVER_TIMEOUT + 200);
+    for (int lane = 1; lane < 8; lane++) begin
+      reg_read32(slice_addr(lane, SEARCH_STATUS), slots);
+      if (slots[15:0] != 16'hFFC0)
+        fail($sformatf("handover: slice %0d SEARCH_STATUS 0x%08h after the fillers stopped", lane, slots));
+    end
+
+    // Each report reaches the members 80 cycles later in their search than the one before. Every
+    // member is aided once a report and claimed again at the aid seed's own write-back.
+    for (int report = 1; report <= HANDOVER_REPORTS; report++) begin
+      handover_wait(-1, 5000, "never searched a full step", done);
+      if (!done) return;
+      wait_cycles(HANDOVER_DELAY + 80 * report);
+      carrier(0, report - 1, 1'b1, 0.0, 1490 + report);
+      watch(0, report - 1, 1'b1);
+      $display("cycle %0d: handover: reporter %0d of group 1 starts", cycle, report);
+      wait_locked('{0}, '{report - 1}, 5000, "handover: reporter locked");
+      handover_wait(report, 5000, "not handed back to the searcher after the report", done);
+      if (!done) return;
+    end
+    expect_freq(1, 0.0, "handover");
+  endtask
+
   // Peak of the first block against the threshold, to the unit
 
   localparam int PEAK_PERIOD = 40;
@@ -886,6 +1004,11 @@
     return (index < 13) ? index : 14 + index;
   endfunction
 
+  // Dwell of two blocks in slices 1, 3 and 7; lane 5 is left at one because of its slow slot
+  function automatic int sweep_dwell(int lane);
+    return (lane == 1 || lane == 3 || lane == 7) ? 2 : 1;
+  endfunction
+
   task automatic run_sweep();
     int lane_list[$], slot_list[$], slot, whole_bins, short_count;
     real first, size, bin, freq;
@@ -927,7 +1050,7 @@
       slice_write(lane, SLOT_QPSK, qpsk_mask);
       if (lane == 0)
         slice_write(lane, SEARCH_TIMEOUT, 32'd30);
-      searcher_setup(lane, first, size, 4, (lane == 1) ? 2 : 1, 32'hFFFF_FFFF);
+      searcher_setup(lane, first, size, 4, sweep_dwell(lane), 32'hFFFF_FFFF);
       sweep_start_freq[lane] = first;
       sweep_size[lane] = size;
       sweep_steps[lane] = 4;
@@ -967,7 +1090,7 @@
       for (int slot = 0; slot < 32; slot++)
         sweep_watch[lane][slot] = 1'b0;
     for (int lane = 0; lane < 8; lane++)
-      slice_write(lane, SEARCH_THRESH, ((lane == 1) ? 2 : 1) * PEAK_PER_BLOCK);
+      slice_write(lane, SEARCH_THRESH, sweep_dwell(lane) * PEAK_PER_BLOCK);
     $display("cycle %0d: sweep: thresholds lowered", cycle);
     wait_locked(lane_list, slot_list, 40000, "sweep: all carriers locked");
     wait_cycles(1000);
@@ -1129,8 +1252,17 @@
 
     watchdog_cycles = 300000;
 
-    // Both resets at their minimum length from the random start state
+    // Both resets at their minimum length from the random start state. The aid map and the slots of
+    // slice 5 are set up at once: no group can be pending after reset, so no seed may reach them.
+    start_writes = '{{ADDR_AID_MAP + 12'd23, 32'hFEDC_BA98}, {slice_addr(5, SLOT_ENABLE), 32'hFF00_0000}};
     start_run(8, 3);
+    model_config(5, SLOT_ENABLE, 32'hFF00_0000);
+    for (int slot = 24; slot < 32; slot++)
+      carrier(5, slot, 1'b0, 0.002 * (slot - 27), 90 + slot);
+    lane_schedule(5, 24, 8, 10);
+    lanes_start();
+    $display("cycle %0d: resets: slice 5 slots 24 to 31 mapped to groups 8 to 15 right after reset", cycle);
+    wait_cycles(400);
     expect_config_lost("resets: after the first reset");
 
     full_traffic(0.003, 31);

@@ -1,0 +1,164 @@
+Surviving mutants of the top's testbench
+========================================
+
+The whole top run in ``build/signoff/crb_top`` caught 26 of 30 mutants over all
+modules and exactly 14 of 20 in control logic, the bar. This record gives each
+of its ten survivors, the check that now catches it or the reason that none
+can, and the counts after the bench was changed. The design was not changed.
+
+Commands
+--------
+
+All runs are from the top of the checkout::
+
+    signoff run signoff/crb_top.toml --only bench --out build/mut3/bench2 -j 4
+    signoff run signoff/crb_top.toml --only mutants --out build/mut3/m1 -j 4
+    signoff run signoff/crb_top.toml --only mutants --out build/mut3/m2 -j 4
+
+Each new check was first seen to fail on the mutated netlist of the earlier
+run (``mutated.v``, copied to ``build/mut3/mnet``), built with the changed
+bench and run with ``+signoff_mutant=N``. A mutant is placed in one instance,
+and in one element of a generated loop, so each check had to reach that
+instance. Slice 5's walker holds mutant 11 and position 15 of slice 1 holds
+mutant 98.
+
+Caught by new checks
+--------------------
+
+Mutant 11 keeps the aid table's pending bits through reset. While reset is
+held each walker still takes one group a cycle, so a reset of minimum length
+from the all-ones start state of the mutant check leaves groups 11 to 15
+pending, and their walks then seed any member slot. The ``resets`` run now
+writes the ``AID_MAP`` word of slots 24 to 31 of slice 5 and their enables as
+its first accesses, raised while the resets are asserted, and checks those
+slots against the loop model::
+
+    ERROR cycle 279: lane 5 slot 29: got lock 0 (344,-927), model gives lock 0 (507,-848) for input (347,-927)
+
+Mutant 29 holds the valid of FFT stage 1 in slice 3 at 1, so the engine
+reports a finished block every 16 cycles. With a dwell of one block, a
+decision that comes early on a running position has the same outcome as the
+real one. With a dwell of two, the extra report sends positions back to
+collecting before their dwell is over. The ``sweep`` run now uses a dwell of
+two blocks in slices 1, 3 and 7::
+
+    ERROR cycle 49871: sweep: all carriers locked: lane 3 slot 4 not locked after 40000 cycles
+
+Mutant 98 counts a cancelled position as holding its carrier. The new run
+``handover`` gives seven slices a settle count of 0, so that an aided member
+is claimable at its aid seed's own write-back. In the design the member is
+claimed there, so it leaves its sweep step for one symbol only, turning at
+the group frequency, and is then held at the first step. In the mutant, a
+member whose position was cancelled with a block in the engine is blocked by
+its own old position and is claimed one symbol later. Silent fillers take
+the low positions first, so that the members hold the top ones, and the first
+report is placed so that the last position of slice 1 is in the engine when
+its aid seed arrives::
+
+    ERROR cycle 9102: lane 1 slot 15 took 2 symbols from its aid seed to the first sweep step, expected 1
+
+Equivalent
+----------
+
+None of these changes an output under any input. The check's own proof did
+not finish on them within its time, so they stay survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - mutant
+     - reason
+   * - 10, ``done_position`` loaded when ``high_turn`` is low
+     - A pair of FFT outputs takes two cycles, so write cycles and high-turn
+       cycles alternate. The mutant loads ``write_position`` in the write
+       cycle of the last pair and the design in the high-turn cycle after it.
+       ``write_position`` does not change between the two, and
+       ``done_position`` is read only with ``done_valid`` in the next cycle.
+   * - 14, lock count saturation at 255
+     - A count that reaches the lock count locks the carrier and returns to 0,
+       and the lock count is at most 255, so a stored count is at most 254.
+       Contexts are cleared after reset and after MBIST.
+   * - 92, flush as the condition of ``slot``
+     - During a flush the mutant may load the slot of a free position. The
+       slot is read only while the position is not free, and a position leaves
+       the free state only through a claim, which loads the slot on the same
+       edge.
+   * - 95, bin-power read on odd outputs
+     - The odd read addresses the word of the even read one cycle earlier. No
+       write reaches that word in between, because the block writes it back
+       only after both reads and no other block in the engine belongs to the
+       same position. Its data arrive in a cycle in which the accumulation
+       does not use them.
+   * - 96, ``aid_lock_slot`` loaded in every cycle
+     - The slot is loaded with ``aid_lock_valid`` on the same edge whenever a
+       lock changes. The aid table and ``LOCK_STATUS`` use the slot only
+       together with that valid.
+   * - 107, symbol-memory read enable held high
+     - The macro then reads the held address in every cycle. The searcher uses
+       the read data only 3 cycles after each read request, and the macro's
+       output then comes from a read of the same address on the same edge in
+       both. The collar compares only march reads.
+
+Not caught
+----------
+
+Mutant 94 lets slice 4 accept an aid seed for a locked slot. Such a seed is
+normally taken by the slot's next symbol and discarded at e7, because the
+context says locked. It differs only when it arrives in the 3 cycles between
+the take at e6 of an update that unlocks the carrier and the write of that
+update at e8. It then stays pending and lands on the next symbol, while the
+design drops it at arrival. You cannot see the arrival cycle of an aid seed at
+the ports, and the documents do not give the latency from a lock report to the
+seed at a slice. A check written from them therefore cannot tell such a
+landing from a legal one that arrived a few cycles later, so the limit is
+listed in ``tb/README.rst``.
+
+Result
+------
+
+In ``build/mut3/m1`` mutant 28, which ``peak`` caught before, was first
+reached by ``handover``. The run went on waiting after its first errors and
+hung. The waits of that run are now bounded and end the run at the first
+timeout. The last run, on the final bench::
+
+    PASS  mutants      2 of 2 items passed, 966 s
+            note: survivor 10 (all): rtl/crb_bin_accum.sv:215: ...
+            note: survivor 14 (all): rtl/crb_lock_detector.sv:27: ...
+            note: survivor 92 (control): rtl/crb_searcher.sv:491: ...
+            note: survivor 94 (control): rtl/crb_seed_table.sv:44: ...
+            note: survivor 95 (control): rtl/crb_bin_accum.sv:112: ...
+            note: survivor 96 (control): rtl/crb_costas_loop.sv:374: ...
+            note: survivor 107 (control): rtl/crb_blk_mem.sv:96: ...
+
+Mutant 28 is caught there by ``handover`` without a hang, and mutants 11, 29
+and 98 by ``resets``, ``sweep`` and ``handover``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - survivors
+     - control logic
+     - survivors
+   * - ``build/signoff/crb_top``
+     - 26 of 30 (bar 26)
+     - 10, 11, 14, 29
+     - 14 of 20 (bar 14)
+     - 92, 94, 95, 96, 98, 107
+   * - ``build/mut3/m1``
+     - 28 of 30
+     - 10, 14
+     - 15 of 20
+     - 92, 94, 95, 96, 107
+   * - ``build/mut3/m2``
+     - 28 of 30
+     - 10, 14
+     - 15 of 20
+     - 92, 94, 95, 96, 107
+
+The bench has twelve runs. The sign-off's bench check passed 16 of 16 items
+(``build/mut3/bench2``), and its RTL simulation time went from 7.0 s to
+7.7 s. The ``handover``, ``resets`` and ``sweep`` runs also passed from three
+random start states. The gate-level runs were not repeated here.
