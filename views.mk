@@ -155,8 +155,8 @@ $(VIEWS)/README.txt: $(VIEW_FILES)
 	echo "The register files (fakeregfile_32x46, fakeregfile_128x64) have only an abstract LEF and a"; \
 	echo "typical Liberty model, which stands in at the slow and fast corners too. Every Liberty view and"; \
 	echo "abstract that contains them is therefore an estimate, and says so in a comment. The register"; \
-	echo "files hold only their pins in both GDS files, drawn from their abstracts, so their own"; \
-	echo "layout must replace them."; \
+	echo "files are empty cells of their own names in both GDS files: their layout is merged from the"; \
+	echo "memories' own GDS."; \
 	echo; \
 	echo "Files"; \
 	echo "-----"; \

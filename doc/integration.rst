@@ -338,8 +338,9 @@ tap drives the clock pins of the column's two slices and the spine registers of
 that column. ``reg_clk`` runs from its pin through the mux to the register
 port alone.
 
-These figures are read from the clock report of the routed top, at each
-corner, with the parasitics of its own extraction.
+These figures are read from the clock report of the routed top of release
+1.1, at each corner in the functional mode (the shift and MBIST modes read the
+same), with the parasitics of its own extraction.
 
 .. list-table::
    :header-rows: 1
@@ -349,25 +350,29 @@ corner, with the parasitics of its own extraction.
      - typical
      - fast
    * - arrival at the column taps
-     - 249.4 to 251.6 ps
-     - 193.2 to 194.9 ps
-     - 161.3 to 163.5 ps
+     - 250.4 to 252.5 ps
+     - 193.9 to 196.9 ps
+     - 162.3 to 165.4 ps
    * - skew between the four taps (limit 10 ps)
      - 2.2 ps
-     - 1.7 ps
-     - 2.3 ps
+     - 2.9 ps
+     - 3.2 ps
    * - mean arrival at the 488 lane port registers
-     - 447.7 ps
-     - 340.7 ps
-     - 280.2 ps
+     - 439.9 ps
+     - 336.2 ps
+     - 277.4 ps
    * - spread of the lane port registers around that mean
-     - 10.9 ps
-     - 7.2 ps
-     - 6.3 ps
+     - 10.8 ps
+     - 8.6 ps
+     - 9.2 ps
    * - arrival at the slices' clock pins
-     - 302.4 to 310.7 ps
-     - 234.0 to 238.4 ps
-     - 195.1 to 198.0 ps
+     - 305.4 to 311.0 ps
+     - 236.3 to 240.6 ps
+     - 196.5 to 201.1 ps
+   * - worst clock pin slew (target 60 ps)
+     - 43.8 ps
+     - 38.4 ps
+     - 37.6 ps
 
 The clock report gives no insertion delay of ``reg_clk``. The top's sign-off
 reads a mean ``reg_clk`` arrival of 157.3 ps at the slow corner, 118.4 ps at
@@ -483,9 +488,13 @@ step with that arrival. Inputs are driven by a BUFx4 and outputs load 10 fF.
      - none
      - asynchronous, no budget (the paths inside are bounded to 1,000 ps)
      -
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - none
      - held constant in each mode, no budget
+     -
+   * - ``scan_en``
+     - ``shift_clk``, in shift only
+     - a fifth of the period: 1 ns / 0 ps (held at 0 in the other modes)
      -
 
 Each slice has budgets of its own, split between a station of the spine and
@@ -516,7 +525,13 @@ carry an on-chip variation derate of 5% (0.95 early, 1.05 late), and the
 register files 10%, because they have a typical view only. The clock
 uncertainty is 30 ps for setup and 8 ps for hold. The three sign-off modes are
 ``func``, ``mbist`` (the collars at their BIST value) and ``shift``
-(``test_mode`` and ``scan_en`` at 1, ``reg_clk`` held low).
+(``test_mode`` at 1, ``reg_clk`` held low, ``scan_en`` free, so that the
+capture cycle is timed with the shift paths at 200 MHz). In the slice, ``scan_en``
+has the other inputs' budget in shift (400 ps / 0 ps).
+
+Every mode gives the clock trees one slew target, 60 ps at every clock pin,
+buffer outputs included (``set_max_transition -clock_path``), and both trees
+meet it at the slow corner.
 
 Power and IR drop
 -----------------
@@ -789,8 +804,10 @@ slice view of its corner.
 
 Every view that rests on the register files' abstract, typical-only model is
 an estimate. The typical model stands in at the slow and fast corners too, so
-each Liberty view and abstract says so in a comment. In both GDS files a
-register file holds only its pins, drawn from its abstract (each supply rail
-starts 40 nm from the signal pin that the abstract puts 24 nm from it), so you
-must replace it with its own layout. Timing and power that you compute from the netlist, SPEF and SDC pass
+each Liberty view and abstract says so in a comment. In both GDS files every
+register file is an empty cell of its own name (``fakeregfile_32x46``,
+``fakeregfile_128x64``, four in each slice, 32 at the top), so you merge its
+layout from the memory's own GDS. The routed wires end on the pins of the
+register files' abstracts, and the slice grid's vias onto their M4 supply
+rails have M4 pads 0.072 um tall, legal with or without the rails under them. Timing and power that you compute from the netlist, SPEF and SDC pass
 through the same model and are estimates as well.

@@ -403,8 +403,9 @@ Clocks, resets and modes
 
 In test mode a clock mux behind a wrapper clocks the ``reg_clk`` flops from
 ``clk``, so every chain shifts on one clock. The sign-off modes are ``func``,
-``shift`` (only ``shift_clk`` defined, ``test_mode`` and ``scan_en`` at 1) and
-``mbist`` (the collar selects at their BIST value). In ``func`` the collar
+``shift`` (only ``shift_clk`` defined, ``test_mode`` at 1 and ``scan_en`` free, so that the shift
+paths and the capture cycle, which runs the functional paths on the shift clock, are both timed at
+200 MHz) and ``mbist`` (the collar selects at their BIST value). In ``func`` the collar
 select is left free, so its own path to the macro pins is timed there.
 
 Resets. ``rst_n`` and ``reg_rst_n`` are each asserted asynchronously and
@@ -540,7 +541,14 @@ about 200 ps from its station to a slice pin, and about 130 ps from a slice pin 
   corner a station switches about 40 ps after its clock, and a slice register as fast.
 
 The same budgets hold in the MBIST and scan shift modes, on the clock of the mode. ``test_mode``
-and ``scan_en`` are held by case analysis in every mode and have no budget.
+is held by case analysis in every mode and has no budget. ``scan_en`` is held at 0 in ``func``
+and ``mbist``; in ``shift`` it is free, with the other inputs' budget in the slice (400 ps) and the
+scan ports' fifth of the period at the top.
+
+Clock slew. Every mode's constraints give the clock tree one slew target, 60 ps at every pin of
+every clock (``set_max_transition -clock_path``), the sign-off's limit on clock pins at the typical
+corner. The trees are built to meet it at the slow corner, and the clock reports of both levels
+measure it at every corner and mode.
 
 RTL freeze
 ----------

@@ -340,3 +340,135 @@ fill, taps or macros.
      - 2,704
      - b214f54
      - release-1.0
+   * - slice-timing-s11
+     - slice
+     - --only timing: sdc fails (a BUFx12f driver on clk, the specification has BUFx4; no port entry for scan_en in shift)
+     - +34.2
+     - 0
+     - +9.7
+     - n/a
+     - n/a
+     - n/a
+     - 977744b (before it)
+     - capture-clock-slew
+   * - slice-tdl-s11
+     - slice
+     - --only timing,drc,lvs: all pass, register files as black boxes
+     - +38.0
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - n/a
+     - 977744b
+     - capture-clock-slew
+   * - top-drc-s11
+     - top
+     - --only drc on the black-box slices: 32 M4.S.2 markers, all inside register-file pins
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 32 deck markers
+     - n/a
+     - 4c7c841
+     - top-drc
+   * - top-timing-s11
+     - top
+     - --only timing: all pass, capture cycle and clock slew target
+     - +143.1
+     - 0
+     - +9.1
+     - n/a
+     - n/a
+     - n/a
+     - 977744b
+     - capture-clock-slew
+   * - flat-s11
+     - top
+     - flat timing, sign-off parasitics and gate timing: met; slice paths agree to 0.0 ps
+     - +38.3
+     - 0
+     - +9.1
+     - n/a
+     - n/a
+     - n/a
+     - ad9a7aa
+     - flat-timing
+   * - flat-bad-s11
+     - top
+     - flat timing with the layout's own slice parasitics: agreement check fails (7.1 ps), as it should
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ad9a7aa
+     - flat-timing
+   * - top-drc2-s11
+     - top
+     - --only drc after the vias by the pins were removed: no marker; stale pending rows fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 09557db
+     - top-drc
+   * - slice-whole-s11
+     - slice
+     - whole: 27 passed; goals (stale pending row) and record (figures of the new constraints) fail
+     - +38.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,875
+     - 09557db
+     - capture-clock-slew
+   * - slice-record-s11
+     - slice
+     - whole with --record: SIGNOFF PASS, 28 passed
+     - +38.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,875
+     - d712c31
+     - top-drc
+   * - slice-drc-seeds-s11
+     - slice
+     - --only drc with --seed 1 to 4: all pass (86 of 110 windows with the default draw)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - d712c31
+     - top-drc
+   * - top-record-s11
+     - top
+     - whole with --record: SIGNOFF PASS, 29 passed
+     - +143.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,708
+     - 37a69b2
+     - top-drc
+   * - top-drc-seed1-s11
+     - top
+     - --only drc with --seed 1: pass (349 of 1,128 windows with the default draw)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 37a69b2
+     - top-drc

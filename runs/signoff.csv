@@ -4,33 +4,33 @@ crb_slice,bench_march_cycles,1367
 crb_slice,bench_port_latency_cycles,11
 crb_slice,bench_traffic_end_ns,5437
 crb_slice,bench_traffic_start_ns,2436
-crb_slice,cell_area_um2,4925.56
+crb_slice,cell_area_um2,4875.23
 crb_slice,core_area_um2,10178.3
 crb_slice,die_area_um2,10619.2
 crb_slice,excepted_endpoints,0
-crb_slice,exceptions,7
-crb_slice,hold_slack_ns,0.010302
+crb_slice,exceptions,6
+crb_slice,hold_slack_ns,0.010406
 crb_slice,period_ns,1
-crb_slice,power_mw,42.6006
-crb_slice,setup_slack_ns,0.042449
+crb_slice,power_mw,42.1365
+crb_slice,setup_slack_ns,0.038325
 crb_slice,synth_cells,29214
-crb_slice,timed_endpoints,35917
-crb_slice,wire_length_um,152289
+crb_slice,timed_endpoints,41652
+crb_slice,wire_length_um,149582
 crb_top,bench_bank_msps,8000
 crb_top,bench_march_cycles,1367
 crb_top,bench_port_latency_cycles,11
 crb_top,bench_traffic_end_ns,5437
 crb_top,bench_traffic_start_ns,2436
-crb_top,cell_area_um2,2703.73
+crb_top,cell_area_um2,2707.99
 crb_top,core_area_um2,105650
 crb_top,die_area_um2,109341
 crb_top,excepted_endpoints,360
-crb_top,exceptions,13
-crb_top,hold_slack_ns,0.009011
+crb_top,exceptions,12
+crb_top,hold_slack_ns,0.00914
 crb_top,max_delays_ns,1
 crb_top,period_ns,1
-crb_top,power_mw,349.09
-crb_top,setup_slack_ns,0.171801
+crb_top,power_mw,345.085
+crb_top,setup_slack_ns,0.143111
 crb_top,synth_cells,14041
-crb_top,timed_endpoints,23023
-crb_top,wire_length_um,334686
+crb_top,timed_endpoints,26248
+crb_top,wire_length_um,332493

@@ -92,18 +92,109 @@ at a clock buffer by the south edge (run top-whole-8). The added straps stay,
 and with them a few M8.S.6, M8.S.8 and M9.S.8 markers along the edges, which
 the sign-off counts among the rules that stock blocks break.
 
+Register files as black boxes
+-----------------------------
+
+The stand-in above was judged as the design's own metal, and its rails were
+shortened against the abstract that the router used, so the slice GDS no longer
+matched the LEF. It is gone: the slice GDS leaves the register files as empty
+cells (``GDS_ALLOW_EMPTY``), and the sign-off's slice run takes them as black
+boxes drawn from their abstracts, as in signoff-4. The grid's metal was then
+made clean with or without a register file's layout under it:
+
+* The 1,546 M4 to M5 vias on the register files' rails in each slice took their
+  M4 pad from the 0.096 um rail, an even multiple of the 24 nm minimum width
+  and so illegal for a lone shape (M4.W.3). ``flow/crb_slice/pdn_pads.tcl``
+  redraws them after the grid is built with 0.072 um pads, centred on the rail,
+  with the same five cuts (24 nm of M4 above and below each cut). The straps'
+  0.38 um start is kept.
+* The first top run on that GDS (run s11/top_drc, 226 of 1,128 windows) found
+  no M4.W.3 and no M4.AUX.3 marker, and 32 M4.S.2 markers.
+  ``scripts/drc_markers.py`` (``make drc-markers``) placed all 32 in slice and
+  register-file coordinates: 16 pairs 32 nm apart at the east ends of
+  ``u_sym_mem``'s VDD rails in slices 1, 2 and 6, each a two-cut grid via where
+  the last M5 strap crosses the rail's end (pad ending at x = 9.384 um in the
+  slice) and the router's wire into the signal pin (``wdata_in``, ``wmask_in``)
+  that the abstract puts 24 nm beyond the rail's end (x = 9.416 um). Both
+  shapes are the design's own metal. The same script, given a marker made up
+  outside every register file (``tests/cases/drc_markers_outside.txt``), fails
+  as it should (``make check-drc-markers-cases``).
+* The grid script now removes every via whose M4 pad comes within 40 nm of a
+  register file's signal pin on the same track: 12 vias in each slice.
+* The second top run on the rebuilt GDS (run s11/top_drc2, the same 226
+  windows) found no marker of any rule that stock blocks do not break; it
+  failed only on the pending rows that no longer had a marker, which were then
+  removed. No row is left, so no marker needs the placement script as a
+  stand-in.
+
+The slice's own drc passes on the same GDS (run s11/slice_whole, 36 of 110
+windows), with the register files as black boxes.
+
 Windows
 -------
 
-The sign-off checks a die of over 36 windows on a fifth of them (226 of
-1,128 at the top), drawn by its seed. The deck was not run on every window of
-the top; each run named here covers its own draw.
+The sign-off checks a die of over 36 windows on a fifth of them, drawn by its
+seed: 36 of 110 in the slice, 226 of 1,128 at the top. On the final layouts
+of this release the deck was also run with other draws, each with its own
+output folder, and ``scripts/drc_windows.py`` listed the windows that each draw
+covered (``runs/drc-windows/``, generated):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - run
+     - windows
+     - new windows
+     - result
+   * - slice
+     - slice-record-s11 (default draw)
+     - 36
+     - 36
+     - pass
+   * - slice
+     - ``--seed 1`` (s11/slice_drc_seed1)
+     - 36
+     - 22
+     - pass
+   * - slice
+     - ``--seed 2``
+     - 36
+     - 13
+     - pass
+   * - slice
+     - ``--seed 3``
+     - 36
+     - 8
+     - pass
+   * - slice
+     - ``--seed 4``
+     - 36
+     - 7
+     - pass
+   * - top
+     - top-record-s11 (default draw)
+     - 226
+     - 226
+     - pass
+   * - top
+     - ``--seed 1`` (s11/top_drc_seed1)
+     - 226
+     - 123
+     - pass
+
+Together the draws covered 86 of the slice's 110 windows and 349 of the top's
+1,128. No draw found a marker in a rule that stock blocks do not break. The
+deck was not run on every window of either level.
 
 Result
 ------
 
-On the final layout (run top-whole-9), the deck finds no marker of M6.W.2,
-M7.W.2 or M4.W.3, and 112 markers in two rules at the register files' pins,
-which stay open in the pending list: without a layout of the register files,
-no stand-in tried here leaves fewer. Static IR drop is 1.90% on VDD and 1.96% on
-VSS, within 2.2%.
+On the release 1.0 layout (run top-whole-9), the deck found no marker of
+M6.W.2, M7.W.2 or M4.W.3, and 112 markers in two rules at the register files'
+drawn stand-in. With the register files as black boxes, their rail vias
+redrawn and the vias beside their pins removed, the top's deck finds no
+marker in any judged rule in two draws (349 windows), and the slice's in five
+(86 windows). Static IR drop at the top is 1.88% on VDD and 1.94% on VSS,
+within 2.2%, and 0.78% in the slice, within 0.8% (runs top-record-s11 and
+slice-record-s11).
