@@ -24,7 +24,7 @@ Chains
    * - 0
      - 2,047
      - 135
-     - ``u_core_reset_sync.stage1$_DFF_PN0_``
+     - ``u_reset_tree.column_rst_n[0]$_DFF_P_``
      - ``u_slice_0`` chain 0
      - 1,912
      - 2
@@ -32,7 +32,7 @@ Chains
    * - 1
      - 2,046
      - 135
-     - ``g_lane[5].u_input_station.out_data[23]$_DFF_P_``
+     - ``u_reg_core.access_write$_DFFE_PP_``
      - ``u_slice_0`` chain 1
      - 1,911
      - 1
@@ -56,7 +56,7 @@ Chains
    * - 4
      - 2,046
      - 135
-     - ``u_aid_table.group_map[471]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[475]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
      - 1,911
      - 1
@@ -64,7 +64,7 @@ Chains
    * - 5
      - 2,047
      - 135
-     - ``u_lock_count.count[4][4]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[0][2]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 2
      - 1,912
      - 1
@@ -72,7 +72,7 @@ Chains
    * - 6
      - 2,047
      - 135
-     - ``u_mbist_ctrl.fail[31]$_SDFFE_PP0P_``
+     - ``u_aid_table.seed_freq[11]$_DFF_P_``
      - ``u_slice_2`` chain 0
      - 1,912
      - 1
@@ -80,7 +80,7 @@ Chains
    * - 7
      - 2,046
      - 135
-     - ``u_aid_table.group_freq[5][4]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[7][10]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
      - 1,911
      - 1
@@ -88,31 +88,31 @@ Chains
    * - 8
      - 2,047
      - 135
-     - ``u_mbist_ctrl.element[1]$_SDFFE_PP0P_``
+     - ``u_aid_table.report_freq[3][6]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - 1,912
      - 1
      - yes
    * - 9
-     - 2,045
-     - 133
-     - ``g_lane[0].u_input_register.out_data[16]$_DFF_P_``
+     - 2,047
+     - 135
+     - ``g_lane[0].u_output_station.out_data[0]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - 1,912
      - 1
      - yes
    * - 10
-     - 2,043
-     - 132
-     - ``u_aid_table.group_map[669]$_SDFFE_PP0P_``
+     - 2,046
+     - 135
+     - ``u_aid_table.group_map[646]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 1
      - 1,911
      - 1
-     - yes
+     - no
    * - 11
-     - 2,045
-     - 133
-     - ``u_aid_table.group_map[381]$_SDFFE_PP0P_``
+     - 2,047
+     - 135
+     - ``u_aid_table.group_map[790]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 2
      - 1,912
      - 1
@@ -120,7 +120,7 @@ Chains
    * - 12
      - 2,047
      - 135
-     - ``g_lane[5].u_output_register.out_data[8]$_DFF_P_``
+     - ``g_lane[4].u_output_station.out_valid$_SDFF_PP0_``
      - ``u_slice_4`` chain 0
      - 1,912
      - 2
@@ -128,7 +128,7 @@ Chains
    * - 13
      - 2,046
      - 135
-     - ``g_lane[1].u_output_station.out_data[10]$_DFF_P_``
+     - ``g_lane[1].u_output_station.out_data[12]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - 1,911
      - 1
@@ -136,7 +136,7 @@ Chains
    * - 14
      - 2,047
      - 135
-     - ``g_lane[1].u_output_station.out_data[17]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[12]$_DFF_P_``
      - ``u_slice_4`` chain 2
      - 1,912
      - 1
@@ -144,7 +144,7 @@ Chains
    * - 15
      - 2,047
      - 135
-     - ``u_aid_table.report_group[5][3]$_DFF_P_``
+     - ``u_aid_table.group_map[867]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - 1,912
      - 1
@@ -152,7 +152,7 @@ Chains
    * - 16
      - 2,046
      - 135
-     - ``u_aid_table.group_map[999]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[995]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - 1,911
      - 1
@@ -160,7 +160,7 @@ Chains
    * - 17
      - 2,047
      - 135
-     - ``u_aid_table.walk_slot[6][1]$_DFFE_PP_``
+     - ``u_aid_table.report_freq[5][10]$_DFF_P_``
      - ``u_slice_5`` chain 2
      - 1,912
      - 1
@@ -168,7 +168,7 @@ Chains
    * - 18
      - 2,047
      - 135
-     - ``g_lane[6].u_output_station.out_data[14]$_DFF_P_``
+     - ``u_mbist_ctrl.fail[27]$_SDFFE_PP0P_``
      - ``u_slice_6`` chain 0
      - 1,912
      - 1
@@ -176,7 +176,7 @@ Chains
    * - 19
      - 2,046
      - 135
-     - ``u_aid_table.seed_freq[98]$_DFF_P_``
+     - ``u_aid_table.group_freq[1][3]$_SDFFE_PP0P_``
      - ``u_slice_6`` chain 1
      - 1,911
      - 1
@@ -184,31 +184,31 @@ Chains
    * - 20
      - 2,047
      - 135
-     - ``g_lane[7].u_output_station.out_data[8]$_DFF_P_``
+     - ``g_lane[7].u_output_station.out_data[16]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - 1,912
      - 1
      - yes
    * - 21
-     - 2,047
-     - 135
-     - ``g_lane[4].u_output_station.out_data[3]$_DFF_P_``
+     - 2,045
+     - 133
+     - ``g_lane[4].u_output_station.out_data[8]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - 1,912
      - 1
      - yes
    * - 22
-     - 2,046
-     - 135
-     - ``g_lane[5].u_output_register.out_data[7]$_DFF_P_``
+     - 2,043
+     - 132
+     - ``g_lane[4].u_output_register.out_data[19]$_DFF_P_``
      - ``u_slice_7`` chain 1
      - 1,911
      - 1
-     - no
+     - yes
    * - 23
-     - 2,047
-     - 135
-     - ``g_lane[2].u_output_register.out_data[23]$_DFF_P_``
+     - 2,045
+     - 133
+     - ``g_lane[2].u_output_register.out_data[12]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - 1,912
      - 1
@@ -235,7 +235,7 @@ Every copy of ``crb_slice`` has the same chains, stitched in its own layout.
    * - 1
      - 1,911
      - ``u_loop.aid_lock_freq[1]$_DFFE_PP_``
-     - ``cfg_addr_q[5]$_DFF_P_``
+     - ``cfg_addr_q[0]$_DFF_P_``
      - yes
    * - 2
      - 1,912
@@ -258,12 +258,12 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - clock
    * - 0
      - ``scan_lockup_0_0``
-     - ``u_reg_core.cfg_write$_DFF_P_``
+     - ``u_reg_core.initialized$_SDFFE_PP0P_``
      - ``u_reg_reset_sync.stage1$_DFF_PN0_``
      - ``clk``
    * - 0
      - ``scan_lockup_0_1``
-     - ``u_reg_port.reg_rdata[1]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[30]$_DFFE_PP_``
      - ``u_slice_0`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 1
@@ -278,7 +278,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 3
      - ``scan_lockup_3_0``
-     - ``u_aid_table.group_map[464]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[471]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - ``clk``
    * - 4
@@ -288,102 +288,102 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 5
      - ``scan_lockup_5_0``
-     - ``u_aid_table.pending[4][14]$_SDFF_PP0_``
+     - ``u_lock_count.gain[3]$_SDFF_PP0_``
      - ``u_slice_1`` chain 2
      - ``clk``
    * - 6
      - ``scan_lockup_6_0``
-     - ``u_aid_table.group_freq[14][10]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[5][10]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 0
      - ``clk``
    * - 7
      - ``scan_lockup_7_0``
-     - ``u_mbist_ctrl.element[2]$_SDFFE_PP0P_``
+     - ``u_mbist_ctrl.element[0]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
      - ``clk``
    * - 8
      - ``scan_lockup_8_0``
-     - ``g_lane[3].u_output_station.out_data[27]$_DFF_P_``
+     - ``g_lane[3].u_output_station.out_data[29]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - ``clk``
    * - 9
      - ``scan_lockup_9_0``
-     - ``g_lane[4].u_output_register.out_data[7]$_DFF_P_``
+     - ``u_aid_table.group_map[669]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 0
      - ``clk``
    * - 10
      - ``scan_lockup_10_0``
-     - ``u_aid_table.group_map[507]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[768]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 1
      - ``clk``
    * - 11
      - ``scan_lockup_11_0``
-     - ``u_aid_table.group_known[7]$_SDFF_PP0_``
+     - ``u_mbist_ctrl.bist_mode$_SDFF_PP0_``
      - ``u_slice_3`` chain 2
      - ``clk``
    * - 12
      - ``scan_lockup_12_0``
-     - ``g_lane[1].u_output_station.out_data[14]$_DFF_P_``
-     - ``u_reg_port.cross_wdata[18]$_DFFE_PP_``
+     - ``u_reg_core.cfg_wdata[29]$_DFF_P_``
+     - ``u_reg_port.cross_wdata[1]$_DFFE_PP_``
      - ``clk``
    * - 12
      - ``scan_lockup_12_1``
-     - ``u_reg_port.reg_rdata[5]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[2]$_DFFE_PP_``
      - ``u_slice_4`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 13
      - ``scan_lockup_13_0``
-     - ``g_lane[5].u_output_station.out_data[15]$_DFF_P_``
+     - ``g_lane[1].u_output_station.out_data[11]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - ``clk``
    * - 14
      - ``scan_lockup_14_0``
-     - ``g_lane[1].u_output_station.out_data[12]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[15]$_DFF_P_``
      - ``u_slice_4`` chain 2
      - ``clk``
    * - 15
      - ``scan_lockup_15_0``
-     - ``u_aid_table.group_map[1003]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[993]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - ``clk``
    * - 16
      - ``scan_lockup_16_0``
-     - ``u_aid_table.walk_slot[6][4]$_DFFE_PP_``
+     - ``u_lock_count.count[6][3]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - ``clk``
    * - 17
      - ``scan_lockup_17_0``
-     - ``u_aid_table.report_freq[5][11]$_DFF_P_``
+     - ``u_mbist_ctrl.fail[30]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 2
      - ``clk``
    * - 18
      - ``scan_lockup_18_0``
-     - ``g_lane[6].u_output_station.out_data[12]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[22]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - ``clk``
    * - 19
      - ``scan_lockup_19_0``
-     - ``u_aid_table.seed_slot[36]$_DFF_P_``
+     - ``u_aid_table.report_freq[6][15]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - ``clk``
    * - 20
      - ``scan_lockup_20_0``
-     - ``g_lane[7].u_output_station.out_data[21]$_DFF_P_``
+     - ``g_lane[7].u_output_station.out_data[28]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - ``clk``
    * - 21
      - ``scan_lockup_21_0``
-     - ``g_lane[5].u_output_register.out_data[15]$_DFF_P_``
+     - ``g_lane[4].u_output_register.out_data[25]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - ``clk``
    * - 22
      - ``scan_lockup_22_0``
-     - ``u_aid_table.group_map[868]$_SDFFE_PP0P_``
+     - ``g_lane[5].u_output_register.out_data[23]$_DFF_P_``
      - ``u_slice_7`` chain 1
      - ``clk``
    * - 23
      - ``scan_lockup_23_0``
-     - ``g_lane[7].u_output_register.out_data[21]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[19]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - ``clk``
 

@@ -375,8 +375,8 @@ same), with the parasitics of its own extraction.
      - 37.6 ps
 
 The clock report gives no insertion delay of ``reg_clk``. The top's sign-off
-reads a mean ``reg_clk`` arrival of 157.3 ps at the slow corner, 118.4 ps at
-the typical corner and 96.0 ps at the fast corner (run top-whole-9).
+reads a mean ``reg_clk`` arrival of 167.7 ps at the slow corner, 126.0 ps at
+the typical corner and 101.6 ps at the fast corner (release 1.1).
 
 Resets
 ------
@@ -538,8 +538,7 @@ Power and IR drop
 
 Every figure in this section is an estimate. The register files have an
 abstract, typical-only model, and their power and current come from it. The
-figures are from the whole sign-off runs of the final layouts (run signoff-8
-of the slice and run top-whole-9 of the top in the run table).
+figures are from the release 1.1 sign-off runs of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -549,7 +548,7 @@ of the slice and run top-whole-9 of the top in the run table).
      - budget
      - from
    * - static IR drop at the top
-     - 1.90% on ``VDD``, 1.96% on ``VSS``
+     - 1.88% on ``VDD``, 1.94% on ``VSS``
      - 2.2%
      - the top's sign-off, IR check
    * - static IR drop in a slice
@@ -557,23 +556,23 @@ of the slice and run top-whole-9 of the top in the run table).
      - 0.8%
      - the slice's sign-off, IR check
    * - both levels together
-     - 2.74%
+     - 2.72%
      - 3%
      - the sum of the two rows above
    * - power on the workload, whole block
-     - 349 mW at the typical corner
+     - 345 mW at the typical corner
      - none
      - the top's sign-off, power check
    * - of which the eight slices with their register files
-     - 341 mW (42.6 mW a slice)
+     - 337 mW (42.1 mW a slice)
      - none
      - the sign-off runs of the top and of the slice
    * - of which the top's own cells
-     - 8.3 mW, 2.8 mW of it in the clock network
+     - 8.0 mW, 2.5 mW of it in the clock network
      - none
      - the top's sign-off, power check
    * - energy of the workload
-     - 2,154 nJ in 6,171.5 ns
+     - 2,130 nJ in 6,171.5 ns
      - none
      - the top's sign-off, power check
 

@@ -472,3 +472,25 @@ fill, taps or macros.
      - n/a
      - 37a69b2
      - top-drc
+   * - release-1.1
+     - slice
+     - release sign-off from a clean clone: SIGNOFF PASS, 29 passed
+     - +38.3
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 4,875
+     - 08a34c0
+     - release-1.1
+   * - release-1.1
+     - top
+     - release sign-off from a clean clone: SIGNOFF PASS, 30 passed
+     - +143.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 2,708
+     - 08a34c0
+     - release-1.1
