@@ -92,3 +92,18 @@ After both changes (runs s11, ``make clock-report-slice clock-report-top``):
 
 With ``CLOCK_SLEW_LIMIT=45`` the slice report failed as it should (8 pins over
 at the slow corner, run s11/clock_slice_bad).
+
+Commands
+--------
+
+The runs named here, from the top of the checkout (each ``--only`` run with an
+output folder of its own under ``build/s11``)::
+
+    signoff run signoff/crb_slice.toml --only timing -j 4 --out build/s11/slice_timing
+    signoff run signoff/crb_slice.toml --only timing,drc,lvs -j 4 --out build/s11/slice_tdl
+    signoff run signoff/crb_top.toml --only timing -j 4 --out build/s11/top_timing
+    make clock-report-slice clock-report-top
+    CLOCK_SLEW_LIMIT=45 make clock-report-slice           # clock_slice_bad: fails, as it should
+    signoff run signoff/crb_slice.toml -j 6                # slice-whole-s11
+    signoff run signoff/crb_slice.toml -j 6 --record       # slice-record-s11
+    signoff run signoff/crb_top.toml -j 8 --record         # top-record-s11

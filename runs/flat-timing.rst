@@ -151,3 +151,15 @@ Reading after the fix (run s11/flat, development layouts of this issue):
      - 0.0 ps
 
 The release 1.1 figures are in the record of that release.
+
+Commands
+--------
+
+::
+
+    make flat-timing                                       # flat-s11, and in the release run
+    FLAT_MODE=func FLAT_CORNER=slow ... SLICE_SPEF=<the layout's own 6_final.spef> \
+        laypnr -exit scripts/flat_timing.tcl               # flat-bad-s11: fails, as it should
+
+The five readings of the table above were one-off sessions on the release 1.0
+layouts (the router's timer and OpenSTA's ``sta``), not kept in the project.

@@ -198,3 +198,16 @@ marker in any judged rule in two draws (349 windows), and the slice's in five
 (86 windows). Static IR drop at the top is 1.88% on VDD and 1.94% on VSS,
 within 2.2%, and 0.78% in the slice, within 0.8% (runs top-record-s11 and
 slice-record-s11).
+
+Commands
+--------
+
+The runs of the black-box work, from the top of the checkout::
+
+    signoff run signoff/crb_top.toml --only drc -j 6 --out build/s11/top_drc
+    make drc-markers DRC_MARKERS=build/s11/top_drc/drc/violations.txt
+    make check-drc-markers-cases
+    signoff run signoff/crb_top.toml --only drc -j 6 --out build/s11/top_drc2
+    signoff run signoff/crb_slice.toml --only drc --seed N -j 3 --out build/s11/slice_drc_seedN   # N = 1 to 4
+    signoff run signoff/crb_top.toml --only drc --seed 1 -j 5 --out build/s11/top_drc_seed1
+    python3 scripts/drc_windows.py default=build/signoff/crb_slice/drc seed1=build/s11/slice_drc_seed1/drc ...
