@@ -158,8 +158,9 @@ Commands
 ::
 
     make flat-timing                                       # flat-s11, and in the release run
-    FLAT_MODE=func FLAT_CORNER=slow ... SLICE_SPEF=<the layout's own 6_final.spef> \
-        laypnr -exit scripts/flat_timing.tcl               # flat-bad-s11: fails, as it should
+    # flat-bad-s11: scripts/flat_timing.tcl in the router's shell, as make flat-timing runs it
+    # (layout_script in tools/tools.mk), for func at the slow corner, with
+    # SLICE_SPEF set to the layout's own 6_final.spef; it fails, as it should
 
 The five readings of the table above were one-off sessions on the release 1.0
 layouts (the router's timer and OpenSTA's ``sta``), not kept in the project.
