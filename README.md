@@ -28,7 +28,10 @@ every check of the project's own and the hand-off views, in 48 minutes.
 with 30 checks passed (record included), and every own check passed. No item
 is pending. The RTL was frozen at 59c50cf; one change followed for the
 sign-off's RTL comparison (1fbe9c0). Release 1.0 (b214f54) was not signed off
-([runs/release-1.0.rst](runs/release-1.0.rst)).
+([runs/release-1.0.rst](runs/release-1.0.rst)). CI (`.ci/run`) passed from a
+fresh clone of f69e91a, the commit that records the release, with an empty
+environment, in 15 min 6 s; the commits after it change records and this file
+only.
 
 ## Targets and results
 
