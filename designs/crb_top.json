@@ -2,6 +2,7 @@
   "top": "crb_top",
   "files": [
     "rtl/crb_pkg.sv",
+    "rtl/crb_clock_gate.sv",
     "rtl/crb_sincos_rom.sv",
     "rtl/crb_derotator.sv",
     "rtl/crb_phase_detector.sv",

@@ -25,7 +25,8 @@ module crb_bin_accum #(
   output logic                            done_valid,
   output logic [$clog2(POSITIONS)-1:0]    done_position,
   output logic [31:0]                     peak_value,
-  output logic [$clog2(POINTS)-1:0]       peak_bin
+  output logic [$clog2(POINTS)-1:0]       peak_bin,
+  input  logic                            test_enable
 );
 
   localparam int INDEX_BITS = $clog2(POINTS);
@@ -69,6 +70,7 @@ module crb_bin_accum #(
   logic [INDEX_BITS-1:0]    candidate_index;
   logic                     candidate_valid;
   logic [INDEX_BITS-1:0]    peak_index;
+  logic                     data_clk;
 
   function automatic logic [WORD_BITS-1:0] reverse_word(input logic [WORD_BITS-1:0] value);
     for (int b = 0; b < WORD_BITS; b++)
@@ -79,6 +81,14 @@ module crb_bin_accum #(
     for (int b = 0; b < INDEX_BITS; b++)
       reverse_index[b] = value[INDEX_BITS-1-b];
   endfunction
+
+  // Clock the data registers while a block enters or a bin is still on its way
+  crb_clock_gate u_gate_data (
+    .clk         (clk),
+    .enable      (rst | start_valid | in_valid | valid_1 | valid_2 | write_valid | high_turn),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
 
   // Queue the blocks that have entered the engine
   assign start_ready = (queue_count != 3'(DEPTH));
@@ -100,7 +110,7 @@ module crb_bin_accum #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (start_valid) begin
       queue_position[queue_write] <= start_position;
       queue_first[queue_write] <= start_first;
@@ -120,7 +130,7 @@ module crb_bin_accum #(
       valid_1 <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     index_1 <= in_index;
     position_1 <= head_position;
     first_1 <= head_first;
@@ -136,7 +146,7 @@ module crb_bin_accum #(
   end
 
   // Sum the squares
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     index_2 <= index_1;
     position_2 <= position_1;
     first_2 <= first_1;
@@ -144,7 +154,7 @@ module crb_bin_accum #(
   end
 
   // Hold the low bin of the pair until the high bin and the read data arrive
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (valid_2 && !index_2[0])
       power_low <= power;
   end
@@ -160,7 +170,7 @@ module crb_bin_accum #(
       write_valid <= valid_2 && index_2[0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (valid_2 && index_2[0]) begin
       write_position <= position_2;
       write_word <= index_2[INDEX_BITS-1:1];
@@ -193,7 +203,7 @@ module crb_bin_accum #(
   assign candidate_index = {write_word, high_turn};
 
   // Keep the first largest accumulator of the block in output order
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (candidate_valid && ((candidate_index == '0) || (candidate > peak_value))) begin
       peak_value <= candidate;
       peak_index <= candidate_index;
@@ -210,7 +220,7 @@ module crb_bin_accum #(
       done_valid <= high_turn && (candidate_index == INDEX_BITS'(POINTS - 1));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (high_turn)
       done_position <= write_position;
   end

@@ -17,7 +17,8 @@ module crb_ctx_mem (
   input  logic        bist_write,
   input  logic [6:0]  bist_addr,
   input  logic        bist_data,
-  output logic        fail
+  output logic        fail,
+  input  logic        test_enable
 );
 
   logic        read_en_q;
@@ -36,6 +37,12 @@ module crb_ctx_mem (
   logic        expect_1;
   logic        expect_2;
 
+  logic        read_done;
+  logic        macro_clk;
+  logic        read_clk;
+  logic        port_clk;
+  logic        collar_clk;
+
   logic [45:0] macro_rdata;
   logic [4:0]  macro_raddr;
   logic        macro_ren;
@@ -44,31 +51,46 @@ module crb_ctx_mem (
   logic        macro_wen;
   logic [45:0] macro_wmask;
 
-  // Register the functional read port
+  // Clock the port registers only in cycles that load them
+  crb_clock_gate u_gate_port (
+    .clk         (clk),
+    .enable      (rst | rd_en | wr_en),
+    .test_enable (test_enable),
+    .gated_clk   (port_clk)
+  );
+
+  // Clock the march registers only in MBIST, whose collar select covers every march operation
+  crb_clock_gate u_gate_collar (
+    .clk         (clk),
+    .enable      (rst | collar_sel),
+    .test_enable (test_enable),
+    .gated_clk   (collar_clk)
+  );
+
+  // Register the functional read and write enables
   always_ff @(posedge clk) begin
     if (rst) begin
       read_en_q <= 1'b0;
-      rd_addr_q <= '0;
+      write_en_q <= 1'b0;
     end else begin
       read_en_q <= rd_en;
-      if (rd_en)
-        rd_addr_q <= rd_addr;
+      write_en_q <= wr_en;
     end
   end
 
-  // Register the functional write port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (rst) begin
-      write_en_q <= 1'b0;
+      rd_addr_q <= '0;
       write_addr_q <= '0;
     end else begin
-      write_en_q <= wr_en;
+      if (rd_en)
+        rd_addr_q <= rd_addr;
       if (wr_en)
         write_addr_q <= wr_addr;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge port_clk) begin
     if (wr_en) begin
       write_data_q <= wr_data;
       write_mask_q <= wr_mask;
@@ -82,15 +104,19 @@ module crb_ctx_mem (
     if (rst) begin
       bist_read_q <= 1'b0;
       bist_write_q <= 1'b0;
-      bist_addr_q <= '0;
-      bist_data_q <= 1'b0;
     end else begin
       bist_read_q <= bist_read & bist_in_range;
       bist_write_q <= bist_write & bist_in_range;
-      if ((bist_read | bist_write) & bist_in_range) begin
-        bist_addr_q <= bist_addr[4:0];
-        bist_data_q <= bist_data;
-      end
+    end
+  end
+
+  always_ff @(posedge collar_clk) begin
+    if (rst) begin
+      bist_addr_q <= '0;
+      bist_data_q <= 1'b0;
+    end else if ((bist_read | bist_write) & bist_in_range) begin
+      bist_addr_q <= bist_addr[4:0];
+      bist_data_q <= bist_data;
     end
   end
 
@@ -110,12 +136,35 @@ module crb_ctx_mem (
     .waddr_in  (macro_waddr),
     .wen_in    (macro_wen),
     .wmask_in  (macro_wmask),
-    .rclk      (clk),
-    .wclk      (clk)
+    .rclk      (macro_clk),
+    .wclk      (macro_clk)
   );
 
-  // First read-data register, fed straight from the macro
+  // Clock the macro only in cycles that read or write it, functional or march alike
+  crb_clock_gate u_gate_macro (
+    .clk         (clk),
+    .enable      (macro_ren | macro_wen),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
+  // Clock the first read-data register in the cycle after each read, so that a march read is
+  // captured even when no functional stage is valid
   always_ff @(posedge clk) begin
+    if (rst)
+      read_done <= 1'b0;
+    else
+      read_done <= macro_ren;
+  end
+
+  crb_clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     rd_data <= macro_rdata;
   end
 
@@ -130,13 +179,13 @@ module crb_ctx_mem (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     expect_1 <= bist_data_q;
     expect_2 <= expect_1;
   end
 
   // Keep a sticky miscompare
-  always_ff @(posedge clk) begin
+  always_ff @(posedge collar_clk) begin
     if (rst)
       fail <= 1'b0;
     else if (bist_clear)

@@ -12,7 +12,8 @@ module crb_fft #(
   output logic                         out_valid,
   output logic [$clog2(POINTS)-1:0]    out_index,
   output logic signed [15:0]           out_re,
-  output logic signed [15:0]           out_im
+  output logic signed [15:0]           out_im,
+  input  logic                         test_enable
 );
 
   localparam int STAGES = $clog2(POINTS);
@@ -42,7 +43,8 @@ module crb_fft #(
       .out_valid (valid[s+1]),
       .out_index (index[s+1]),
       .out_re    (re[s+1]),
-      .out_im    (im[s+1])
+      .out_im    (im[s+1]),
+      .test_enable (test_enable)
     );
   end
 

@@ -13,7 +13,8 @@ module crb_fft_stage #(
   output logic                         out_valid,
   output logic [$clog2(POINTS)-1:0]    out_index,
   output logic signed [15:0]           out_re,
-  output logic signed [15:0]           out_im
+  output logic signed [15:0]           out_im,
+  input  logic                         test_enable
 );
 
   localparam int INDEX_BITS = $clog2(POINTS);
@@ -48,6 +49,7 @@ module crb_fft_stage #(
   logic                    rotate_1;
   logic signed [15:0]      re_1;
   logic signed [15:0]      im_1;
+  logic                    stage_clk;
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd32767)
@@ -67,8 +69,17 @@ module crb_fft_stage #(
   assign diff_re = 16'((17'(early_re) - 17'(in_re)) >>> 1);
   assign diff_im = 16'((17'(early_im) - 17'(in_im)) >>> 1);
 
+  // Clock the stage while a sample enters, an output is due or one is still in the output
+  // registers. An output is due until the delay line has drained, so every block leaves.
+  crb_clock_gate u_gate_stage (
+    .clk         (clk),
+    .enable      (rst | in_valid | out_now | valid_0 | valid_1),
+    .test_enable (test_enable),
+    .gated_clk   (stage_clk)
+  );
+
   // Feed the delay line with the sample or the halved difference
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     if (butterfly) begin
       delay_re[0] <= diff_re;
       delay_im[0] <= diff_im;
@@ -94,8 +105,9 @@ module crb_fft_stage #(
       out_active <= out_now && (out_now_index != INDEX_BITS'(POINTS - 1));
   end
 
-  always_ff @(posedge clk) begin
-    out_count <= out_now_index + 1'b1;
+  always_ff @(posedge stage_clk) begin
+    if (out_now)
+      out_count <= out_now_index + 1'b1;
   end
 
   // Register the stage output
@@ -106,7 +118,7 @@ module crb_fft_stage #(
       valid_0 <= out_now;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     index_0 <= out_now_index;
     rotate_0 <= out_now_index[PAIR_BIT];
     if (butterfly) begin
@@ -129,7 +141,7 @@ module crb_fft_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk) begin
     index_1 <= index_0;
     rotate_1 <= rotate_0;
     re_1 <= re_0;
@@ -161,12 +173,12 @@ module crb_fft_stage #(
       .sine   (sine)
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       cosine_0 <= cosine;
       sine_0 <= sine;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       product_rc <= re_0 * cosine_0;
       product_is <= im_0 * sine_0;
       product_ic <= im_0 * cosine_0;
@@ -177,7 +189,7 @@ module crb_fft_stage #(
     assign rotated_re = 33'(product_rc) + 33'(product_is) + 33'sd16384;
     assign rotated_im = 33'(product_ic) - 33'(product_rs) + 33'sd16384;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (rotate_1) begin
         out_re <= saturate(18'(rotated_re >>> 15));
         out_im <= saturate(18'(rotated_im >>> 15));
@@ -197,7 +209,7 @@ module crb_fft_stage #(
     // so swap and scale by a constant instead of multiplying
     assign quarter_0 = (HALF == 2) && index_0[0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (quarter_0) begin
         scaled_re <= 17'(im_0);
         scaled_im <= -17'(re_0);
@@ -210,7 +222,7 @@ module crb_fft_stage #(
     assign rotated_re = 33'(scaled_re) * 33'sd32767 + 33'sd16384;
     assign rotated_im = 33'(scaled_im) * 33'sd32767 + 33'sd16384;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk) begin
       if (rotate_1) begin
         out_re <= saturate(18'(rotated_re >>> 15));
         out_im <= saturate(18'(rotated_im >>> 15));

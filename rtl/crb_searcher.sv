@@ -58,7 +58,9 @@ module crb_searcher
   output logic        bin_wr_en,
   output logic [6:0]  bin_wr_addr,
   output logic [63:0] bin_wr_data,
-  output logic [63:0] bin_wr_mask
+  output logic [63:0] bin_wr_mask,
+
+  input  logic        test_enable
 );
 
   localparam int POINTS = FFT_POINTS;
@@ -86,7 +88,8 @@ module crb_searcher
   logic [15:0]              step_freq [POSITIONS];
   logic [5:0]               dwell_count [POSITIONS];
   logic [INDEX_BITS-1:0]    sample_count [POSITIONS];
-  logic [15:0]              idle_time [POSITIONS];
+  logic [15:0]              idle_since [POSITIONS];
+  logic [15:0]              now;
 
   logic                     flush;
   logic [POSITIONS-1:0]     holding;
@@ -213,7 +216,7 @@ module crb_searcher
     assign tap_hit[p] = tap_valid && tap_search && !search_stop && (state[p] == COLLECTING) && (slot[p] == tap_slot);
     assign release_now[p] = (aid_cancel_valid && holding[p] && (slot[p] == aid_cancel_slot))
                           || (wb_valid && wb_same[p] && (wb_step_discarded || wb_left_search))
-                          || (waiting[p] && (idle_time[p] >= search_timeout));
+                          || (waiting[p] && (16'(now - idle_since[p]) >= search_timeout));
   end
 
   // Claim the lowest free position at a claimable write-back, but not for
@@ -333,7 +336,8 @@ module crb_searcher
     .out_valid (fft_out_valid),
     .out_index (fft_out_index),
     .out_re    (fft_out_re),
-    .out_im    (fft_out_im)
+    .out_im      (fft_out_im),
+    .test_enable (test_enable)
   );
 
   crb_bin_accum #(
@@ -361,7 +365,8 @@ module crb_searcher
     .done_valid     (done_valid),
     .done_position  (done_position),
     .peak_value     (peak_value),
-    .peak_bin       (peak_bin)
+    .peak_bin       (peak_bin),
+    .test_enable    (test_enable)
   );
 
   // Decide at the end of the dwell
@@ -476,77 +481,112 @@ module crb_searcher
       reseed_count <= reseed_count + 1'b1;
   end
 
+  // Count cycles for the idle timeout, shared by every position
+  always_ff @(posedge clk) begin
+    if (rst)
+      now <= '0;
+    else
+      now <= now + 1'b1;
+  end
+
   // Step each position through claim, seed, samples, engine and decision
   for (genvar p = 0; p < POSITIONS; p++) begin : g_position
     logic done_here;
     logic decide_here;
     logic start_here;
+    logic claim_here;
+    logic post_here;
+    logic filled_here;
+    logic event_here;
+    logic position_clk;
+    position_state_t       state_q;
+    logic [4:0]            slot_q;
+    logic [5:0]            step_q;
+    logic [15:0]           step_freq_q;
+    logic [5:0]            dwell_count_q;
+    logic [INDEX_BITS-1:0] sample_count_q;
+    logic [15:0]           idle_since_q;
 
     assign done_here = done_valid && (done_position == POSITION_BITS'(p));
     assign decide_here = decide_4_valid && (decide_4_position == POSITION_BITS'(p));
     assign start_here = start && (start_position == POSITION_BITS'(p));
+    assign claim_here = claim && (claim_position == POSITION_BITS'(p));
+    assign post_here = step_post && (post_position == POSITION_BITS'(p));
+    assign filled_here = block_written && (sample_position == POSITION_BITS'(p));
 
-    always_ff @(posedge clk) begin
+    // Clock the position only for its own events. The idle timeout is one of them, taken from the
+    // shared count, so a position whose carrier has stopped is still freed.
+    assign event_here = flush | done_here | decide_here | release_now[p] | claim_here | post_here
+                      | landed[p] | tap_hit[p] | filled_here | start_here;
+
+    crb_clock_gate u_gate_position (
+      .clk         (clk),
+      .enable      (event_here),
+      .test_enable (test_enable),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge position_clk) begin
       if (flush) begin
-        state[p] <= FREE;
+        state_q <= FREE;
       end else if (done_here) begin
-        if ((state[p] == CANCELLED) || release_now[p]) begin
-          state[p] <= FREE;
+        if ((state_q == CANCELLED) || release_now[p]) begin
+          state_q <= FREE;
         end else if (!done_last) begin
-          state[p] <= COLLECTING;
-          sample_count[p] <= '0;
-          dwell_count[p] <= dwell_count[p] + 6'd1;
+          state_q <= COLLECTING;
+          sample_count_q <= '0;
+          dwell_count_q <= dwell_count_q + 6'd1;
         end
       // The last block of the dwell stays running until the decision
       end else if (decide_here) begin
-        if ((state[p] == CANCELLED) || release_now[p] || decide_4_above) begin
-          state[p] <= FREE;
+        if ((state_q == CANCELLED) || release_now[p] || decide_4_above) begin
+          state_q <= FREE;
         end else begin
-          state[p] <= POSTING;
-          step[p] <= decide_4_step;
-          step_freq[p] <= decide_4_freq;
-          dwell_count[p] <= 6'd0;
+          state_q <= POSTING;
+          step_q <= decide_4_step;
+          step_freq_q <= decide_4_freq;
+          dwell_count_q <= 6'd0;
         end
       end else if (release_now[p]) begin
-        if ((state[p] == RUNNING) || start_here)
-          state[p] <= CANCELLED;
+        if ((state_q == RUNNING) || start_here)
+          state_q <= CANCELLED;
         else
-          state[p] <= FREE;
+          state_q <= FREE;
       end else begin
-        case (state[p])
+        case (state_q)
           FREE: begin
-            if (claim && (claim_position == POSITION_BITS'(p))) begin
-              state[p] <= POSTING;
-              slot[p] <= wb_slot;
-              step[p] <= 6'd0;
-              step_freq[p] <= sweep_start;
-              dwell_count[p] <= 6'd0;
+            if (claim_here) begin
+              state_q <= POSTING;
+              slot_q <= wb_slot;
+              step_q <= 6'd0;
+              step_freq_q <= sweep_start;
+              dwell_count_q <= 6'd0;
             end
           end
           POSTING: begin
-            if (step_post && (post_position == POSITION_BITS'(p)))
-              state[p] <= LANDING;
+            if (post_here)
+              state_q <= LANDING;
           end
           LANDING: begin
             if (landed[p]) begin
-              state[p] <= COLLECTING;
-              sample_count[p] <= '0;
+              state_q <= COLLECTING;
+              sample_count_q <= '0;
             end
           end
           COLLECTING: begin
             if (tap_hit[p]) begin
-              sample_count[p] <= sample_count[p] + 1'b1;
-              if (sample_count[p] == INDEX_BITS'(POINTS - 1))
-                state[p] <= FILLING;
+              sample_count_q <= sample_count_q + 1'b1;
+              if (sample_count_q == INDEX_BITS'(POINTS - 1))
+                state_q <= FILLING;
             end
           end
           FILLING: begin
-            if (block_written && (sample_position == POSITION_BITS'(p)))
-              state[p] <= QUEUED;
+            if (filled_here)
+              state_q <= QUEUED;
           end
           QUEUED: begin
             if (start_here)
-              state[p] <= RUNNING;
+              state_q <= RUNNING;
           end
           RUNNING, CANCELLED: begin
           end
@@ -554,13 +594,19 @@ module crb_searcher
       end
     end
 
-    // Count cycles without a sample while waiting or collecting
-    always_ff @(posedge clk) begin
+    // Mark the last cycle with a sample, or the entry into waiting, for the idle timeout
+    always_ff @(posedge position_clk) begin
       if (!waiting[p] || landed[p] || tap_hit[p])
-        idle_time[p] <= '0;
-      else
-        idle_time[p] <= idle_time[p] + 1'b1;
+        idle_since_q <= now + 1'b1;
     end
+
+    assign state[p] = state_q;
+    assign slot[p] = slot_q;
+    assign step[p] = step_q;
+    assign step_freq[p] = step_freq_q;
+    assign dwell_count[p] = dwell_count_q;
+    assign sample_count[p] = sample_count_q;
+    assign idle_since[p] = idle_since_q;
   end
 
   // Report held slots, busy positions and idle

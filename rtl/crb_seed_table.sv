@@ -24,7 +24,8 @@ module crb_seed_table (
   input  logic [4:0]  take_slot,
   output logic        seed_valid,
   output logic [15:0] seed_freq,
-  output logic [1:0]  seed_state
+  output logic [1:0]  seed_state,
+  input  logic        test_enable
 );
 
   import crb_pkg::*;
@@ -39,6 +40,7 @@ module crb_seed_table (
   logic        post_drop;
   logic [31:0] post_hit;
   logic [31:0] take_hit;
+  logic [7:0]  group_clk;
 
   // Accept an aid seed only for an enabled, unlocked slot while the slice runs
   assign aid_accept = aid_valid && slot_enable[aid_slot] && !lock_status[aid_slot] && !aid_block;
@@ -68,17 +70,37 @@ module crb_seed_table (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 32; s++) begin
-      if (aid_hit[s]) begin
-        from_aid[s] <= 1'b1;
-        freq[s] <= aid_freq;
-        state[s] <= TRACK;
-      end else if (post_hit[s]) begin
-        from_aid[s] <= 1'b0;
-        freq[s] <= post_freq;
-        state[s] <= post_state;
+  // Clock each group of four slots only when a seed is written into it
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    crb_clock_gate u_gate_seeds (
+      .clk         (clk),
+      .enable      (|(aid_hit[4*g +: 4] | post_hit[4*g +: 4])),
+      .test_enable (test_enable),
+      .gated_clk   (group_clk[g])
+    );
+
+    logic [3:0]  from_aid_q;
+    logic [15:0] freq_q [4];
+    logic [1:0]  state_q [4];
+
+    always_ff @(posedge group_clk[g]) begin
+      for (int s = 0; s < 4; s++) begin
+        if (aid_hit[4*g+s]) begin
+          from_aid_q[s] <= 1'b1;
+          freq_q[s] <= aid_freq;
+          state_q[s] <= TRACK;
+        end else if (post_hit[4*g+s]) begin
+          from_aid_q[s] <= 1'b0;
+          freq_q[s] <= post_freq;
+          state_q[s] <= post_state;
+        end
       end
+    end
+
+    for (genvar s = 0; s < 4; s++) begin : g_slot
+      assign from_aid[4*g+s] = from_aid_q[s];
+      assign freq[4*g+s] = freq_q[s];
+      assign state[4*g+s] = state_q[s];
     end
   end
 

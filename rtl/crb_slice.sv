@@ -223,7 +223,8 @@ module crb_slice (
     .search_thresh      (search_thresh),
     .search_timeout     (search_timeout),
     .search_window      (search_window),
-    .lock_status        (lock_status)
+    .lock_status        (lock_status),
+    .test_enable        (scan_en)
   );
 
   // Loop
@@ -303,7 +304,8 @@ module crb_slice (
     .take_slot        (take_slot),
     .seed_valid       (seed_valid),
     .seed_freq        (seed_freq),
-    .seed_state       (seed_state)
+    .seed_state       (seed_state),
+    .test_enable      (scan_en)
   );
 
   // Context memories
@@ -324,7 +326,8 @@ module crb_slice (
     .bist_write (bist_write_q),
     .bist_addr  (bist_addr_q),
     .bist_data  (bist_data_q),
-    .fail       (bist_fail[0])
+    .fail        (bist_fail[0]),
+    .test_enable (scan_en)
   );
 
   crb_ctx_mem u_ctx_track (
@@ -344,7 +347,8 @@ module crb_slice (
     .bist_write (bist_write_q),
     .bist_addr  (bist_addr_q),
     .bist_data  (bist_data_q),
-    .fail       (bist_fail[1])
+    .fail        (bist_fail[1]),
+    .test_enable (scan_en)
   );
 
   // Searcher and its memories
@@ -396,7 +400,8 @@ module crb_slice (
     .bin_wr_en         (bin_wr_en),
     .bin_wr_addr       (bin_wr_addr),
     .bin_wr_data       (bin_wr_data),
-    .bin_wr_mask       (bin_wr_mask)
+    .bin_wr_mask       (bin_wr_mask),
+    .test_enable       (scan_en)
   );
 
   crb_blk_mem u_sym_mem (
@@ -416,7 +421,8 @@ module crb_slice (
     .bist_write (bist_write_q),
     .bist_addr  (bist_addr_q),
     .bist_data  (bist_data_q),
-    .fail       (bist_fail[2])
+    .fail        (bist_fail[2]),
+    .test_enable (scan_en)
   );
 
   crb_blk_mem u_bin_mem (
@@ -436,7 +442,8 @@ module crb_slice (
     .bist_write (bist_write_q),
     .bist_addr  (bist_addr_q),
     .bist_data  (bist_data_q),
-    .fail       (bist_fail[3])
+    .fail        (bist_fail[3]),
+    .test_enable (scan_en)
   );
 
 endmodule

@@ -35,7 +35,8 @@ module crb_slice_cfg (
   output logic [31:0] search_thresh,
   output logic [15:0] search_timeout,
   output logic [15:0] search_window,
-  output logic [31:0] lock_status
+  output logic [31:0] lock_status,
+  input  logic        test_enable
 );
 
   localparam logic [7:0] SLOT_ENABLE = 8'h00;
@@ -53,11 +54,22 @@ module crb_slice_cfg (
 
   logic        write;
   logic [31:0] read_value;
+  logic        settings_clk;
+  logic        status_clk;
+  logic        answer_clk;
 
   // Carry out writes one edge after the port register
   assign write = req_valid && req_write;
 
-  always_ff @(posedge clk) begin
+  // Clock the settings only for writes
+  crb_clock_gate u_gate_settings (
+    .clk         (clk),
+    .enable      (rst | write),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk) begin
     if (rst) begin
       slot_enable <= 32'd0;
       slot_qpsk <= 32'd0;
@@ -122,7 +134,14 @@ module crb_slice_cfg (
   end
 
   // Track lock per slot from the write-back reports
-  always_ff @(posedge clk) begin
+  crb_clock_gate u_gate_status (
+    .clk         (clk),
+    .enable      (rst | status_clear | lock_valid),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk) begin
     if (rst || status_clear)
       lock_status <= 32'd0;
     else if (lock_valid)
@@ -155,7 +174,15 @@ module crb_slice_cfg (
       cfg_ack <= req_valid;
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the read data for a request and the cycle after it, which returns it to zero
+  crb_clock_gate u_gate_answer (
+    .clk         (clk),
+    .enable      (rst | req_valid | cfg_ack),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
     cfg_rdata <= (req_valid && !req_write) ? read_value : 32'd0;
   end
 
