@@ -88,8 +88,7 @@ module crb_searcher
   logic [15:0]              step_freq [POSITIONS];
   logic [5:0]               dwell_count [POSITIONS];
   logic [INDEX_BITS-1:0]    sample_count [POSITIONS];
-  logic [15:0]              idle_since [POSITIONS];
-  logic [15:0]              now;
+  logic [15:0]              idle_time [POSITIONS];
 
   logic                     flush;
   logic [POSITIONS-1:0]     holding;
@@ -216,7 +215,7 @@ module crb_searcher
     assign tap_hit[p] = tap_valid && tap_search && !search_stop && (state[p] == COLLECTING) && (slot[p] == tap_slot);
     assign release_now[p] = (aid_cancel_valid && holding[p] && (slot[p] == aid_cancel_slot))
                           || (wb_valid && wb_same[p] && (wb_step_discarded || wb_left_search))
-                          || (waiting[p] && (16'(now - idle_since[p]) >= search_timeout));
+                          || (waiting[p] && (idle_time[p] >= search_timeout));
   end
 
   // Claim the lowest free position at a claimable write-back, but not for
@@ -481,14 +480,6 @@ module crb_searcher
       reseed_count <= reseed_count + 1'b1;
   end
 
-  // Count cycles for the idle timeout, shared by every position
-  always_ff @(posedge clk) begin
-    if (rst)
-      now <= '0;
-    else
-      now <= now + 1'b1;
-  end
-
   // Step each position through claim, seed, samples, engine and decision
   for (genvar p = 0; p < POSITIONS; p++) begin : g_position
     logic done_here;
@@ -505,7 +496,6 @@ module crb_searcher
     logic [15:0]           step_freq_q;
     logic [5:0]            dwell_count_q;
     logic [INDEX_BITS-1:0] sample_count_q;
-    logic [15:0]           idle_since_q;
 
     assign done_here = done_valid && (done_position == POSITION_BITS'(p));
     assign decide_here = decide_4_valid && (decide_4_position == POSITION_BITS'(p));
@@ -514,8 +504,8 @@ module crb_searcher
     assign post_here = step_post && (post_position == POSITION_BITS'(p));
     assign filled_here = block_written && (sample_position == POSITION_BITS'(p));
 
-    // Clock the position only for its own events. The idle timeout is one of them, taken from the
-    // shared count, so a position whose carrier has stopped is still freed.
+    // Clock the position only for its own events. The idle timeout's expiry is one of them, and
+    // its count runs on the free clock, so a position whose carrier has stopped is still freed.
     assign event_here = flush | done_here | decide_here | release_now[p] | claim_here | post_here
                       | landed[p] | tap_hit[p] | filled_here | start_here;
 
@@ -594,10 +584,12 @@ module crb_searcher
       end
     end
 
-    // Mark the last cycle with a sample, or the entry into waiting, for the idle timeout
-    always_ff @(posedge position_clk) begin
+    // Count cycles without a sample while waiting or collecting
+    always_ff @(posedge clk) begin
       if (!waiting[p] || landed[p] || tap_hit[p])
-        idle_since_q <= now + 1'b1;
+        idle_time[p] <= '0;
+      else
+        idle_time[p] <= idle_time[p] + 1'b1;
     end
 
     assign state[p] = state_q;
@@ -606,7 +598,6 @@ module crb_searcher
     assign step_freq[p] = step_freq_q;
     assign dwell_count[p] = dwell_count_q;
     assign sample_count[p] = sample_count_q;
-    assign idle_since[p] = idle_since_q;
   end
 
   // Report held slots, busy positions and idle
