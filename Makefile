@@ -475,3 +475,40 @@ ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-repo
 clean:
 	rm -rf $(SLICE) $(TOP)
 include views.mk
+
+# Hold buffers of each routed level, classed by the endpoints that they pad, and their table
+.PHONY: hold-buffers check-hold-table-cases power-table check-power-table-case
+$(BUILD)/%/hold/hold_buffers.tsv: $(BUILD)/%/route.done scripts/hold_buffers.tcl
+	mkdir -p $(@D)
+	HOLD_LEVEL=$* HOLD_DB=$(call orfs_results,$*)/6_final.odb HOLD_OUT=$@ \
+		$(call layout_script,scripts/hold_buffers.tcl,$(@D)/hold_buffers.log)
+
+hold-buffers: $(SLICE)/hold/hold_buffers.tsv $(TOP)/hold/hold_buffers.tsv scripts/hold_table.py
+	$(PYTHON) scripts/hold_table.py --table slice=$(SLICE)/hold/hold_buffers.tsv \
+		--table top=$(TOP)/hold/hold_buffers.tsv > $(TOP)/hold/hold_table.rst
+	cat $(TOP)/hold/hold_table.rst
+
+# The table must refuse a row of an unknown class
+check-hold-table-cases:
+	@echo "Expecting tests/cases/hold_buffers_bad.tsv to fail"
+	@if $(PYTHON) scripts/hold_table.py --table bad=tests/cases/hold_buffers_bad.tsv; then \
+		echo "tests/cases/hold_buffers_bad.tsv passed, but should fail"; exit 1; fi
+
+# Power by group and unit from the sign-off's report, against a baseline folder if POWER_BASELINE names one
+POWER_TABLES = $(BUILD)/crb_slice/power_table.rst $(BUILD)/crb_top/power_table.rst
+power-table: $(POWER_TABLES)
+
+$(POWER_TABLES): $(BUILD)/%/power_table.rst: $(BUILD)/signoff/%/report.json $(BUILD)/signoff/crb_slice/report.json \
+		scripts/power_table.py FORCE
+	@mkdir -p $(dir $@)
+	$(PYTHON) scripts/power_table.py --level $* $(if $(POWER_BASELINE),--run "release 1.1=$(POWER_BASELINE)/$*") \
+		--run "this build=$(BUILD)/signoff/$*" > $@.new
+	mv $@.new $@
+	cat $@
+
+# The table must refuse an instance row whose power is not a number
+check-power-table-case: $(BUILD)/signoff/crb_slice/report.json
+	@echo "Expecting tests/cases/power_instances_bad.tsv to fail"
+	@if $(PYTHON) scripts/power_table.py --level crb_slice --run "bad case=$(BUILD)/signoff/crb_slice" \
+		--instances tests/cases/power_instances_bad.tsv > /dev/null; then \
+		echo "tests/cases/power_instances_bad.tsv passed, but should fail"; exit 1; fi

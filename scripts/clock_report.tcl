@@ -43,7 +43,7 @@ while {[llength $nets] > 0} {
         set name_base [$inst getName]
         set name $name_base/[[$iterm getMTerm] getName]
         lappend tree_pins $name
-        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|CKINV|HB|ICG)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend nets [$output getNet]

@@ -3,19 +3,22 @@
 # Estimate the clock's wires on M5, where the tree is routed, rather than at the platform's mean
 set_wire_rc -clock -layer M5
 
-# Take the register files off the clock while the tree is built. The builder would put them on a
-# macro tree of their own, clocked well apart from the flops around them, so cts.tcl hangs them on
-# the register tree afterwards.
-set ::register_file_clocks {}
+# Take the register files' clock gates off the clock while the tree is built. The builder would
+# balance them with the flops, which puts the register files' clock as late as the registers that
+# drive their pins, and their 50 ps hold at every input pin then takes several buffers a pin.
+# cts.tcl hangs each gate on the tree afterwards, where its clock arrives ahead of those registers.
+set ::register_file_gates {}
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin {wclk rclk} {
-        set iterm [$inst findITerm $pin]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend ::register_file_clocks [list [$inst getName] $pin [$net getName]]
-        $iterm disconnect
-    }
+    if {![string match *u_gate_macro.u_cell [$inst getName]]} continue
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend ::register_file_gates [list [$inst getName] [$net getName]]
+    $iterm disconnect
 }
-puts "Took [llength $::register_file_clocks] register file clock pins off the clock for the tree"
+if {[llength $::register_file_gates] != 4} {
+    puts "Expected the clock gates of 4 register files, found [llength $::register_file_gates]"
+    exit 1
+}
+puts "Took [llength $::register_file_gates] register file clock gates off the clock for the tree"

@@ -2,63 +2,108 @@
 
 set block [ord::get_db_block]
 
-# Collect the leaf buffers of the tree with their places
-set leaves {}
-foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set leaf [$driver getInst]
-    if {[dict exists $leaves [$leaf getName]]} continue
-    set box [$leaf getBBox]
-    dict set leaves [$leaf getName] [list [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] $leaf]
-}
+# Time the built tree, so that each register file's clock can be set against its launch registers
+set ::clock_tree_built 1
+source $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-# Give each register file a buffer of its own beside the leaf buffer nearest to it, on the same
-# parent net, so that it is clocked with the flops around it. Its two clock pins would slow the
-# edges of every flop on a shared leaf past the 60 ps that the sign-off allows at typical. The two
-# pins take 25 fF each: a BUFx12 left 66 to 68 ps at its output at the slow corner, over the clock
-# slew target of the constraints, so the buffer is a BUFx16f.
+# Hang each register file's clock gate on the tree where its clock arrives ahead of the registers
+# that drive the macro's pins. The lead covers the macro's 50 ps hold at every input pin at the fast
+# corner, given here at the slow corner, where delays are about 1.7 times longer. A buffer after
+# the gate drives the two clock pins, as a gate alone leaves their edges over the slew target.
+set lead 90
+set gate_delay 80
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
-set register_files {}
-foreach entry $::register_file_clocks {
-    lassign $entry inst_name pin
-    dict lappend register_files $inst_name $pin
+set candidates {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set box [$inst getBBox]
+    lappend candidates [list [$inst getName] [$output getNet] \
+        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+        [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
 }
-dict for {inst_name pins} $register_files {
-    set inst [$block findInst $inst_name]
-    set box [[$inst findITerm [lindex $pins 0]] getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set nearest_distance 0
-    dict for {name place} $leaves {
-        lassign $place x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$nearest eq "" || $distance < $nearest_distance} {
-            set nearest $place
-            set nearest_distance $distance
+set units [$block getDbUnitsPerMicron]
+foreach entry $::register_file_gates {
+    set gate_name [lindex $entry 0]
+    set wrapper [string range $gate_name 0 end-[string length .u_gate_macro.u_cell]]
+    set gate [$block findInst $gate_name]
+
+    # Find the mean clock arrival of the wrapper's registers that drive the macro
+    set arrivals {}
+    foreach flop [get_cells -quiet "$wrapper.rd_addr_q* $wrapper.write_* $wrapper.read_en_q* \
+            $wrapper.bist_addr_q* $wrapper.bist_data_q* $wrapper.bist_read_q* $wrapper.bist_write_q*"] {
+        lappend arrivals [get_property [get_pins [get_full_name $flop]/CLK] arrival_max_rise]
+    }
+    if {[llength $arrivals] == 0} {
+        puts "No launch registers found for $wrapper"
+        exit 1
+    }
+    set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set wanted [expr {$launch - $lead - $gate_delay}]
+
+    # Pick the tree net nearest in arrival, then in place, among buffers within 80 um of the pins
+    set macro_net [[$gate findITerm GCLK] getNet]
+    foreach iterm [$macro_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin_box [$iterm getBBox]
+            break
         }
     }
-    lassign $nearest x y leaf
-    set parent [[$leaf findITerm A] getNet]
-    set name [string map {. _} $inst_name]_clock
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach pin $pins {
-        [$inst findITerm $pin] connect $net
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_score 0
+    foreach candidate $candidates {
+        lassign $candidate name net x y arrival
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+        if {$distance > 80} continue
+        set score [expr {abs($arrival - $wanted) + 0.3 * $distance}]
+        if {$best eq "" || $score < $best_score} {
+            set best $candidate
+            set best_score $score
+        }
     }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    if {$best eq ""} {
+        puts "No tree buffer within 80 um of $wrapper's register file"
+        exit 1
+    }
+    lassign $best name net x y arrival
+    [$gate findITerm CLK] connect $net
+
+    # Drive the macro's clock pins through a buffer beside them, fed by the gate
+    set buffer_name [string map {. _} $wrapper]_macro_clock_buffer
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+    set pin_net [odb::dbNet_create $block [string map {. _} $wrapper]_macro_clock]
+    $pin_net setSigType CLOCK
+    foreach iterm [$macro_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $pin_net
+        }
+    }
+    [$buffer findITerm A] connect $macro_net
+    [$buffer findITerm Y] connect $pin_net
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $buffer setPlacementStatus PLACED
-    set_dont_touch [get_cells ${name}_buffer]
-    puts "Clocked $inst_name ([join $pins {, }]) by ${name}_buffer on [$parent getName],\
-        [format %.1f [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]] um from its pins"
+    set_dont_touch [get_cells $buffer_name]
+    puts [format "Clocked %s from %s (arrival %.1f ps, wanted %.1f ps, %.1f um away); launch registers at %.1f ps" \
+        $gate_name $name $arrival $wanted [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}] $launch]
 }
 global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Report each register file's clock arrival against its launch registers
+foreach entry $::register_file_gates {
+    set gate_name [lindex $entry 0]
+    set wrapper [string range $gate_name 0 end-[string length .u_gate_macro.u_cell]]
+    set macro_pin [get_pins $wrapper.u_macro/rclk]
+    puts [format "Register file %s clocked at %.1f ps" $wrapper [get_property $macro_pin arrival_max_rise]]
+}
 
 # Order each chain by clock leaf, so that few shift steps cross from one leaf to another
 source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
