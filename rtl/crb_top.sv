@@ -259,7 +259,8 @@ module crb_top (
     .lock_freq   (aid_lock_freq),
     .seed_valid  (aid_seed_valid),
     .seed_slot   (aid_seed_slot),
-    .seed_freq   (aid_seed_freq)
+    .seed_freq   (aid_seed_freq),
+    .test_enable (scan_en)
   );
 
   // Lock counts
