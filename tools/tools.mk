@@ -33,3 +33,6 @@ check-tools:
 
 # Router settings of the top, sourced by its floorplan step and kept in its database
 TOP_LAYOUT_HOOK = LAYOUT_HOOK=$(CURDIR)/tools/top_layout.tcl
+
+# Simulation of the bench with every clock gate open, for the clock gate check
+GATE_SIM_HOOK = $(CURDIR)/tools/gate_sim.sh
