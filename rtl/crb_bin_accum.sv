@@ -71,6 +71,8 @@ module crb_bin_accum #(
   logic                     candidate_valid;
   logic [INDEX_BITS-1:0]    peak_index;
   logic                     data_clk;
+  logic                     start_1;
+  logic                     start_2;
 
   function automatic logic [WORD_BITS-1:0] reverse_word(input logic [WORD_BITS-1:0] value);
     for (int b = 0; b < WORD_BITS; b++)
@@ -82,13 +84,25 @@ module crb_bin_accum #(
       reverse_index[b] = value[INDEX_BITS-1-b];
   endfunction
 
-  // Clock the data registers while a block enters or a bin is still on its way
+  // Clock the data registers while a block enters or a bin is still on its way, and for two cycles
+  // after a block is queued, while the queue's head passes down the first two stages
   crb_clock_gate u_gate_data (
     .clk         (clk),
-    .enable      (rst | start_valid | in_valid | valid_1 | valid_2 | write_valid | high_turn),
+    .enable      (rst | start_valid | start_1 | start_2 | in_valid | valid_1 | valid_2 | write_valid
+                  | high_turn),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
   );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_1 <= 1'b0;
+      start_2 <= 1'b0;
+    end else begin
+      start_1 <= start_valid;
+      start_2 <= start_1;
+    end
+  end
 
   // Queue the blocks that have entered the engine
   assign start_ready = (queue_count != 3'(DEPTH));

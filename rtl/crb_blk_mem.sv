@@ -146,12 +146,10 @@ module crb_blk_mem (
   );
 
   // Clock the first read-data register in the cycle after each read, so that a march read is
-  // captured even when no functional stage is valid
+  // captured even when no functional stage is valid. The read flag takes no reset, so that a read
+  // in a reset cycle is still captured.
   always_ff @(posedge clk) begin
-    if (rst)
-      read_done <= 1'b0;
-    else
-      read_done <= macro_ren;
+    read_done <= macro_ren;
   end
 
   crb_clock_gate u_gate_read (

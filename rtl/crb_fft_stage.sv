@@ -50,6 +50,8 @@ module crb_fft_stage #(
   logic signed [15:0]      re_1;
   logic signed [15:0]      im_1;
   logic                    stage_clk;
+  logic                    settle_1;
+  logic                    settle_2;
 
   function automatic logic signed [15:0] saturate(input logic signed [17:0] value);
     if (value > 18'sd32767)
@@ -70,10 +72,11 @@ module crb_fft_stage #(
   assign diff_im = 16'((17'(early_im) - 17'(in_im)) >>> 1);
 
   // Clock the stage while a sample enters, an output is due or one is still in the output
-  // registers. An output is due until the delay line has drained, so every block leaves.
+  // registers, and for two cycles more, which load the registers' last values after a block. An
+  // output is due until the delay line has drained, so every block leaves.
   crb_clock_gate u_gate_stage (
     .clk         (clk),
-    .enable      (rst | in_valid | out_now | valid_0 | valid_1),
+    .enable      (rst | in_valid | out_now | valid_0 | valid_1 | out_valid | settle_1 | settle_2),
     .test_enable (test_enable),
     .gated_clk   (stage_clk)
   );
@@ -135,9 +138,13 @@ module crb_fft_stage #(
     if (rst) begin
       valid_1 <= 1'b0;
       out_valid <= 1'b0;
+      settle_1 <= 1'b0;
+      settle_2 <= 1'b0;
     end else begin
       valid_1 <= valid_0;
       out_valid <= valid_1;
+      settle_1 <= out_valid;
+      settle_2 <= settle_1;
     end
   end
 
