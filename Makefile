@@ -512,3 +512,23 @@ check-power-table-case: $(BUILD)/signoff/crb_slice/report.json
 	@if $(PYTHON) scripts/power_table.py --level crb_slice --run "bad case=$(BUILD)/signoff/crb_slice" \
 		--instances tests/cases/power_instances_bad.tsv > /dev/null; then \
 		echo "tests/cases/power_instances_bad.tsv passed, but should fail"; exit 1; fi
+
+# Clock gate activity in the workload with every gate open: each gate's enabled share, and a miss
+# wherever a register behind a gate changes in a cycle whose enable is low. GATE_RUN picks the run.
+.PHONY: gate-activity check-gate-activity-cases
+GATE_RUN ?= +test=workload
+gate-activity: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
+	@mkdir -p $(BUILD)/gates
+	$(PYTHON) scripts/gate_activity.py --build $(BUILD) --simulator $(GATE_SIM_HOOK) --plusargs "$(GATE_RUN)" \
+		--work $(BUILD)/gates/work --out $(BUILD)/gates/activity.rst
+
+# The check must fail on each enable with one term taken out
+check-gate-activity-cases: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
+	@mkdir -p $(BUILD)/gates
+	@for case in tests/cases/gate_*.patch; do \
+		echo "Expecting $$case to fail"; \
+		if $(PYTHON) scripts/gate_activity.py --build $(BUILD) --simulator $(GATE_SIM_HOOK) --patch $$case \
+			--out $(BUILD)/gates/$$(basename $$case .patch)/activity.rst > $(BUILD)/gates/$$(basename $$case .patch).log; then \
+			echo "$$case passed, but should fail"; exit 1; fi; \
+		grep -E '^(MISS|FAIL)' $(BUILD)/gates/$$(basename $$case .patch).log; \
+	done
