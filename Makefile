@@ -156,7 +156,7 @@ cts-slice: $(SLICE)/cts.done
 # Slice routing, fill and final reports, with the DEF for the sign-off
 $(SLICE)/route.inputs: FORCE $(SLICE)/cts.done
 	@test -f $(SLICE_RESULTS)/6_final.odb || rm -f $@
-	$(call stamp,$(SLICE_RESULTS)/4_cts.odb flow/crb_slice/config.mk,)
+	$(call stamp,$(SLICE_RESULTS)/4_cts.odb flow/crb_slice/config.mk flow/crb_slice/route_repair.tcl,)
 
 $(SLICE)/route.done: $(SLICE)/route.inputs
 	@echo "Routing crb_slice"

@@ -203,3 +203,53 @@ Two findings stand.
      - None: the check holds the specification's bound, and such a run is
        meant to fail it and resize the outline.
      - ``make check-floorplan`` in CI
+
+Review of the power and area changes
+------------------------------------
+
+The clock gating plan of release 1.2 was checked against four findings before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - MBIST starts under full traffic. Once the last symbol leaves e1 every stage valid is low, so
+       a first register after a macro gated by its stage's valid stops, march reads are never
+       captured and the collar compares the last live word. Good macros fail and faulty ones pass.
+     - major
+     - The first register after each macro's read data is clocked in the cycle after that
+       macro's read, functional or march (``read_done`` in each wrapper).
+     - the bench's ``march`` and stuck-bit ``march`` runs, on the RTL and (sign-off gatesim) on the
+       synthesized and routed netlists
+   * - R12
+     - A block enters a delay-feedback stage of the FFT. The differences in its delay line must shift
+       out in the following cycles, when the next block has usually not arrived. With the input
+       valid as enable the delay line stops and stale values enter half the bins, and on MBIST entry
+       the last block never drains.
+     - major
+     - Each stage's enable holds while an output is due, that is while a sample is still in its
+       delay line, and two cycles after the last output.
+     - bit-exact outputs of the bench's vector, ``sweep`` and ``peak`` runs; the ``march`` run,
+       which enters MBIST with the searcher mid-block; ``make gate-activity`` on the ``sweep`` run
+   * - R13
+     - A searched carrier stops mid-block. With the position's registers clocked only by its
+       events, its idle timer stops and never expires, so the position is lost until reset.
+     - major
+     - The idle counters run on the free clock, and the timeout's expiry is one of the events that
+       clock the position.
+     - the bench's runs in which silent carriers hold every position, stop, and a late carrier is
+       acquired once the timeout has freed them
+   * - R14
+     - The power baseline was given as parts that add up to 42.75 mW, not the reported 42.1 mW, and
+       flops by unit that add up to 5,648 of 5,735.
+     - minor
+     - The sign-off's groups (register files, sequential, clock, combinational) add up to
+       42.1 mW with leakage inside each, so the logic's power is 12.7 mW. The 87 flops left over
+       are the slice's port registers.
+     - ``make power-table``, which fails where the groups do not add up to the total

@@ -430,6 +430,79 @@ column's two slices and the spine registers of that column, so the lane port
 registers stay within the 50 ps that sign-off allows around their mean. A
 trunk fed from the west pin would put column 3 120 to 150 ps behind column 0.
 
+Clock gating. One wrapper, ``crb_clock_gate``, holds the kit's latch-based integrated clock
+gate (ICGx4). Its test enable is ``scan_en``, so every gated clock runs while the chains shift, and
+in the capture cycle the functional enables decide. A register group is gated where its enable is
+known in the cycle before the edge and the group holds its value in most cycles. Every enable also
+contains the synchronous reset of its registers and, where the group takes it, the 32-cycle context
+clear, because a register on a stopped clock takes no synchronous reset. Valid bits are never gated,
+and each gated register keeps its own load condition, so the design works unchanged with every gate
+open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - gates
+     - enable
+   * - slice settings (``SLOT_ENABLE`` to ``SEARCH_WINDOW``)
+     - 1
+     - reset, or a write to the slice's page
+   * - lock status, read data of the slice's page
+     - 2
+     - reset, the context clear or a lock report; reset, a request or the cycle after it
+   * - seed table, per group of four slots
+     - 8
+     - an aid seed or a searcher seed written into the group
+   * - searcher positions
+     - 16
+     - any event of the position (claim, seed posted or landed, sample, block written, started,
+       done, decided, freed), the idle timeout's expiry among them, or the flush
+   * - FFT stages
+     - 4
+     - reset, the input valid, an output due (a sample still in the delay line) or in the output
+       registers, and two cycles more
+   * - bin accumulator
+     - 1
+     - reset, a block queued in the last three cycles, the input valid or a bin in the pipeline
+   * - register-file port registers
+     - 4
+     - reset, or a functional read or write request
+   * - first register after each macro's read data
+     - 4
+     - the macro's read, functional or march, one cycle earlier
+   * - collars (march address, data, expected bits, fail)
+     - 4
+     - reset, or the collar select (MBIST)
+   * - register files
+     - 4
+     - the macro's registered read or write enable, functional or march
+   * - top: aid table's group map, group frequencies
+     - 2
+     - reset or a map write; reset or a lock report that sets a group
+
+The idle timeout counts cycles, so its counters run on the free clock and its expiry is one of the
+position's events, and a position whose carrier has stopped is still freed. The fourth-power
+stage, the loop pipeline (e1 to e7, valid in nearly every cycle of the workload), the searcher's
+read and decision pipelines, the slice's port registers and the top's register core, MBIST
+controller and lock counts are not gated. Their first registers load every cycle from inputs that
+change every cycle, so gating them needs a load condition on each bit, which the slice's 54%
+utilization cannot carry.
+
+The register files are clocked only in cycles that use them. Each wrapper registers its read and
+write enables one cycle ahead, and the macro's gate takes their OR, functional and march alike. The
+context macros therefore run when a symbol is at e0, a write-back is at e7, during the clear and in
+MBIST, and the searcher's macros only for block writes, FFT reads, bin read-modify-writes and MBIST.
+A read data output is used only in the cycle after its read, so a stopped macro's held output is
+never consumed. The collar rules are unchanged.
+
+Each logic gate sits at the root of the subtree that it clocks, and the tree is built below it to
+the same 60 ps slew target. A register file's gate is hung on the tree, with a buffer after it for
+the two clock pins, where the macro's clock arrives about 50 to 90 ps (slow corner) ahead of the
+wrapper registers that drive its pins, because the register files ask 50 ps of hold at every input
+pin. That arrival also serves the loop's setup through the context macros. The enables are timed at
+1.0 GHz at the slow corner with the same uncertainty and derates as any register path.
+
 Floorplan
 ---------
 
@@ -560,3 +633,8 @@ or a failing test, named in its commit. At the freeze the slice was 102.06 um by
 221.94 um. One change followed, for the sign-off's RTL comparison (1fbe9c0): the
 aid table's pending words are indexed from 0, and the test clock mux gives
 synthesis kit cells behind its wrapper.
+
+Release 1.2 changed the RTL again for power, on the sign-off's power report of release 1.1 (42.1 mW
+per slice on the workload, 29.4 mW of it in the register files and most of the rest in clock pins
+of flops that hold their value): the clock gates above (d8bf018 to 659fb0b). The function is
+unchanged: the bench of release 1.1 passes on it with every output of every vector case bit-exact.

@@ -55,6 +55,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/crb_slice/clock_sinks.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/crb_slice/cts.tcl
 
+# Detailed route, with the nets that it leaves with violations routed again
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/crb_slice/route_repair.tcl
+
 # Repair margins. The hold margin covers the sign-off's reading of the routed slice, 4 ps below the
 # layout's after the tree, and flat timing at the top, up to 6 ps below the slice's own.
 export SETUP_SLACK_MARGIN = 5
