@@ -477,17 +477,18 @@ open.
    * - register files
      - 4
      - the macro's registered read or write enable, functional or march
-   * - top: aid table's group map, group frequencies
-     - 2
-     - reset or a map write; reset or a lock report that sets a group
 
 The idle timeout counts cycles, so its counters run on the free clock and its expiry is one of the
 position's events, and a position whose carrier has stopped is still freed. The fourth-power
 stage, the loop pipeline (e1 to e7, valid in nearly every cycle of the workload), the searcher's
-read and decision pipelines, the slice's port registers and the top's register core, MBIST
-controller and lock counts are not gated. Their first registers load every cycle from inputs that
-change every cycle, so gating them needs a load condition on each bit, which the slice's 54%
-utilization cannot carry.
+read and decision pipelines and the slice's port registers are not gated. Their first registers
+load every cycle from inputs that change every cycle, so gating them needs a load condition on each
+bit, which the slice's 54% utilization cannot carry. The top is not gated. Gates on the aid table's
+map and group frequencies were built and taken out again. The mean clock arrival that the top's
+port budgets count from then fell on a gated map register. At the fast corner the layout's timer
+counted the lane inputs from 280.8 ps at that pin, while the map registers' clocks arrived at 317 to
+322 ps, and the top's hold buffers rose from 2,236 to 3,587. The top's
+logic draws 8 mW of its 345 mW, 2.3 mW of it in the aid table.
 
 The register files are clocked only in cycles that use them. Each wrapper registers its read and
 write enables one cycle ahead, and the macro's gate takes their OR, functional and march alike. The

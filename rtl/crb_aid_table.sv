@@ -22,8 +22,7 @@ module crb_aid_table (
   // Seeds to the slices
   output logic [7:0]   seed_valid,
   output logic [39:0]  seed_slot,
-  output logic [127:0] seed_freq,
-  input  logic         test_enable
+  output logic [127:0] seed_freq
 );
 
   // Carrier 32 k + s has its group at group_map[{k, s}]
@@ -49,18 +48,9 @@ module crb_aid_table (
   logic [7:0]  walk_start;
   logic [7:0]  member;
   logic [15:0] walk_freq [8];
-  logic        map_clk;
-  logic        group_clk;
 
   // Write the map
-  crb_clock_gate u_gate_map (
-    .clk         (clk),
-    .enable      (!rst_n | map_write),
-    .test_enable (test_enable),
-    .gated_clk   (map_clk)
-  );
-
-  always_ff @(posedge map_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_map <= '0;
     end else if (map_write) begin
@@ -112,14 +102,7 @@ module crb_aid_table (
     end
   end
 
-  crb_clock_gate u_gate_groups (
-    .clk         (clk),
-    .enable      (!rst_n | (|group_set)),
-    .test_enable (test_enable),
-    .gated_clk   (group_clk)
-  );
-
-  always_ff @(posedge group_clk) begin
+  always_ff @(posedge clk) begin
     for (int g = 1; g < 16; g++) begin
       if (!rst_n) begin
         group_freq[g] <= 16'd0;

@@ -259,8 +259,7 @@ module crb_top (
     .lock_freq   (aid_lock_freq),
     .seed_valid  (aid_seed_valid),
     .seed_slot   (aid_seed_slot),
-    .seed_freq   (aid_seed_freq),
-    .test_enable (scan_en)
+    .seed_freq   (aid_seed_freq)
   );
 
   // Lock counts

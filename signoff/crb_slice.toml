@@ -35,6 +35,11 @@ stage = "layout"
 reason = "the RTL ties the scan outputs low, because the flops are swapped for scan flops after the floorplan and stitched into three chains after placement"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a chain steps from the registers of one clock gate to those of another or to the free clock, so that a shift never races the next subtree's edge. In shift every gate is open through its test enable"
+
+[[allow]]
 what = "unread_input"
 names = ["test_mode"]
 reason = "nothing inside the slice reads test_mode, because it has no asynchronous reset to release and no clock mux. The port stays for the top's test wiring"

@@ -93,7 +93,6 @@ foreach side {west east} branch_x [list $branch_west $branch_east] pair {{0 1} {
     set repeat_x [expr {($centre_x + $branch_x) / 2}]
     set net [clock_buffer clock_repeat_$side $repeat_x $spine_y $centre_net $master]
     set branch_net [clock_buffer clock_branch_$side $branch_x $spine_y $net $master]
-    set branch_nets($side) $branch_net
     if {$side eq "west"} {
         # A BUFx12f: a BUFx4 left 65 ps of slew at the mux's clk pin at the slow corner, over the
         # clock slew target of the constraints.
@@ -102,8 +101,6 @@ foreach side {west east} branch_x [list $branch_west $branch_east] pair {{0 1} {
     }
     foreach column $pair {
         lappend tap_nets [clock_buffer clock_tap_$column [lindex $column_x $column] $spine_y $branch_net]
-        set lane_taps($column) [clock_buffer clock_lane_tap_$column [expr {[lindex $column_x $column] + 3}] \
-            $spine_y $branch_net [$db findMaster BUFx8_ASAP7_75t_L]]
     }
 }
 
@@ -128,41 +125,6 @@ foreach iterm $sinks {
 }
 puts "Clock tree: $mux_sinks clock mux inputs on [$mux_feed getName]"
 
-# Hang each clock gate on the branch of its half of the H-tree, beside the column taps, so that
-# the tree below the gate comes out level with the trees below the taps. Hung on a tap, the gate
-# stood at the foot of the tap's tree and the aid table's map came 140 ps behind the other
-# registers, which moved the mean arrival that the port budgets count from.
-foreach iterm $sinks {
-    if {[$iterm getNet] ne "NULL"} continue
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set side [expr {([$box xMin] + [$box xMax]) / 2.0 / $units < $centre_x ? "west" : "east"}]
-    $iterm connect $branch_nets($side)
-    puts "Clock tree: [$inst getName] on the $side branch"
-}
-
-# Hang the lane input registers on taps of their own beside the column taps. Below a column tap
-# they came about 15 ps after the mean arrival at the fast corner and 50 ps after the port
-# reference, so each lane input took about five hold buffers. Their own tap is a level shallower.
-set lane_sinks 0
-foreach iterm $sinks {
-    if {[$iterm getNet] ne "NULL"} continue
-    set inst [$iterm getInst]
-    if {![string match {g_lane\[*\].u_input_register.*} [$inst getName]]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-    set column 0
-    for {set index 1} {$index < 4} {incr index} {
-        if {abs($x - [lindex $column_x $index]) < abs($x - [lindex $column_x $column])} {
-            set column $index
-        }
-    }
-    $iterm connect $lane_taps($column)
-    incr lane_sinks
-}
-puts "Clock tree: $lane_sinks lane input registers on the lane taps"
-
 # Hang each other sink on the tap of its column
 set column_sinks {0 0 1 0 2 0 3 0}
 foreach iterm $sinks {
@@ -185,7 +147,7 @@ dict for {column count} $column_sinks {
 # Keep the trunk and the H-tree as built through the later repairs
 set trunk_cells {}
 foreach inst [$block getInsts] {
-    if {[regexp {^clock_(trunk|centre|repeat|branch|tap|lane_tap|register_tap)} [$inst getName]]} {
+    if {[regexp {^clock_(trunk|centre|repeat|branch|tap|register_tap)} [$inst getName]]} {
         lappend trunk_cells [$inst getName]
     }
 }
@@ -211,18 +173,6 @@ foreach iterm [$mux_feed getITerms] {
             lappend tree_nets [[$pin getNet] getName]
         }
     }
-}
-
-# Give the lane taps trees of their own
-foreach column {0 1 2 3} {
-    lappend tree_nets [$lane_taps($column) getName]
-}
-
-# Give each clock gate's output a tree of its own, below the gate where it hangs on its tap
-foreach iterm $sinks {
-    set inst [$iterm getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
 }
 
 # Build the trees below the taps only. The flow's tree step reads CTS_ARGS after this script, so the
