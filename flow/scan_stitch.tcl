@@ -131,6 +131,20 @@ set units {}
 set unit_flops {}
 set unit_in {}
 set unit_out {}
+# Return the clock net ahead of any clock gates. Registers behind a gate stay on the tree of the
+# gate's clock, which the tree builder balances with the rest, so a step between them needs no
+# lockup latch, and the chains can be reordered by clock leaf after the tree.
+proc scan_tree_net {net} {
+    for {set depth 0} {$depth < 8} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm CLK] getNet]
+    }
+    return $net
+}
+
 set unit_clock {}
 set places {}
 set weights {}
@@ -142,7 +156,7 @@ foreach inst [$block getInsts] {
         lappend units $name
         dict set unit_in $name [$inst findITerm SI]
         dict set unit_out $name [$inst findITerm QN]
-        dict set unit_clock $name [[$inst findITerm CLK] getNet]
+        dict set unit_clock $name [scan_tree_net [[$inst findITerm CLK] getNet]]
         dict set places $name [scan_center [$inst getBBox]]
         dict set weights $name 1
         dict set unit_flops $name [list $name]
@@ -201,7 +215,7 @@ foreach flop $async_flops {
     lappend units $name
     dict set unit_in $name [dict get $stage_in $name]
     dict set unit_out $name [$last findITerm QN]
-    dict set unit_clock $name [[$last findITerm CLK] getNet]
+    dict set unit_clock $name [scan_tree_net [[$last findITerm CLK] getNet]]
     dict set places $name [scan_center [[$block findInst $name] getBBox]]
     dict set weights $name [llength $stages]
     dict set unit_flops $name $stages
@@ -271,12 +285,15 @@ if {[llength $blocks] == 0} {
     }
 }
 
-# Order each segment along its strip, one clock tree after the other
+# Order each segment along its strip, one clock tree after the other. The top's lane input
+# registers and stations count as a tree of their own, as they get their own taps after placement,
+# ahead of the registers around them.
 set ordered {}
 foreach segment $segments {
     set by_clock {}
     foreach unit [scan_order $segment $places $weights] {
-        dict lappend by_clock [dict get $unit_clock $unit] $unit
+        set lane [regexp {^g_lane\\?\[\d\\?\]\.u_input_(register|station)\.} $unit]
+        dict lappend by_clock [list [dict get $unit_clock $unit] $lane] $unit
     }
     lappend ordered [concat {*}[dict values $by_clock]]
 }

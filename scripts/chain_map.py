@@ -23,6 +23,7 @@ LATCH = re.compile(r"^D[HL]Lx")
 PLAIN_FLOP = re.compile(r"^DFF")
 SCAN_MUX = re.compile(r"^AO22x")
 PASS_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
+CLOCK_GATE = re.compile(r"^ICG")
 
 
 # Keep the pin directions and sizes of cells, macros and blocks
@@ -364,13 +365,19 @@ def read_design(path, library, module_ranges, top=None):
     return design
 
 
-# Follow a net back through buffers and inverters to its source
+# Follow a net back through buffers, inverters and clock gates to its source. A clock gate's
+# registers stay on the tree of the gate's clock, which the tree builder balances with the rest.
 def clock_root(design, net):
     for _ in range(64):
         inst = design.driver_inst(net)
-        if inst is None or not PASS_CELL.match(design.master(inst)):
+        if inst is None:
             return net
-        net = design.pin_net(inst, "A")
+        if CLOCK_GATE.match(design.master(inst)):
+            net = design.pin_net(inst, "CLK")
+        elif PASS_CELL.match(design.master(inst)):
+            net = design.pin_net(inst, "A")
+        else:
+            return net
     return net
 
 

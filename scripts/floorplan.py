@@ -12,7 +12,7 @@ ROW_HEIGHT = 0.270
 
 # Slice outline
 SLICE_UTILIZATION = 0.54
-SLICE_ASPECT = 1.1
+SLICE_CORE = (105.30, 96.66)
 SLICE_CORE_MARGIN = 1.08
 
 # Growth from the synthesized netlist to global placement. Scan flops replace the plain ones and
@@ -149,20 +149,22 @@ def slice_plan(args):
     print(f"floorplan: {len(masters)} instances, cell area {cell_area:.1f} um2, "
           f"macro area {macro_area:.1f} um2 ({sum(macros.values())} macros)")
 
-    # Size the core for the placed, scan-inserted slice
+    # Hold the specification's outline, which the locked area goal bounds, and estimate its fill.
+    # The estimate grows every cell but the flops by 5% and runs about 0.5% of the core over what
+    # placement gives (release 1.2: 54.2% estimated, 53.9% placed), so it only warns the run off an
+    # outline that no longer fits, and the floorplan check judges the placed slice.
+    core_width, core_height = SLICE_CORE
+    rows = round(core_height / ROW_HEIGHT)
     placed_area = (cell_area - flop_area) * PLACEMENT_GROWTH + flop_area + scan_area + macro_area
-    core_area = placed_area / SLICE_UTILIZATION
-    core_width = snap(math.sqrt(core_area * SLICE_ASPECT), 10 * SITE_WIDTH)
-    rows = math.ceil(core_area / core_width / ROW_HEIGHT / 2) * 2
     placed_area += rows * TAP_AREA_PER_ROW
-    while core_width * rows * ROW_HEIGHT * SLICE_UTILIZATION < placed_area:
-        rows += 2
-    core_height = round(rows * ROW_HEIGHT, 4)
     die_width = round(core_width + 2 * SLICE_CORE_MARGIN, 4)
     die_height = round(core_height + 2 * SLICE_CORE_MARGIN, 4)
     utilization = placed_area / (core_width * core_height)
     print(f"floorplan: {placed_area:.1f} um2 expected after global placement "
           f"({scan_area:.1f} um2 more for scan)")
+    if utilization > SLICE_UTILIZATION + 0.01:
+        sys.exit(f"floorplan: an estimated {100 * utilization:.1f}% of the outline's core is filled; "
+                 f"derive the outline again")
     aspect = die_width / die_height
     print(f"floorplan: die {die_width} x {die_height} um, core {core_width} x {core_height} um, "
           f"utilization {100 * utilization:.1f}%, aspect {aspect:.2f}")

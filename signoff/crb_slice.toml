@@ -2,6 +2,11 @@
 include = "signoff/crb_slice.limits.toml"
 design = "designs/crb_slice.json"
 
+# Give every tool four times its time-out. The proofs behind the mutant check need it on the gated
+# slice: with the default minute the proof that the bin accumulator's clock enable needs no valid_2
+# term was left undecided (run s12/mutants-p4 in runs/).
+patience = 4
+
 [files]
 synth = "build/crb_slice/synth/synth.v"
 def = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def"
@@ -33,11 +38,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low, because the flops are swapped for scan flops after the floorplan and stitched into three chains after placement"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a chain steps from the registers of one clock gate to those of another or to the free clock, so that a shift never races the next subtree's edge. In shift every gate is open through its test enable"
 
 [[allow]]
 what = "unread_input"

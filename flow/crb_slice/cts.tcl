@@ -43,7 +43,7 @@ foreach entry $::register_file_gates {
     set launch [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set wanted [expr {$launch - $lead - $gate_delay}]
 
-    # Pick the tree net nearest in arrival, then in place, among buffers within 80 um of the pins
+    # Pick the tree net nearest in arrival, then in place, among buffers within 150 um of the pins
     set macro_net [[$gate findITerm GCLK] getNet]
     foreach iterm [$macro_net getITerms] {
         if {[$iterm isInputSignal]} {
@@ -58,15 +58,15 @@ foreach entry $::register_file_gates {
     foreach candidate $candidates {
         lassign $candidate name net x y arrival
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
-        if {$distance > 80} continue
-        set score [expr {abs($arrival - $wanted) + 0.3 * $distance}]
+        if {$distance > 150} continue
+        set score [expr {abs($arrival - $wanted) + 0.1 * $distance}]
         if {$best eq "" || $score < $best_score} {
             set best $candidate
             set best_score $score
         }
     }
     if {$best eq ""} {
-        puts "No tree buffer within 80 um of $wrapper's register file"
+        puts "No tree buffer within 150 um of $wrapper's register file"
         exit 1
     }
     lassign $best name net x y arrival
