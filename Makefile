@@ -299,7 +299,7 @@ $(TOP)/grt.done: $(TOP)/cts.done flow/crb_top/global_route.tcl flow/crb_top/shif
 grt-top: $(TOP)/grt.done
 
 # Top detailed route, fill and final views: DEF, netlist and parasitics for the sign-off
-$(TOP)/route.done: $(TOP)/grt.done flow/crb_top/final.tcl
+$(TOP)/route.done: $(TOP)/grt.done flow/crb_top/final.tcl flow/crb_top/route_repair.tcl
 	@echo "Routing crb_top"
 	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6)

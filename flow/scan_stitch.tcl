@@ -285,15 +285,12 @@ if {[llength $blocks] == 0} {
     }
 }
 
-# Order each segment along its strip, one clock tree after the other. The top's lane input
-# registers and stations count as a tree of their own, as they get their own taps after placement,
-# ahead of the registers around them.
+# Order each segment along its strip, one clock tree after the other
 set ordered {}
 foreach segment $segments {
     set by_clock {}
     foreach unit [scan_order $segment $places $weights] {
-        set lane [regexp {^g_lane\\?\[\d\\?\]\.u_input_(register|station)\.} $unit]
-        dict lappend by_clock [list [dict get $unit_clock $unit] $lane] $unit
+        dict lappend by_clock [dict get $unit_clock $unit] $unit
     }
     lappend ordered [concat {*}[dict values $by_clock]]
 }

@@ -60,8 +60,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/crb_top/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 10
 
-# Global route, routed again in full after its repairs
+# Global route, with its own repairs (hold alone) and routed again in full after them
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/crb_top/global_route.tcl
+
+# Detailed route, then the hold misses left on the routes padded and their nets routed again, with
+# the same margin (the flow clears HOLD_SLACK_MARGIN in that step)
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/crb_top/route_repair.tcl
+export ROUTE_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
 # Routing and sign-off views
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/crb_top/final.tcl

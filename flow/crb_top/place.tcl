@@ -1,5 +1,24 @@
 # Top scan chains and placed reports
 
+# Move each lane input register beside its input station in the spine. Placed by the pins, at the
+# north end of a channel between two slices, its clock came through the channel later than any
+# other register's, and each lane input took several hold buffers. In the spine it shares the
+# station's clock leaf, and the lane's wire from the north pin runs ahead of it.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match {g_lane*.u_input_register.*} $name]} continue
+    set station [$block findInst [string map {u_input_register u_input_station} $name]]
+    if {$station eq "NULL"} {
+        utl::error FLW 12 "No input station for $name"
+    }
+    lassign [$station getLocation] x y
+    $inst setLocation $x $y
+    incr moved
+}
+puts "Lane input registers: $moved moved beside their stations"
+
 # Stitch the chains by place, through the slices' own chains
 source $::env(PROJECT_ROOT)/flow/scan_stitch.tcl
 
