@@ -3,7 +3,7 @@ Scan chain map
 
 .. Generated from the stitched design; do not edit.
 
-``crb_top`` has 24 scan chains, which hold 49,113 flops. 3,233 are its own, in one segment for each chain, and the rest are in its 8 slices. Chain *c* enters at ``scan_in[c]``, runs through its own segment and then through one chain of a slice, and leaves at ``scan_out[c]``, so it ends at the last flop of that slice chain.
+``crb_top`` has 24 scan chains, which hold 49,225 flops. 3,233 are its own, in one segment for each chain, and the rest are in its 8 slices. Chain *c* enters at ``scan_in[c]``, runs through its own segment and then through one chain of a slice, and leaves at ``scan_out[c]``, so it ends at the last flop of that slice chain.
 
 You shift with ``test_mode`` and ``scan_en`` high and ``clk`` running. A chain gives its bits after as many cycles as it holds flops, and inverted when that number is odd, because every scan flop of the kit drives only QN.
 
@@ -22,195 +22,195 @@ Chains
      - lockup latches
      - inverted
    * - 0
-     - 2,047
+     - 2,051
      - 135
-     - ``u_reset_tree.column_rst_n[0]$_DFF_P_``
+     - ``u_core_reset_sync.stage1$_DFF_PN0_``
      - ``u_slice_0`` chain 0
-     - 1,912
+     - 1,916
      - 2
      - yes
    * - 1
-     - 2,046
+     - 2,052
      - 135
-     - ``u_reg_core.access_write$_DFFE_PP_``
+     - ``u_reg_core.cross_ack$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
-     - 1,911
+     - 1,917
      - 1
      - no
    * - 2
-     - 2,047
+     - 2,051
      - 135
-     - ``u_aid_table.group_map[514]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[534]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 3
-     - 2,047
+     - 2,051
      - 135
-     - ``u_aid_table.group_map[350]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[341]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 4
-     - 2,046
+     - 2,052
      - 135
-     - ``u_aid_table.group_map[475]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[435]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
-     - 1,911
+     - 1,917
      - 1
      - no
    * - 5
-     - 2,047
+     - 2,051
      - 135
-     - ``u_lock_count.count[0][2]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[4][5]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 6
-     - 2,047
+     - 2,051
      - 135
-     - ``u_aid_table.seed_freq[11]$_DFF_P_``
+     - ``u_aid_table.seed_freq[27]$_DFF_P_``
      - ``u_slice_2`` chain 0
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 7
-     - 2,046
+     - 2,052
      - 135
-     - ``u_aid_table.group_freq[7][10]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[13][7]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
-     - 1,911
+     - 1,917
      - 1
      - no
    * - 8
-     - 2,047
+     - 2,051
      - 135
-     - ``u_aid_table.report_freq[3][6]$_DFF_P_``
+     - ``u_mbist_ctrl.element[2]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 9
-     - 2,047
-     - 135
-     - ``g_lane[0].u_output_station.out_data[0]$_DFF_P_``
+     - 2,049
+     - 133
+     - ``g_lane[4].u_output_station.out_data[0]$_DFF_P_``
      - ``u_slice_3`` chain 0
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 10
-     - 2,046
-     - 135
-     - ``u_aid_table.group_map[646]$_SDFFE_PP0P_``
+     - 2,049
+     - 132
+     - ``g_lane[4].u_output_register.out_data[21]$_DFF_P_``
      - ``u_slice_3`` chain 1
-     - 1,911
+     - 1,917
      - 1
-     - no
+     - yes
    * - 11
-     - 2,047
-     - 135
-     - ``u_aid_table.group_map[790]$_SDFFE_PP0P_``
+     - 2,049
+     - 133
+     - ``u_aid_table.group_map[499]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 12
-     - 2,047
+     - 2,051
      - 135
-     - ``g_lane[4].u_output_station.out_valid$_SDFF_PP0_``
+     - ``g_lane[0].u_output_register.out_data[21]$_DFF_P_``
      - ``u_slice_4`` chain 0
-     - 1,912
+     - 1,916
      - 2
      - yes
    * - 13
-     - 2,046
+     - 2,052
      - 135
-     - ``g_lane[1].u_output_station.out_data[12]$_DFF_P_``
+     - ``g_lane[1].u_output_register.out_data[24]$_DFF_P_``
      - ``u_slice_4`` chain 1
-     - 1,911
+     - 1,917
      - 1
      - no
    * - 14
-     - 2,047
+     - 2,051
      - 135
-     - ``g_lane[5].u_output_station.out_data[12]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[15]$_DFF_P_``
      - ``u_slice_4`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 15
-     - 2,047
+     - 2,051
      - 135
-     - ``u_aid_table.group_map[867]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[878]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 16
-     - 2,046
+     - 2,052
      - 135
-     - ``u_aid_table.group_map[995]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[992]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
-     - 1,911
+     - 1,917
      - 1
      - no
    * - 17
-     - 2,047
+     - 2,051
      - 135
-     - ``u_aid_table.report_freq[5][10]$_DFF_P_``
+     - ``u_aid_table.pending[5][7]$_SDFF_PP0_``
      - ``u_slice_5`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 18
-     - 2,047
+     - 2,051
      - 135
-     - ``u_mbist_ctrl.fail[27]$_SDFFE_PP0P_``
+     - ``g_lane[6].u_output_station.out_data[6]$_DFF_P_``
      - ``u_slice_6`` chain 0
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 19
-     - 2,046
+     - 2,052
      - 135
-     - ``u_aid_table.group_freq[1][3]$_SDFFE_PP0P_``
+     - ``u_aid_table.seed_freq[100]$_DFF_P_``
      - ``u_slice_6`` chain 1
-     - 1,911
+     - 1,917
      - 1
      - no
    * - 20
-     - 2,047
+     - 2,051
      - 135
-     - ``g_lane[7].u_output_station.out_data[16]$_DFF_P_``
+     - ``g_lane[7].u_input_register.out_data[16]$_DFF_P_``
      - ``u_slice_6`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 21
-     - 2,045
-     - 133
-     - ``g_lane[4].u_output_station.out_data[8]$_DFF_P_``
+     - 2,051
+     - 135
+     - ``g_lane[4].u_input_register.out_data[9]$_DFF_P_``
      - ``u_slice_7`` chain 0
-     - 1,912
+     - 1,916
      - 1
      - yes
    * - 22
-     - 2,043
-     - 132
-     - ``g_lane[4].u_output_register.out_data[19]$_DFF_P_``
+     - 2,052
+     - 135
+     - ``g_lane[5].u_output_register.out_data[16]$_DFF_P_``
      - ``u_slice_7`` chain 1
-     - 1,911
+     - 1,917
      - 1
-     - yes
+     - no
    * - 23
-     - 2,045
-     - 133
-     - ``g_lane[2].u_output_register.out_data[12]$_DFF_P_``
+     - 2,051
+     - 135
+     - ``g_lane[2].u_output_register.out_data[4]$_DFF_P_``
      - ``u_slice_7`` chain 2
-     - 1,912
+     - 1,916
      - 1
      - yes
 
@@ -228,19 +228,19 @@ Every copy of ``crb_slice`` has the same chains, stitched in its own layout.
      - last flop
      - inverted
    * - 0
-     - 1,912
+     - 1,916
      - ``u_ctx_nco.rd_data[5]$_DFF_P_``
-     - ``u_loop.carry_e4[68]$_DFF_P_``
+     - ``u_loop.carry_e3[42]$_DFF_P_``
      - no
    * - 1
-     - 1,911
-     - ``u_loop.aid_lock_freq[1]$_DFFE_PP_``
-     - ``cfg_addr_q[0]$_DFF_P_``
+     - 1,917
+     - ``u_ctx_nco.write_data_q[30]$_DFFE_PP_``
+     - ``u_seeds.g_group[3].freq_q[1][10]$_DFFE_PP_``
      - yes
    * - 2
-     - 1,912
-     - ``cfg_wdata_q[23]$_DFF_P_``
-     - ``u_searcher.decide_1_freq[9]$_DFF_P_``
+     - 1,916
+     - ``u_seeds.g_group[0].freq_q[3][15]$_DFFE_PP_``
+     - ``u_seeds.g_group[6].freq_q[1][10]$_DFFE_PP_``
      - no
 
 Lockup latches
@@ -258,132 +258,132 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - clock
    * - 0
      - ``scan_lockup_0_0``
-     - ``u_reg_core.initialized$_SDFFE_PP0P_``
+     - ``u_reg_core.access_wdata[7]$_DFFE_PP_``
      - ``u_reg_reset_sync.stage1$_DFF_PN0_``
      - ``clk``
    * - 0
      - ``scan_lockup_0_1``
-     - ``u_reg_port.reg_rdata[30]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[15]$_DFFE_PP_``
      - ``u_slice_0`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 1
      - ``scan_lockup_1_0``
-     - ``u_aid_table.group_map[533]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[530]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
      - ``clk``
    * - 2
      - ``scan_lockup_2_0``
-     - ``u_aid_table.group_map[642]$_SDFFE_PP0P_``
+     - ``u_reg_core.cross_rdata[16]$_DFFE_PP_``
      - ``u_slice_0`` chain 2
      - ``clk``
    * - 3
      - ``scan_lockup_3_0``
-     - ``u_aid_table.group_map[471]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[443]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - ``clk``
    * - 4
      - ``scan_lockup_4_0``
-     - ``u_lock_count.count[0][0]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[3][4]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
      - ``clk``
    * - 5
      - ``scan_lockup_5_0``
-     - ``u_lock_count.gain[3]$_SDFF_PP0_``
+     - ``u_aid_table.pending[4][12]$_SDFF_PP0_``
      - ``u_slice_1`` chain 2
      - ``clk``
    * - 6
      - ``scan_lockup_6_0``
-     - ``u_aid_table.group_freq[5][10]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[13][10]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 0
      - ``clk``
    * - 7
      - ``scan_lockup_7_0``
-     - ``u_mbist_ctrl.element[0]$_SDFFE_PP0P_``
+     - ``u_aid_table.seed_freq[124]$_DFF_P_``
      - ``u_slice_2`` chain 1
      - ``clk``
    * - 8
      - ``scan_lockup_8_0``
-     - ``g_lane[3].u_output_station.out_data[29]$_DFF_P_``
+     - ``g_lane[3].u_output_station.out_data[27]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - ``clk``
    * - 9
      - ``scan_lockup_9_0``
-     - ``u_aid_table.group_map[669]$_SDFFE_PP0P_``
+     - ``g_lane[4].u_output_register.out_data[23]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - ``clk``
    * - 10
      - ``scan_lockup_10_0``
-     - ``u_aid_table.group_map[768]$_SDFFE_PP0P_``
+     - ``u_reset_tree.spine_rst_n$_DFF_P_``
      - ``u_slice_3`` chain 1
      - ``clk``
    * - 11
      - ``scan_lockup_11_0``
-     - ``u_mbist_ctrl.bist_mode$_SDFF_PP0_``
+     - ``u_aid_table.report_freq[0][11]$_DFF_P_``
      - ``u_slice_3`` chain 2
      - ``clk``
    * - 12
      - ``scan_lockup_12_0``
-     - ``u_reg_core.cfg_wdata[29]$_DFF_P_``
-     - ``u_reg_port.cross_wdata[1]$_DFFE_PP_``
+     - ``g_lane[1].u_output_station.out_data[12]$_DFF_P_``
+     - ``u_reg_port.cross_wdata[28]$_DFFE_PP_``
      - ``clk``
    * - 12
      - ``scan_lockup_12_1``
-     - ``u_reg_port.reg_rdata[2]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[8]$_DFFE_PP_``
      - ``u_slice_4`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 13
      - ``scan_lockup_13_0``
-     - ``g_lane[1].u_output_station.out_data[11]$_DFF_P_``
+     - ``g_lane[5].u_output_register.out_data[8]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - ``clk``
    * - 14
      - ``scan_lockup_14_0``
-     - ``g_lane[5].u_output_station.out_data[15]$_DFF_P_``
+     - ``u_aid_table.seed_slot[25]$_DFF_P_``
      - ``u_slice_4`` chain 2
      - ``clk``
    * - 15
      - ``scan_lockup_15_0``
-     - ``u_aid_table.group_map[993]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[928]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - ``clk``
    * - 16
      - ``scan_lockup_16_0``
-     - ``u_lock_count.count[6][3]$_SDFFE_PP0P_``
+     - ``u_aid_table.report_freq[5][0]$_DFF_P_``
      - ``u_slice_5`` chain 1
      - ``clk``
    * - 17
      - ``scan_lockup_17_0``
-     - ``u_mbist_ctrl.fail[30]$_SDFFE_PP0P_``
+     - ``g_lane[2].u_output_station.out_data[10]$_DFF_P_``
      - ``u_slice_5`` chain 2
      - ``clk``
    * - 18
      - ``scan_lockup_18_0``
-     - ``g_lane[6].u_output_station.out_data[22]$_DFF_P_``
+     - ``g_lane[2].u_output_station.out_data[4]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - ``clk``
    * - 19
      - ``scan_lockup_19_0``
-     - ``u_aid_table.report_freq[6][15]$_DFF_P_``
+     - ``u_aid_table.report_freq[7][2]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - ``clk``
    * - 20
      - ``scan_lockup_20_0``
-     - ``g_lane[7].u_output_station.out_data[28]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[16]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - ``clk``
    * - 21
      - ``scan_lockup_21_0``
-     - ``g_lane[4].u_output_register.out_data[25]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[1]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - ``clk``
    * - 22
      - ``scan_lockup_22_0``
-     - ``g_lane[5].u_output_register.out_data[23]$_DFF_P_``
+     - ``u_aid_table.group_map[870]$_SDFFE_PP0P_``
      - ``u_slice_7`` chain 1
      - ``clk``
    * - 23
      - ``scan_lockup_23_0``
-     - ``g_lane[7].u_output_register.out_data[19]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[18]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - ``clk``
 
@@ -427,11 +427,11 @@ Checks
      - yes
    * - longest chain
      - at most 2,400 flops
-     - 2,047
+     - 2,052
      - yes
    * - balance
      - longest within 10% of the shortest
-     - 2,043 to 2,047 (0.2%)
+     - 2,049 to 2,052 (0.1%)
      - yes
    * - synchronizer stages
      - consecutive, nothing after any stage but the last
@@ -459,11 +459,11 @@ Checks
      - yes
    * - crb_slice longest chain
      - at most 2,400 flops
-     - 1,912
+     - 1,917
      - yes
    * - crb_slice balance
      - longest within 10% of the shortest
-     - 1,911 to 1,912 (0.1%)
+     - 1,916 to 1,917 (0.1%)
      - yes
    * - crb_slice synchronizer stages
      - consecutive, nothing after any stage but the last
