@@ -67,7 +67,8 @@ removed_args=()
 for port in "${removed[@]}"; do
     removed_args+=(--remove-port "$port")
 done
-gatesyn ref --top "$top" "${lib_args[@]}" --lib "$lib_dir/fakeregfile_32x46.lib" \
+# Read the clock gates as the kit's cells, as synthesis does, so that the gated registers pair up
+gatesyn ref --top "$top" -D CRB_KIT_CELLS "${lib_args[@]}" --lib "$lib_dir/fakeregfile_32x46.lib" \
     --lib "$lib_dir/fakeregfile_128x64.lib" "${removed_args[@]}" --findings "$work/inputs/ref.found" \
     -o "$work/inputs/ref.v" "$@" > "$work/ref.log" 2>&1
 
