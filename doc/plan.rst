@@ -324,7 +324,9 @@ Top
 
 Lane stations. The 240 input bits go from the north pins through a top input
 register and one station into the slice, and the 248 output bits from the
-slice through one station and a top output register to the south pins. The
+slice through one station and a top output register to the south pins. Each
+input register stands beside its station in the spine, so the lane's wire from
+the north pin runs ahead of it and both take their clock from one leaf. The
 lane latency is 11 cycles, one for each register in series (top input,
 station, e0 to e6, station, top output), against a bound of 16, so five more
 stations could be added. No lane ever stalls.
@@ -514,7 +516,7 @@ and macros over the core after global placement. There the flops are scan
 flops (418 um² more than the plain ones) and placement has grown the other
 cells by about 5%, so the slice places 5,480 um², and 54% needs a core of about
 10,150 um². The slice is therefore 107.46 um along the spine edge by 98.82 um
-deep (aspect 1.09), and places at 53.8%. The slice's spine edge is its south edge
+deep (aspect 1.09), and places at 53.8% (53.9% with the clock gates of release 1.2). The slice's spine edge is its south edge
 in its own coordinates, and every port is on it. The context macros sit near
 that edge beside the loop pipeline, pins facing the logic, and the searcher's
 macros sit deeper. The slice routes M1 to M6 and leaves a third of its M6

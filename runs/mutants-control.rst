@@ -162,3 +162,73 @@ The bench has twelve runs. The sign-off's bench check passed 16 of 16 items
 (``build/mut3/bench2``), and its RTL simulation time went from 7.0 s to
 7.7 s. The ``handover``, ``resets`` and ``sweep`` runs also passed from three
 random start states. The gate-level runs were not repeated here.
+
+Release 1.2: the gated RTL and the held bench
+---------------------------------------------
+
+The clock gates changed the RTL, so the draw changed, and the bench of release 1.1 is held fixed,
+so no survivor can get a better test. The slice's configuration gives the sign-off's tools four
+times their time-out (``patience = 4``): with the default minute the slice caught 25 of 30 and its
+check failed, and with four, the proof that the bin accumulator's clock enable needs no ``valid_2``
+term (mutant 7) finished, which left 25 of 29. The top's proofs did not finish with four either
+(run s12/top-mutants-p4), so the top keeps the default. Commands::
+
+    signoff run signoff/crb_slice.toml -j 4 --only mutants --out build/so-mut-p4
+    signoff run signoff/crb_top.toml -j 4 --only mutants --out build/so-top-mut
+
+Slice (25 of 29, 17 of 20; both bars met):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason it survives
+   * - 2
+     - ``u_ctx_nco.write_addr_q`` resets to 2
+     - the address reaches the macro only with a write, and every write loads it first
+   * - 12
+     - the fourth power's ``out_valid`` set by reset
+     - a sample is written into the block memory while the searcher is flushed, and every
+       position's block is written again before it is read
+   * - 23
+     - bit 0 of an FFT stage-1 input stuck at 1 in the sum
+     - a rounding error of one LSB in half the bins; the held runs show no difference, and it was
+       not proved either way
+   * - 27
+     - ``bist_read_q`` stuck at 1 in the collar's select
+     - extra march reads that no compare uses
+   * - 100, 103, 107
+     - control: a position's post condition, a stage-2 valid, the fourth power's busy term
+     - the search still ends with the same seeds in the held runs; not proved either way
+
+Top (the bar of all mutants met, control 12 of 20 against a bar of 14, listed in ``tb/pending``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - reason it survives
+   * - 4, 11, 15, 30
+     - a seed's state on an aid hit, the bin accumulator's done position, the lock detector's count
+       saturation, an FFT stage valid
+     - none of the held runs observes them; not proved either way
+   * - 92, 108
+     - a position's claim condition forced on, or inverted
+     - the registers act only while the position is free, and a free position's clock now runs
+       only for a claim or a flush, so the gated design shows nothing; the proof, which takes clock
+       gates aside, did not finish
+   * - 95, 105
+     - extra block- or bin-memory reads
+     - reads that no output uses; the analysis that sets such mutants aside did not finish
+   * - 93, 109
+     - a landing or a discarded step no longer frees or advances a position
+     - the position waits for the idle timeout, which slows the search but gives the same seeds in
+       the held runs
+   * - 94
+     - an aid seed accepted for a locked slot
+     - as in release 1.1: no test reaches it from the ports within the documents
+   * - 97
+     - a slice's ``aid_lock_slot`` updated in every cycle
+     - the aid table reads it only with its valid

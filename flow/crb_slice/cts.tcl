@@ -13,7 +13,7 @@ estimate_parasitics -placement
 # corner, given here at the slow corner, where delays are about 1.7 times longer. A buffer after
 # the gate drives the two clock pins, as a gate alone leaves their edges over the slew target.
 set lead 90
-set gate_delay 80
+set gate_delay 95
 set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set candidates {}
 foreach inst [$block getInsts] {
@@ -24,6 +24,10 @@ foreach inst [$block getInsts] {
         [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
         [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
 }
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+lappend candidates [list "port clk" [[$block findBTerm clk] getNet] \
+    [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}] \
+    [get_property [get_ports clk] arrival_max_rise]]
 set units [$block getDbUnitsPerMicron]
 foreach entry $::register_file_gates {
     set gate_name [lindex $entry 0]
@@ -70,6 +74,22 @@ foreach entry $::register_file_gates {
         exit 1
     }
     lassign $best name net x y arrival
+
+    # Repeat a wire of more than 40 um midway. The four gates' wires, unrepeated on the root
+    # buffer's net, put 61 to 76 ps of slew on it and on the gates' clock pins at the slow corner.
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}]
+    if {$distance > 40} {
+        set repeater_name [string map {. _} $wrapper]_macro_clock_repeater
+        set repeater [odb::dbInst_create $block $buffer_master $repeater_name]
+        set repeater_net [odb::dbNet_create $block [string map {. _} $wrapper]_macro_clock_feed]
+        $repeater_net setSigType CLOCK
+        [$repeater findITerm A] connect $net
+        [$repeater findITerm Y] connect $repeater_net
+        $repeater setLocation [expr {int(($x + $pin_x) / 2)}] [expr {int(($y + $pin_y) / 2)}]
+        $repeater setPlacementStatus PLACED
+        set_dont_touch [get_cells $repeater_name]
+        set net $repeater_net
+    }
     [$gate findITerm CLK] connect $net
 
     # Drive the macro's clock pins through a buffer beside them, fed by the gate
