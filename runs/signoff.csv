@@ -4,33 +4,33 @@ crb_slice,bench_march_cycles,1367
 crb_slice,bench_port_latency_cycles,11
 crb_slice,bench_traffic_end_ns,5437
 crb_slice,bench_traffic_start_ns,2436
-crb_slice,cell_area_um2,4875.23
+crb_slice,cell_area_um2,4836.16
 crb_slice,core_area_um2,10178.3
 crb_slice,die_area_um2,10619.2
 crb_slice,excepted_endpoints,0
 crb_slice,exceptions,6
-crb_slice,hold_slack_ns,0.010406
+crb_slice,hold_slack_ns,0.008105
 crb_slice,period_ns,1
-crb_slice,power_mw,42.1365
-crb_slice,setup_slack_ns,0.038325
-crb_slice,synth_cells,29214
-crb_slice,timed_endpoints,41652
-crb_slice,wire_length_um,149582
+crb_slice,power_mw,18.994
+crb_slice,setup_slack_ns,0.060936
+crb_slice,synth_cells,29352
+crb_slice,timed_endpoints,41938
+crb_slice,wire_length_um,155203
 crb_top,bench_bank_msps,8000
 crb_top,bench_march_cycles,1367
 crb_top,bench_port_latency_cycles,11
 crb_top,bench_traffic_end_ns,5437
 crb_top,bench_traffic_start_ns,2436
-crb_top,cell_area_um2,2707.99
+crb_top,cell_area_um2,2686.41
 crb_top,core_area_um2,105650
 crb_top,die_area_um2,109341
 crb_top,excepted_endpoints,360
 crb_top,exceptions,12
-crb_top,hold_slack_ns,0.00914
+crb_top,hold_slack_ns,0.010166
 crb_top,max_delays_ns,1
 crb_top,period_ns,1
-crb_top,power_mw,345.085
-crb_top,setup_slack_ns,0.143111
+crb_top,power_mw,160.022
+crb_top,setup_slack_ns,0.115266
 crb_top,synth_cells,14041
 crb_top,timed_endpoints,26248
-crb_top,wire_length_um,332493
+crb_top,wire_length_um,346871
