@@ -548,31 +548,31 @@ figures are from the release 1.1 sign-off runs of both levels.
      - budget
      - from
    * - static IR drop at the top
-     - 1.88% on ``VDD``, 1.94% on ``VSS``
+     - 0.85% on ``VDD``, 0.88% on ``VSS``
      - 2.2%
      - the top's sign-off, IR check
    * - static IR drop in a slice
-     - 0.78% on ``VDD``
+     - 0.46%
      - 0.8%
      - the slice's sign-off, IR check
    * - both levels together
-     - 2.72%
+     - 1.34%
      - 3%
      - the sum of the two rows above
    * - power on the workload, whole block
-     - 345 mW at the typical corner
+     - 160 mW at the typical corner
      - none
      - the top's sign-off, power check
    * - of which the eight slices with their register files
-     - 337 mW (42.1 mW a slice)
+     - 152 mW (19.0 mW a slice, 13.2 mW of it in its register files)
      - none
      - the sign-off runs of the top and of the slice
    * - of which the top's own cells
-     - 8.0 mW, 2.5 mW of it in the clock network
+     - 8.1 mW, 2.5 mW of it in the clock network
      - none
      - the top's sign-off, power check
    * - energy of the workload
-     - 2,130 nJ in 6,171.5 ns
+     - 988 nJ in 6,171.5 ns
      - none
      - the top's sign-off, power check
 

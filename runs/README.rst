@@ -494,3 +494,179 @@ fill, taps or macros.
      - 2,708
      - 08a34c0
      - release-1.1
+   * - s12/bench
+     - top
+     - held bench of release 1.1 on the gated RTL: 12 runs pass, vector cases bit-exact
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 659fb0b
+     - clock-gates
+   * - s12/gates
+     - slice
+     - clock gate check on the workload, sweep, resets, march, aid, handover, peak and acquire: no miss (3de900c: up to 24,607)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 659fb0b
+     - clock-gates
+   * - s12/slice-timing
+     - slice
+     - --only timing,power on the first gated layout: pass; power 18.9 mW (release 1.1: 42.1); 683 hold buffers
+     - +48.0
+     - 0
+     - +9.3
+     - 0
+     - n/a
+     - n/a
+     - 4e1080c
+     - power, hold-buffers
+   * - s12/top-gates-tap
+     - top
+     - tree step only: aid table's gates on the column taps, 5,066 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3de900c
+     - hold-buffers
+   * - s12/top-gates-branch
+     - top
+     - routed; gates on the H-tree's branches: 3,587 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 476051b
+     - hold-buffers
+   * - s12/top-lane-tap
+     - top
+     - routed; lane input registers on taps of their own: 2,924 hold buffers
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 476051b
+     - hold-buffers
+   * - s12/release-trial
+     - both
+     - release run from a clean clone of 57ce794: slice FAIL (mutants 25 of 30, die 10,672 um², record), top FAIL (mutants control 12 of 20, goals, levels, record); the slice's chain map and shift failed on lockup latches
+     - +35.6 (slice)
+     - 0
+     - +10.3 (slice)
+     - 0
+     - 0
+     - n/a
+     - 57ce794
+     - release-1.2
+   * - s12/top-lane-tap30
+     - top
+     - routed; lane taps fed 30 ps ahead: 1,307 to 1,801 hold buffers over four runs
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 8a20019
+     - hold-buffers
+   * - s12/top-lane-spine
+     - top
+     - --only timing: input registers in the spine, repair after global routing timed with placement estimates: 936 hold buffers; clocks (port skew 62 ps) and electrical (one slew 326 ps) fail
+     - n/a
+     - n/a
+     - pass
+     - 0
+     - n/a
+     - n/a
+     - 8a20019
+     - hold-buffers
+   * - s12/mutants-p4
+     - slice
+     - --only mutants with patience 4: 25 of 29 and 17 of 20 (mutant 7 proved)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8a20019
+     - mutants-control
+   * - s12/top-mutants-p4
+     - top
+     - --only mutants with patience 4: control 12 of 20, no proof finished
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8a20019
+     - mutants-control
+   * - s12/top-shift-placement
+     - top
+     - --only timing: every repair timed with placement estimates, and the routed repair: 940 hold buffers; a scan input misses hold by 2.5 ps (SS), then by 13 ps (FF) with the constraints read again
+     - n/a
+     - n/a
+     - -13.1
+     - 0
+     - n/a
+     - n/a
+     - 8a20019
+     - hold-buffers
+   * - s12/slice-record-p4
+     - slice
+     - whole run with --record and patience 4: FAIL, mutants 25 of 30 (the proof of 7 undecided beside other jobs)
+     - +48.4
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 4,799
+     - 9808d6a
+     - mutants-control
+   * - s12/slice-repeaters
+     - slice
+     - register-file gates through one repeater from the root: clock report passes, 1,028 hold buffers; from the clock port and the root: 942
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 58ea588
+     - hold-buffers
+   * - s12/slice-record
+     - slice
+     - whole run with --record: SIGNOFF PASS, 28 passed; mutants 26 of 30 and 17 of 20
+     - +60.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,836
+     - 58ea588
+     - power
+   * - s12/top-record
+     - top
+     - whole run with --record: SIGNOFF OPEN, 28 passed, open: mutants (control 12 of 20, tb/pending); 2,013 hold buffers
+     - +115.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - n/a
+     - 58ea588
+     - power, hold-buffers, mutants-control

@@ -48,40 +48,65 @@ the layout chose ``u_aid_table.report_freq[6][10]/CLK``, at 261.7 ps at the fast
 Release 1.2
 -----------
 
-Final layouts of commit 27318f6 (``make hold-buffers`` on the development build, whose DEFs the
-release reproduced; slice 724, top 1,715)::
+Final layouts of commit 58ea588 (``make hold-buffers`` on the development build that the record runs
+of both levels read; slice 942, top 2,013)::
 
    =====  ================================  =======  ======  =========  ============  ====  ===============================================================================
    Level  Class                             Buffers  Shared  Endpoints  Per endpoint  Most  Commonest endpoint units (buffers)
    =====  ================================  =======  ======  =========  ============  ====  ===============================================================================
-   slice  scan links                        100      0       81         1.23          4     -
-   slice  register-file pins                62       0       61         1.02          2     -
-   slice  slice inputs                      213      0       101        2.11          3     -
-   slice  others                            349      0       421        1.01          2     gates (158), u_searcher.u_fft (77), u_searcher (61), u_loop (33), top level (9)
-   top    scan links                        270      4       186        1.48          6     -
-   top    slice inputs                      3        3       3249       2.90          3     -
-   top    top lane input registers          937      0       290        3.23          8     -
-   top    aid-table inputs from the slices  115      0       74         1.55          3     -
-   top    others                            390      0       305        1.62          4     ports (155), u_reg_core (96), u_reg_port (67), gates (36), u_lock_count (15)
+   slice  scan links                        91       0       81         1.12          5     -
+   slice  register-file pins                102      0       79         1.29          2     -
+   slice  slice inputs                      222      0       100        2.22          3     -
+   slice  others                            527      0       457        1.23          3     gates (419), u_searcher (63), u_loop (22), top level (10), u_searcher.u_fft (8)
+   top    scan links                        290      6       260        1.27          7     -
+   top    slice inputs                      4        4       3249       2.00          2     -
+   top    top lane input registers          1174     0       327        3.59          8     -
+   top    aid-table inputs from the slices  229      0       96         2.39          4     -
+   top    others                            316      0       265        1.60          4     u_reg_core (151), ports (69), u_aid_table (55), gates (18), u_lock_count (15)
    =====  ================================  =======  ======  =========  ============  ====  ===============================================================================
 
 Slice: clock arrival of the register files
   The register files' clock gates are taken off the clock while the tree is built and hung
-  afterwards (``flow/crb_slice/cts.tcl``) on the tree buffer whose arrival puts the macro's clock
-  about 90 ps (slow corner) ahead of the wrapper registers that drive its pins, with a BUFx16f after
-  the gate. On the final run all four hang on the tree's root buffer, and the macros are clocked 53
-  to 70 ps (slow corner) ahead of their launch registers (log of the tree step)::
+  afterwards (``flow/crb_slice/cts.tcl``) where the macro's clock comes about 90 ps (slow corner)
+  ahead of the wrapper registers that drive its pins, with a BUFx16f after the gate. The feed is
+  the clock port or a tree buffer within 150 um, and a wire of more than 40 um has a repeater
+  midway. On the final run (log of the tree step)::
 
-     Clocked u_bin_mem.u_gate_macro.u_cell from clkbuf_0_clk (arrival 57.6 ps, wanted 39.9 ps, 111.9 um away); launch registers at 209.9 ps
-     Clocked u_ctx_nco.u_gate_macro.u_cell from clkbuf_0_clk (arrival 57.6 ps, wanted 45.7 ps, 58.2 um away); launch registers at 215.7 ps
-     Register file u_bin_mem clocked at 172.6 ps
-     Register file u_ctx_nco clocked at 158.2 ps
+     Clocked u_bin_mem.u_gate_macro.u_cell from clkbuf_0_clk (arrival 57.6 ps, wanted 24.9 ps, 111.9 um away); launch registers at 209.9 ps
+     Clocked u_ctx_nco.u_gate_macro.u_cell from port clk (arrival 0.0 ps, wanted 27.6 ps, 50.0 um away); launch registers at 212.6 ps
+     Clocked u_ctx_track.u_gate_macro.u_cell from clkbuf_0_clk (arrival 57.6 ps, wanted 40.0 ps, 41.4 um away); launch registers at 225.0 ps
+     Clocked u_sym_mem.u_gate_macro.u_cell from clkbuf_0_clk (arrival 57.6 ps, wanted 42.4 ps, 100.5 um away); launch registers at 227.4 ps
+     Register file u_bin_mem clocked at 195.9 ps
+     Register file u_ctx_nco clocked at 120.7 ps
+     Register file u_ctx_track clocked at 177.6 ps
+     Register file u_sym_mem clocked at 192.2 ps
 
-  Buffers at register-file pins, counting the collars' select gates ahead of ``wdata_in`` and
-  ``wmask_in``, fell from about 1,400 to about 220, and the slice from 1,787 to 724 (318 after the
-  tree, 406 after global routing). The lead depends on which tree buffers lie near the macros: on
-  earlier runs, with the buffers limited to 40 or 80 um, it was 6 to 92 ps and the slice took 683
-  to 1,246.
+  The slice falls from 1,787 to 942 buffers (682 after the tree, 260 after global routing), against
+  a target of 900. The lead is what limits it: every gate, wire and buffer on the macro's clock path
+  comes out of the lead, and the earliest feed, the clock port, lies 100 um and more from the
+  searcher's macros. Runs on the way, each with its count:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - feed of the register files' gates
+       - hold buffers
+       - clock report
+     * - a tree buffer within 40 or 80 um, no repeater
+       - 683 to 1,246
+       - not run on the first; leads of 6 to 92 ps
+     * - the root buffer, no repeater
+       - 724
+       - fails: the four wires put 61 to 76 ps of slew on the root's net and the gates' pins
+     * - the root buffer through a repeater midway
+       - 1,028
+       - passes (worst 56.3 ps)
+     * - the clock port or the root buffer, repeaters every 50 um from the feed
+       - 1,565
+       - passes; the searcher's macros came 4 ps after their registers
+     * - the clock port or the root buffer through a repeater midway (kept)
+       - 942
+       - passes (worst 53.0 ps at the slow corner)
 
 Top: lane input registers, the repair's timing, and the routed repair
   The lane inputs' hold is set by a pessimism of the timer. A lane input counts from the register
@@ -99,13 +124,13 @@ Top: lane input registers, the repair's timing, and the routed repair
      sized some 300 cells on paths that met, and timed with the global routes' estimates it found
      the lane inputs 22 ps short, where the tree step, the placement's estimates and the extracted
      routes found them met; it padded them with about 900 buffers. Functional hold is now repaired
-     there with the placement's estimates (19 buffers).
+     there with the placement's estimates (19 buffers on 27318f6's slices, none on the final ones).
   3. A scripted repair on the routed top (``flow/crb_top/route_repair.tcl``) times hold with the
      extracted parasitics and the constraints read again, pads what misses and routes the new
-     buffers' nets again (worst -45.0 ps on the routes, 21 buffers, 0 router violations).
+     buffers' nets again (final run: worst -43.3 ps on the routes, 59 buffers, 0 router violations).
 
   The shift mode's repair after global routing still uses the global routes' estimates and places
-  1,001 buffers. With the placement's estimates there, the top had 693 buffers before the routed
+  1,001 buffers (1,171 on the final slices). With the placement's estimates there, the top had 693 buffers before the routed
   repair and 940 after it, but one scan input's path to the first flop of its chain missed hold in
   the sign-off: by 2.5 ps at the slow corner, and with the constraints read again in the routed
   repair, another by 11 to 13 ps at every corner. The layout's timer, which takes one reference
@@ -137,7 +162,8 @@ Top: lane input registers, the repair's timing, and the routed repair
        - 936
        - the same port skew (62 ps), and one slew 6 ps over the limit
 
-  The top is not at its target of 1,100: the layout kept, the only one here that passes the
-  sign-off's timing with these changes, has 1,715. What limits it is the shift repair after global routing, whose estimates pad the lane
+  The top is not at its target of 1,100: the layout kept passes the sign-off's timing with 1,715
+  buffers on the slices of 27318f6 and with 2,013 on the final slices. What limits it is the
+  shift repair after global routing, whose estimates pad the lane
   inputs that the routed timing finds met, against a scan input path that only those estimates
   protect.

@@ -167,16 +167,17 @@ Release 1.2: the gated RTL and the held bench
 ---------------------------------------------
 
 The clock gates changed the RTL, so the draw changed, and the bench of release 1.1 is held fixed,
-so no survivor can get a better test. The slice's configuration gives the sign-off's tools four
-times their time-out (``patience = 4``): with the default minute the slice caught 25 of 30 and its
-check failed, and with four, the proof that the bin accumulator's clock enable needs no ``valid_2``
-term (mutant 7) finished, which left 25 of 29. The top's proofs did not finish with four either
-(run s12/top-mutants-p4), so the top keeps the default. Commands::
+so no survivor can get a better test. The slice's configuration gives the sign-off's tools eight
+times their time-out (``patience = 8``). With the default minute the slice caught 25 of 30 and its
+check failed. With four, the proof that the bin accumulator's clock enable needs no ``valid_2``
+term (mutant 7) finished on a quiet machine (25 of 29), and was left undecided in a whole run beside
+other jobs; the record run with eight caught 26 of 30 and 17 of 20. The top's proofs did not finish
+with four either (run s12/top-mutants-p4), so the top keeps the default. Commands::
 
     signoff run signoff/crb_slice.toml -j 4 --only mutants --out build/so-mut-p4
     signoff run signoff/crb_top.toml -j 4 --only mutants --out build/so-top-mut
 
-Slice (25 of 29, 17 of 20; both bars met):
+Slice (record run: 26 of 30, 17 of 20; both bars met):
 
 .. list-table::
    :header-rows: 1

@@ -77,3 +77,52 @@ What stays high, read from the figures:
 - ``other`` (1.3 mW) is mostly the slice's unnamed gates (``_*_``), which synthesis did not keep
   under a unit's name.
 
+Top
+---
+
+The top's own logic is not gated and draws what it drew before (8.0 mW, the clock network 2.5 mW
+of it). Its total fell from 345.1 mW to 160.0 mW with the eight gated slices, each counted with the
+slice run's power (top run s12/top-record, ``signoff run signoff/crb_top.toml -j 8 --record``). The
+workload's energy fell from 2,130 nJ to 988 nJ in the same 6,171.5 ns.
+
+.. table:: Power of crb_top by group
+
+   =========================  ==============  =======  ==============  =======  =============
+   group                      release 1.1 mW    share  release 1.2 mW    share  difference mW
+   =========================  ==============  =======  ==============  =======  =============
+   total                             345.085  100.0 %         160.022  100.0 %       -185.063
+   slice partitions                  337.092   97.7 %         151.952   95.0 %       -185.140
+   sequential                          4.413    1.3 %           4.391    2.7 %         -0.022
+   clock network                       2.523    0.7 %           2.537    1.6 %         +0.013
+   combinational                       1.057    0.3 %           1.142    0.7 %         +0.085
+   leakage, within the above           0.029    0.0 %           0.030    0.0 %         +0.000
+   logic, total less macros            7.993    2.3 %           8.070    5.0 %         +0.077
+   =========================  ==============  =======  ==============  =======  =============
+
+.. table:: Power of crb_top by unit
+
+   ===========================  ==============  ==========  =======  ==============  ==========  =======  =============
+   unit                         release 1.1 mW  sequential    share  release 1.2 mW  sequential    share  difference mW
+   ===========================  ==============  ==========  =======  ==============  ==========  =======  =============
+   slice partitions                    337.092       45880   97.7 %         151.952       46376   95.0 %       -185.140
+   u_slice_0, within the above          42.136        5735   12.2 %          18.994        5797   11.9 %        -23.142
+   aid table                             2.293        1823    0.7 %           2.290        1823    1.4 %         -0.003
+   register core                         0.253         204    0.1 %           0.252         204    0.2 %         -0.001
+   register port                         0.010          81    0.0 %           0.010          81    0.0 %         +0.000
+   MBIST controller                      0.095          75    0.0 %           0.094          75    0.1 %         -0.000
+   lock counts                           0.079          64    0.0 %           0.079          64    0.0 %         -0.000
+   lane stations                         1.648         976    0.5 %           1.630         976    1.0 %         -0.018
+   reset tree                            0.011          10    0.0 %           0.011          10    0.0 %         -0.000
+   clock tree                            2.523           0    0.7 %           2.537           0    1.6 %         +0.013
+   clock gates                           0.000           0    0.0 %           0.000           0    0.0 %         +0.000
+   hold buffers                          0.395           0    0.1 %           0.288           0    0.2 %         -0.107
+   port and repair buffers               0.483           0    0.1 %           0.684           0    0.4 %         +0.201
+   fill, tap and decap                   0.000           0    0.0 %           0.000           0    0.0 %         +0.000
+   other                                 0.203          26    0.1 %           0.196          26    0.1 %         -0.008
+   total                               345.085       49139  100.0 %         160.022       49635  100.0 %       -185.063
+   ===========================  ==============  ==========  =======  ==============  ==========  =======  =============
+
+In release 1.1, the macro rows include the power that the sign-off adds to what Liberty gives (42.14 mW for each crb_slice). The largest prefixes in other are ``_*_`` (10719 cells, 0.179 mW), ``scan_lockup_*_*`` (26 cells, 0.024 mW), ``remap*`` (4 cells, 0.000 mW), ``scan_reset_bypass_*`` (1 cell, 0.000 mW), ``test_mode_slices*`` (1 cell, 0.000 mW).
+
+In release 1.2, the macro rows include the power that the sign-off adds to what Liberty gives (18.99 mW for each crb_slice). The largest prefixes in other are ``_*_`` (10720 cells, 0.171 mW), ``scan_lockup_*_*`` (26 cells, 0.025 mW), ``remap*`` (6 cells, 0.000 mW), ``scan_reset_bypass_*`` (1 cell, 0.000 mW), ``test_mode_slices*`` (1 cell, 0.000 mW).
+
