@@ -32,7 +32,7 @@ Chains
    * - 1
      - 2,052
      - 135
-     - ``u_reg_core.cross_ack$_SDFFE_PP0P_``
+     - ``u_reg_core.cfg_wdata[8]$_DFF_P_``
      - ``u_slice_0`` chain 1
      - 1,917
      - 1
@@ -40,7 +40,7 @@ Chains
    * - 2
      - 2,051
      - 135
-     - ``u_aid_table.group_map[534]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[529]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
      - 1,916
      - 1
@@ -48,7 +48,7 @@ Chains
    * - 3
      - 2,051
      - 135
-     - ``u_aid_table.group_map[341]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[282]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - 1,916
      - 1
@@ -64,7 +64,7 @@ Chains
    * - 5
      - 2,051
      - 135
-     - ``u_lock_count.count[4][5]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[3][3]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 2
      - 1,916
      - 1
@@ -72,7 +72,7 @@ Chains
    * - 6
      - 2,051
      - 135
-     - ``u_aid_table.seed_freq[27]$_DFF_P_``
+     - ``u_aid_table.seed_freq[90]$_DFF_P_``
      - ``u_slice_2`` chain 0
      - 1,916
      - 1
@@ -80,7 +80,7 @@ Chains
    * - 7
      - 2,052
      - 135
-     - ``u_aid_table.group_freq[13][7]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[7][10]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
      - 1,917
      - 1
@@ -88,7 +88,7 @@ Chains
    * - 8
      - 2,051
      - 135
-     - ``u_mbist_ctrl.element[2]$_SDFFE_PP0P_``
+     - ``u_mbist_ctrl.bist_data$_DFF_P_``
      - ``u_slice_2`` chain 2
      - 1,916
      - 1
@@ -96,7 +96,7 @@ Chains
    * - 9
      - 2,049
      - 133
-     - ``g_lane[4].u_output_station.out_data[0]$_DFF_P_``
+     - ``g_lane[4].u_output_station.out_data[3]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - 1,916
      - 1
@@ -104,7 +104,7 @@ Chains
    * - 10
      - 2,049
      - 132
-     - ``g_lane[4].u_output_register.out_data[21]$_DFF_P_``
+     - ``g_lane[4].u_output_station.out_data[29]$_DFF_P_``
      - ``u_slice_3`` chain 1
      - 1,917
      - 1
@@ -112,7 +112,7 @@ Chains
    * - 11
      - 2,049
      - 133
-     - ``u_aid_table.group_map[499]$_SDFFE_PP0P_``
+     - ``u_reg_core.cross_rdata[1]$_DFFE_PP_``
      - ``u_slice_3`` chain 2
      - 1,916
      - 1
@@ -120,7 +120,7 @@ Chains
    * - 12
      - 2,051
      - 135
-     - ``g_lane[0].u_output_register.out_data[21]$_DFF_P_``
+     - ``g_lane[0].u_output_register.out_data[23]$_DFF_P_``
      - ``u_slice_4`` chain 0
      - 1,916
      - 2
@@ -128,7 +128,7 @@ Chains
    * - 13
      - 2,052
      - 135
-     - ``g_lane[1].u_output_register.out_data[24]$_DFF_P_``
+     - ``g_lane[1].u_output_station.out_data[12]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - 1,917
      - 1
@@ -136,7 +136,7 @@ Chains
    * - 14
      - 2,051
      - 135
-     - ``g_lane[5].u_output_station.out_data[15]$_DFF_P_``
+     - ``u_aid_table.group_map[752]$_SDFFE_PP0P_``
      - ``u_slice_4`` chain 2
      - 1,916
      - 1
@@ -144,7 +144,7 @@ Chains
    * - 15
      - 2,051
      - 135
-     - ``u_aid_table.group_map[878]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[872]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - 1,916
      - 1
@@ -152,7 +152,7 @@ Chains
    * - 16
      - 2,052
      - 135
-     - ``u_aid_table.group_map[992]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[1002]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - 1,917
      - 1
@@ -160,7 +160,7 @@ Chains
    * - 17
      - 2,051
      - 135
-     - ``u_aid_table.pending[5][7]$_SDFF_PP0_``
+     - ``u_lock_count.count[6][5]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 2
      - 1,916
      - 1
@@ -168,7 +168,7 @@ Chains
    * - 18
      - 2,051
      - 135
-     - ``g_lane[6].u_output_station.out_data[6]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[12]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - 1,916
      - 1
@@ -176,7 +176,7 @@ Chains
    * - 19
      - 2,052
      - 135
-     - ``u_aid_table.seed_freq[100]$_DFF_P_``
+     - ``u_aid_table.seed_freq[96]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - 1,917
      - 1
@@ -184,7 +184,7 @@ Chains
    * - 20
      - 2,051
      - 135
-     - ``g_lane[7].u_input_register.out_data[16]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[0]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - 1,916
      - 1
@@ -200,7 +200,7 @@ Chains
    * - 22
      - 2,052
      - 135
-     - ``g_lane[5].u_output_register.out_data[16]$_DFF_P_``
+     - ``g_lane[1].u_output_station.out_data[16]$_DFF_P_``
      - ``u_slice_7`` chain 1
      - 1,917
      - 1
@@ -208,7 +208,7 @@ Chains
    * - 23
      - 2,051
      - 135
-     - ``g_lane[2].u_output_register.out_data[4]$_DFF_P_``
+     - ``g_lane[2].u_output_register.out_data[16]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - 1,916
      - 1
@@ -258,22 +258,22 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - clock
    * - 0
      - ``scan_lockup_0_0``
-     - ``u_reg_core.access_wdata[7]$_DFFE_PP_``
+     - ``u_reg_core.cross_rdata[16]$_DFFE_PP_``
      - ``u_reg_reset_sync.stage1$_DFF_PN0_``
      - ``clk``
    * - 0
      - ``scan_lockup_0_1``
-     - ``u_reg_port.reg_rdata[15]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[30]$_DFFE_PP_``
      - ``u_slice_0`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 1
      - ``scan_lockup_1_0``
-     - ``u_aid_table.group_map[530]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[581]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
      - ``clk``
    * - 2
      - ``scan_lockup_2_0``
-     - ``u_reg_core.cross_rdata[16]$_DFFE_PP_``
+     - ``u_aid_table.group_map[63]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
      - ``clk``
    * - 3
@@ -283,67 +283,67 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 4
      - ``scan_lockup_4_0``
-     - ``u_lock_count.count[3][4]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[4][1]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
      - ``clk``
    * - 5
      - ``scan_lockup_5_0``
-     - ``u_aid_table.pending[4][12]$_SDFF_PP0_``
+     - ``u_aid_table.pending[4][11]$_SDFF_PP0_``
      - ``u_slice_1`` chain 2
      - ``clk``
    * - 6
      - ``scan_lockup_6_0``
-     - ``u_aid_table.group_freq[13][10]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[14][10]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 0
      - ``clk``
    * - 7
      - ``scan_lockup_7_0``
-     - ``u_aid_table.seed_freq[124]$_DFF_P_``
+     - ``u_aid_table.seed_freq[53]$_DFF_P_``
      - ``u_slice_2`` chain 1
      - ``clk``
    * - 8
      - ``scan_lockup_8_0``
-     - ``g_lane[3].u_output_station.out_data[27]$_DFF_P_``
+     - ``g_lane[3].u_output_station.out_data[28]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - ``clk``
    * - 9
      - ``scan_lockup_9_0``
-     - ``g_lane[4].u_output_register.out_data[23]$_DFF_P_``
+     - ``g_lane[4].u_output_register.out_data[28]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - ``clk``
    * - 10
      - ``scan_lockup_10_0``
-     - ``u_reset_tree.spine_rst_n$_DFF_P_``
+     - ``u_aid_table.group_map[507]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 1
      - ``clk``
    * - 11
      - ``scan_lockup_11_0``
-     - ``u_aid_table.report_freq[0][11]$_DFF_P_``
+     - ``u_aid_table.seed_freq[70]$_DFF_P_``
      - ``u_slice_3`` chain 2
      - ``clk``
    * - 12
      - ``scan_lockup_12_0``
-     - ``g_lane[1].u_output_station.out_data[12]$_DFF_P_``
-     - ``u_reg_port.cross_wdata[28]$_DFFE_PP_``
+     - ``u_aid_table.walk_slot[4][4]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[2]$_DFFE_PP_``
      - ``clk``
    * - 12
      - ``scan_lockup_12_1``
-     - ``u_reg_port.reg_rdata[8]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[3]$_DFFE_PP_``
      - ``u_slice_4`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 13
      - ``scan_lockup_13_0``
-     - ``g_lane[5].u_output_register.out_data[8]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[15]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - ``clk``
    * - 14
      - ``scan_lockup_14_0``
-     - ``u_aid_table.seed_slot[25]$_DFF_P_``
+     - ``u_aid_table.group_map[737]$_SDFFE_PP0P_``
      - ``u_slice_4`` chain 2
      - ``clk``
    * - 15
      - ``scan_lockup_15_0``
-     - ``u_aid_table.group_map[928]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[1000]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - ``clk``
    * - 16
@@ -353,32 +353,32 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 17
      - ``scan_lockup_17_0``
-     - ``g_lane[2].u_output_station.out_data[10]$_DFF_P_``
+     - ``u_aid_table.seed_slot[30]$_DFF_P_``
      - ``u_slice_5`` chain 2
      - ``clk``
    * - 18
      - ``scan_lockup_18_0``
-     - ``g_lane[2].u_output_station.out_data[4]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[6]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - ``clk``
    * - 19
      - ``scan_lockup_19_0``
-     - ``u_aid_table.report_freq[7][2]$_DFF_P_``
+     - ``u_aid_table.seed_valid[7]$_SDFF_PP0_``
      - ``u_slice_6`` chain 1
      - ``clk``
    * - 20
      - ``scan_lockup_20_0``
-     - ``g_lane[7].u_output_register.out_data[16]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[28]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - ``clk``
    * - 21
      - ``scan_lockup_21_0``
-     - ``g_lane[5].u_output_station.out_data[1]$_DFF_P_``
+     - ``g_lane[5].u_output_register.out_data[5]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - ``clk``
    * - 22
      - ``scan_lockup_22_0``
-     - ``u_aid_table.group_map[870]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[868]$_SDFFE_PP0P_``
      - ``u_slice_7`` chain 1
      - ``clk``
    * - 23

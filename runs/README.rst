@@ -670,3 +670,36 @@ fill, taps or macros.
      - n/a
      - 58ea588
      - power, hold-buffers, mutants-control
+   * - release-1.2
+     - slice
+     - release sign-off from a clean clone of ada050f: SIGNOFF FAIL, 28 passed, mutants 25 of 30 (tb/pending)
+     - +60.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 4,836
+     - ada050f
+     - release-1.2
+   * - release-1.2
+     - top
+     - release sign-off: SIGNOFF FAIL, 28 passed; levels (the slice's verdict) and mutants control 12 of 20 (tb/pending); every own check passed
+     - +115.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - n/a
+     - ada050f
+     - release-1.2
+   * - s12/ci
+     - both
+     - .ci/run from a fresh clone of ada050f with an empty environment: passed in 23 min 42 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ada050f
+     - release-1.2

@@ -171,13 +171,19 @@ so no survivor can get a better test. The slice's configuration gives the sign-o
 times their time-out (``patience = 8``). With the default minute the slice caught 25 of 30 and its
 check failed. With four, the proof that the bin accumulator's clock enable needs no ``valid_2``
 term (mutant 7) finished on a quiet machine (25 of 29), and was left undecided in a whole run beside
-other jobs; the record run with eight caught 26 of 30 and 17 of 20. The top's proofs did not finish
-with four either (run s12/top-mutants-p4), so the top keeps the default. Commands::
+other jobs; the record run with eight caught 26 of 30 and 17 of 20. The release run, with eight and
+no other job, left it undecided again and failed at 25 of 30. The proof logs show why: each attempt
+runs under a CPU limit of its own (13 to 20 s), which patience does not raise, and the prover's
+first strategy differs between runs. In the record run a property-directed proof finished in
+11.0 s (``Property proved``); in the release run the first attempt used its 20 s and wrote nothing.
+The slice's check therefore passes or fails with the proof's time, and ``tb/pending`` lists it. The
+top's proofs did not finish with four either (run s12/top-mutants-p4), so the top keeps the
+default. Commands::
 
     signoff run signoff/crb_slice.toml -j 4 --only mutants --out build/so-mut-p4
     signoff run signoff/crb_top.toml -j 4 --only mutants --out build/so-top-mut
 
-Slice (record run: 26 of 30, 17 of 20; both bars met):
+Slice (record run: 26 of 30, 17 of 20, both bars met; release run: 25 of 30, listed in ``tb/pending``):
 
 .. list-table::
    :header-rows: 1
