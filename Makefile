@@ -400,7 +400,7 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # Every level from the sources to GDS, the sign-off of each, the project's own checks and the
 # hand-off views. The slice goes first, since the top's levels check reads the slice's run. Every
 # step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS = signoff-slice clock-report-slice chain-map-slice shift-slice four-state \
+SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
 	signoff-top clock-report-top flat-timing chain-map-top shift-top check-floorplan views
 
 signoff:
@@ -459,6 +459,24 @@ check-drc-markers-cases: $(TOP)/route.done
 	@echo "Expecting tests/cases/drc_markers_outside.txt to fail"
 	@if $(call drc_markers,tests/cases/drc_markers_outside.txt); then \
 		echo "tests/cases/drc_markers_outside.txt passed, but should fail"; exit 1; fi
+
+# The flow's KLayout deck on the slice's windows that no sign-off drc draw reached, as listed in
+# runs/drc-windows/crb_slice.txt: a stand-in for the sign-off's drc on those windows only. Rules that
+# the sign-off's own run leaves unjudged (its violations.txt) are counted apart.
+DRC_DECK = $(PLATFORM_DIR)/drc/asap7.lydrc
+drc_stand_in = $(PYTHON) scripts/drc_stand_in.py --gds $(SLICE_RESULTS)/6_final.gds --lef $(MACRO_LEFS) \
+	--deck $(DRC_DECK) --windows runs/drc-windows/crb_slice.txt \
+	--unjudged $(BUILD)/signoff/crb_slice/drc/violations.txt
+
+drc-stand-in-slice: $(SLICE)/route.done
+	$(drc_stand_in) --work $(SLICE)/drc_stand_in --out $(SLICE)/drc_stand_in/report.txt
+
+# The stand-in must fail on an M2 wire 10 nm wide (rule M2.W.1) drawn inside a window that it checks
+DRC_BAD_WIRE = M2 103.0 85.0 103.5 85.010
+check-drc-stand-in-case: $(SLICE)/route.done
+	@echo "Expecting the stand-in to fail with an M2 wire 10 nm wide"
+	@if $(drc_stand_in) --work $(SLICE)/drc_stand_in_case --add-shape $(DRC_BAD_WIRE); then \
+		echo "the bad wire passed, but should fail"; exit 1; fi
 
 # Early sign-off: the slice on its placed DEF, the top on its synthesized netlist
 early-slice: $(SLICE)/place.done
