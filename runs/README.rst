@@ -703,3 +703,36 @@ fill, taps or macros.
      - n/a
      - ada050f
      - release-1.2
+   * - s12/slice-drc-seeds
+     - slice
+     - --only drc with --seed 1 to 31 on the final layout: all pass; with the default draw 105 of 110 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ada050f
+     - drc-draws-1.2
+   * - s12/top-drc-seeds
+     - top
+     - --only drc with --seed 1 to 3 on the final layout: all pass; with the default draw 548 of 1,128 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - ada050f
+     - drc-draws-1.2
+   * - s12/slice-drc-stand-in
+     - slice
+     - make drc-stand-in-slice on the 5 windows no draw reached: PASS, 0 judged markers; its bad case fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 4f5c75a
+     - drc-draws-1.2

@@ -88,8 +88,8 @@ simulations (3 and 24 chains), the four-state check, the floorplan check (slice 
      - 25 of 30, 17 of 20
      - 26 of 30, 12 of 20
    * - DRC markers judged
-     - 0 (36 of 110 windows; 103 with fifteen more draws)
-     - 0 in the default draw; the further draws with ``--seed 1`` to ``3`` did not finish
+     - 0 (36 of 110 windows; 105 with 31 more draws, runs/drc-draws-1.2.rst)
+     - 0 (226 of 1,128 windows; 548 with ``--seed 1`` to ``3``)
 
 The top's figures are those of its development record run (s12/top-record), whose DEF the release's
 top equals.
@@ -135,4 +135,9 @@ quiet machine.
 Not run
 -------
 
-The deck on every window: sixteen slice draws covered 103 of 110 windows. The top's further draws with ``--seed 1`` to ``--seed 3`` did not finish before this record; the top's default draw (226 of 1,128 windows) found no marker in the record run and in the release.
+The deck on every window. After this record, 31 more slice draws and the top's
+``--seed 1`` to ``--seed 3`` ran on the same layouts (runs/drc-draws-1.2.rst):
+all passed, covering 105 of the slice's 110 windows and 548 of the top's 1,128.
+The sign-off's draws do not reach five slice windows over the register files;
+``make drc-stand-in-slice`` (added to the sign-off steps after this release, so
+not part of its run) found no judged marker there.

@@ -79,7 +79,7 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
 | outline | slice at most 10,650 um², top at most 109,700 um² | 10,619 and 109,341 um² | 10,619 and 109,341 um² | sign-off goals |
 | static IR drop | 0.8% slice, 2.2% top | 0.78%, 1.88/1.94% | 0.46%, 0.85/0.88% | record runs |
 | scan chains | 24, at most 2,400 flops, within 10% | 2,043 to 2,047 | 2,049 to 2,052 flops, 26 lockup latches; all 24 shift | `make chain-map-top shift-top` |
-| DRC | no marker | 86 of 110 slice windows, 349 of 1,128 top | no marker in 16 slice draws (103 of 110 windows) and the top's default draw (226 of 1,128 windows) | runs/drc-windows |
+| DRC | no marker | 86 of 110 slice windows, 349 of 1,128 top | no marker in 32 slice draws (105 of 110 windows; the other 5 pass the stand-in below) and 4 top draws (548 of 1,128 windows) | runs/drc-draws-1.2, `make drc-stand-in-slice` |
 | coverage | 90% lines and branches | met | met at both levels | sign-off coverage |
 | mutants | 85% of 30, 70% of 20 | slice 26/30, 19/20; top 28/30, 15/20 | slice 26/30, 17/20; top 26/30, 12/20 (open) | sign-off mutants, runs/mutants-control |
 
@@ -115,10 +115,19 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
 - The top is not gated, and the slice's loop, fourth-power stage, read and
   decision pipelines and port registers are not either (reasons in the
   specification's clocking section).
-- DRC is judged on drawn windows. Sixteen draws on the final slice drew 103 of
-  its 110 windows, short of every window, and the top's draws with `--seed 1` to `3` did not finish before this
-  release was recorded
-  ([runs/drc-windows/](runs/drc-windows/)). No marker was found in any.
+- DRC is judged on drawn windows (tool: the sign-off's `--seed` draws do not
+  reach five slice windows). Thirty-two draws of the final slice drew 105 of
+  its 110 windows, and the top's default draw and `--seed 1` to `3` drew 548
+  of its 1,128; every draw passed. The five slice windows never drawn lie on
+  the die's west and east edges over `u_sym_mem` and `u_bin_mem`; uniform
+  draws would leave each undrawn with a chance of about 3 in a million, so the
+  command's draws do not reach them. The smallest own check stands in for
+  them: `make drc-stand-in-slice` runs the flow's KLayout deck on those five
+  windows with the register files' pins drawn, and finds no marker of a
+  judged rule (seen failing on a wire 10 nm wide). The sign-off's drc passes,
+  so there is no pending row; the item stays open here until the sign-off
+  draws them ([runs/drc-draws-1.2.rst](runs/drc-draws-1.2.rst),
+  [runs/drc-windows/](runs/drc-windows/)).
 - The register files have an abstract, typical-only model, so every power,
   IR and timing figure that includes them is an estimate, and their layout is
   not in the GDS: the integrator merges it.
@@ -140,6 +149,7 @@ each step. Make `build/` a link to a scratch folder before the first run.
 | `make gds-top` | the top through clock tree, routing and GDS with the slices merged |
 | `make signoff` | everything from the sources: both whole sign-offs, every check of the project's own and the hand-off views; `SIGNOFF_ARGS=--release` applies the release bars |
 | `make views` | the hand-off views of both levels into `build/views/` |
+| `make drc-stand-in-slice` | the flow's DRC deck on the slice windows that the sign-off's draws do not reach (listed in `runs/drc-windows/crb_slice.txt`); part of `make signoff` |
 | `bash .ci/run` | what CI runs on every change |
 | `python3 model/test_model.py` | self-check of the reference model |
 
