@@ -109,6 +109,11 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
   with each survivor's reason in
   [runs/mutants-control.rst](runs/mutants-control.rst). The bench may not
   change during this work, and the design is not changed to move a mutant.
+- The slice's mutant check passes or fails with the sign-off's proof time:
+  mutant 7 (the valid_2 term of the bin accumulator's clock enable) changes no
+  output, and the proof of that finished in the record run (26 of 30, bar 26)
+  but not in the release run (25 of 30). Listed in `tb/pending`; reasons in
+  [runs/mutants-control.rst](runs/mutants-control.rst).
 - Hold buffers: the slice has 942 against a target of 900 and the top 2,013
   against 1,100. The attempts, and what limits each level, are in
   [runs/hold-buffers.rst](runs/hold-buffers.rst).
