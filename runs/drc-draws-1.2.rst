@@ -81,13 +81,13 @@ east edges over a register file:
 If each draw took 36 of the 110 windows alike, a given window would stay
 undrawn after 32 draws with a chance of (74/110)^32, about 3 in a million. The
 draws evidently do not reach these five: the limit is the command's, not the
-layout's. The issue stays open as a ``tool:`` item in the README. The sign-off's
+layout's. The item stays open as a ``tool:`` item in the README. The sign-off's
 drc passes, so a row in signoff/pending would be stale and fail, and none was
 added.
 
 The top's four draws reached 548 windows, fewer than the 666 that four draws of
-a fifth each would reach on average if alike; only ``--seed 1`` to ``3`` were
-asked of the top.
+a fifth each would reach on average if alike. The top was drawn with
+``--seed 1`` to ``3`` only, each draw taking over an hour and a half.
 
 Stand-in on the five windows
 ----------------------------
