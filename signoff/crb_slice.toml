@@ -109,3 +109,10 @@ load_ff = 10
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Activity for power and IR: the workload by default, the sweep run with -D activity=test=sweep
+[vars]
+activity = "test=workload"
+
+[power]
+workload = "$activity"

@@ -137,3 +137,10 @@ name = "crb_slice"
 lef = "build/crb_slice/views/crb_slice.lef"
 gds = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"
 lib = { slow = "build/crb_slice/views/crb_slice_slow.lib", typical = "build/crb_slice/views/crb_slice_typical.lib", fast = "build/crb_slice/views/crb_slice_fast.lib" }
+
+# Activity for power and IR: the workload by default, the sweep run with -D activity=test=sweep
+[vars]
+activity = "test=workload"
+
+[power]
+workload = "$activity"
