@@ -1198,6 +1198,7 @@ module crb_tb;
 
   initial if (run_is("peak")) begin
     run_peak();
+    run_peak_sums();
     finish_run();
   end
 

@@ -994,6 +994,86 @@
     end
   endtask
 
+  // Peaks in the bins fed by the sums of FFT stage 1, to one unit either way
+
+  // Each lane carries two carriers of one modulation, 0.15 of a bin above a bin whose bit 1 is
+  // clear and 0.35 above the next bin. Their seeds were picked so that one unit more in the real
+  // part of one stage-1 sum raises the first peak and lowers the second.
+  int sum_bin[4] = '{0, 4, -8, -4};
+  int sum_seed[8][2] = '{'{4004, 4058}, '{4102, 4150}, '{4207, 4257}, '{4301, 4350},
+                         '{4402, 4450}, '{4509, 4551}, '{4600, 4650}, '{4724, 4758}};
+
+  task automatic run_peak_sums();
+    longint level[8][2], seen_level;
+    logic [31:0] threshold[8];
+    int slot[8], peak_bin, waiting, expected;
+    bit qpsk;
+    real bin;
+    logic [31:0] data;
+
+    // Pass 0 finds both levels, pass 1 sets the threshold to the first and pass 2 one below the second
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int lane = 0; lane < 8; lane++)
+        lane_idle(lane);
+      carriers_off();
+      wait_cycles(20);
+      core_reset(8);
+
+      for (int lane = 0; lane < 8; lane++) begin
+        slot[lane] = 4 * lane + 1;
+        qpsk = (lane % 2 == 0);
+        for (int index = 0; index < 2; index++) begin
+          bin = sum_bin[lane / 2] + index + ((index == 0) ? 0.15 : 0.35);
+          carrier(lane, slot[lane] + index, qpsk, bin / (qpsk ? 64.0 : 32.0), sum_seed[lane][index]);
+        end
+        threshold[lane] = (pass == 0) ? 32'hFFFF_FFFF : (pass == 1) ? 32'(level[lane][0]) : 32'(level[lane][1] - 1);
+        lane_schedule(lane, slot[lane], 2, PEAK_PERIOD);
+        slice_write(lane, SLOT_ENABLE, 32'h3 << slot[lane]);
+        slice_write(lane, SLOT_QPSK, qpsk ? (32'h3 << slot[lane]) : 32'h0);
+        searcher_setup(lane, 0.0, 0.05, 4, 1, threshold[lane]);
+        claim_exact(lane);
+      end
+      lanes_start();
+      $display("cycle %0d: peak sums: pass %0d starts", cycle, pass);
+
+      // Wait for both first blocks of every lane
+      waiting = 0;
+      for (int lane = 0; lane < 8; lane++)
+        for (int index = 0; index < 2; index++)
+          while (claim_symbols[lane][slot[lane] + index] < fft_points + 3 && waiting < 5000) begin
+            wait_cycles(10);
+            waiting += 10;
+          end
+
+      // Peak levels from the model, pass 0 keeping them
+      for (int lane = 0; lane < 8; lane++)
+        for (int index = 0; index < 2; index++) begin
+          first_block_peak(lane, slot[lane] + index, seen_level, peak_bin);
+          if (pass == 0) begin
+            level[lane][index] = seen_level;
+            $display("peak sums: slice %0d slot %0d first block peaks at bin %0d with %0d", lane,
+                     slot[lane] + index, peak_bin, seen_level);
+          end else if (seen_level != level[lane][index]) begin
+            fail($sformatf("peak sums: slice %0d slot %0d first block peak %0d in pass %0d, %0d in pass 0",
+                           lane, slot[lane] + index, seen_level, pass, level[lane][index]));
+          end
+        end
+
+      // Count the peaks above the threshold, well before a second block can be complete
+      wait_cycles(150);
+      for (int lane = 0; lane < 8; lane++) begin
+        expected = 0;
+        for (int index = 0; index < 2; index++)
+          if (level[lane][index] > longint'(threshold[lane]))
+            expected++;
+        reg_read32(slice_addr(lane, SEARCH_STATUS), data);
+        if (data[31:16] != expected)
+          fail($sformatf("peak sums: slice %0d counted %0d reseeds with first block peaks %0d and %0d and threshold %0d, expected %0d",
+                         lane, data[31:16], level[lane][0], level[lane][1], threshold[lane], expected));
+      end
+    end
+  endtask
+
   // Full sweep in every slice
 
   localparam int SWEEP_CARRIERS = 16;
