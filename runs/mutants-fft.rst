@@ -45,7 +45,8 @@ restarts in every cycle on index 0, which stage 3 ignores. When the next block a
 puts out three extra bins (0, 1 and 2) just ahead of it, and the bin accumulator writes the extra
 pair into word 0 of the block's position. That block is the first after the start or the reset,
 so it is the first of its dwell and writes every word without reading. Its own first pair writes
-word 0 again three cycles later. The peak search restarts on the block's own bin 0, and the block
+word 0 again three cycles later. If the position is freed in between, its words are not read
+again before a new carrier's first block has rewritten them all. The peak search restarts on the block's own bin 0, and the block
 is reported only at its last bin. Decisions, seeds and outputs are therefore unchanged. The
 mutant also keeps stages 1 and 2 clocked in every cycle, which only the power figures show.
 
@@ -53,7 +54,8 @@ This was checked in simulation of the RTL with the valid held at 1 in every slic
 count started at 2. The ``peak``, ``acquire`` and ``sweep`` runs passed and reported the same
 decisions, peaks and peak bins in every slice as the design, and their bin-memory writes differed
 only by one write to word 0 ahead of each slice's first block. The mutated netlist also passed
-``peak``, ``acquire``, ``sweep`` and ``aid`` from three random starts each.
+``peak``, ``acquire``, ``sweep`` and ``aid`` from three random starts each, and the changed
+``peak`` run from the all-ones start and two random starts, as did mutants 11 and 15.
 
 Top mutants 11 and 15
 ---------------------
