@@ -105,5 +105,13 @@ The three passes add about 0.4 s of CPU to the ``peak`` run. The other runs are 
      - 0.60 s
      - 1.02 s
 
-Both sign-off bench items passed (16 of 16 at the top, 14 of 14 in the slice). The mutants item
-was not run again, and the gate-level runs were not repeated.
+Both sign-off bench items passed (16 of 16 at the top, 14 of 14 in the slice). The slice's
+mutants item, run on the changed bench, caught 26 of 30 and 17 of 20, so it meets its bar without
+the proof of mutant 7, and ``tb/pending`` no longer lists it::
+
+    signoff run signoff/crb_slice.toml --only mutants -j 3 --out build/so-slice-mut
+
+    23,all,caught,test=peak,"rtl/crb_fft_stage.sv:69: u_searcher.u_fft.g_stage[1].u_stage.in_re[0] ...
+    survivors (all): 2, 7, 12, 27; (control): 100, 103, 107
+
+The top's mutants item and the gate-level runs were not repeated.
