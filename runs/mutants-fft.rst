@@ -11,8 +11,8 @@ Slice mutant 23
 
 The mutant holds bit 0 of the later input of the stage-1 sum at 1, so (*a* + *b*) >>> 1 rounds up
 whenever *b* is even and *a* odd. Only the real part of the sums changes, by one unit, and only the
-bins fed by those sums (bit 1 of the bin clear: 0, 1, 4, 5, 8, 9, 12 and 13). Every carrier of the
-``peak`` run peaks in a bin that stage 1 turns, so the run could not see it.
+bins fed by those sums (bit 1 of the bin clear: 0, 1, 4, 5, 8, 9, 12 and 13). The carriers of the
+``peak`` run all peaked in bins that stage 1 turns, so the run could not see it.
 
 The ``peak`` run now ends with three more passes. Each lane carries two carriers of one modulation,
 0.15 of a bin above a bin whose bit 1 is clear and 0.35 above the next bin. Their seeds were picked
@@ -46,8 +46,8 @@ puts out three extra bins (0, 1 and 2) just ahead of it, and the bin accumulator
 pair into word 0 of the block's position. That block is the first after the start or the reset,
 so it is the first of its dwell and writes every word without reading. Its own first pair writes
 word 0 again three cycles later. If the position is freed in between, its words are not read
-again before a new carrier's first block has rewritten them all. The peak search restarts on the block's own bin 0, and the block
-is reported only at its last bin. Decisions, seeds and outputs are therefore unchanged. The
+again before a new carrier's first block has rewritten them all. The peak search restarts on the
+block's own bin 0, and the block is reported only at its last bin. Decisions, seeds and outputs are therefore unchanged. The
 mutant also keeps stages 1 and 2 clocked in every cycle, which only the power figures show.
 
 This was checked in simulation of the RTL with the valid held at 1 in every slice and the held
@@ -109,9 +109,11 @@ Both sign-off bench items passed (16 of 16 at the top, 14 of 14 in the slice). T
 mutants item, run on the changed bench, caught 26 of 30 and 17 of 20, so it meets its bar without
 the proof of mutant 7, and ``tb/pending`` no longer lists it::
 
-    signoff run signoff/crb_slice.toml --only mutants -j 3 --out build/so-slice-mut
+    signoff run signoff/crb_slice.toml --only mutants -j 3 --out OUT
 
     23,all,caught,test=peak,"rtl/crb_fft_stage.sv:69: u_searcher.u_fft.g_stage[1].u_stage.in_re[0] ...
     survivors (all): 2, 7, 12, 27; (control): 100, 103, 107
 
-The top's mutants item and the gate-level runs were not repeated.
+The top's mutants item on the changed bench (1,469 s with three jobs) gave the release's figures:
+26 of 30 with survivors 4, 11, 15 and 30, and 12 of 20 in control logic, still open under
+``tb/pending``. The gate-level runs were not repeated.
