@@ -168,7 +168,9 @@ The configuration bus carries one request a cycle. A request in cycle *k* is
 captured at edge *k + 1* and carried out at edge *k + 2*, and ``cfg_ack`` with ``cfg_rdata`` (zero after a
 write) is valid in cycle *k + 2*. The aid outputs are valid for one cycle and
 need no acknowledge, because the top takes a report from every slice in the
-same cycle.
+same cycle. ``aid_lock_locked``, ``aid_lock_slot`` and ``aid_lock_freq``
+carry a report only in the cycle in which ``aid_lock_valid`` is high, and the
+top reads them in no other cycle.
 
 Register port
 -------------
@@ -437,7 +439,9 @@ Outcomes where requests meet
        a seed lands does not: the seed clears its hysteresis count and lock is
        counted again from there.
    * - aid seed to a slot that is not enabled or is locked
-     - The slice drops it when it arrives.
+     - The slice drops it when it arrives. A carrier counts as locked up to and
+       including e8 of the update that unlocks it (*Chetwynd-CRB
+       specification*, *Seeds*).
    * - lock reports from several slices in one cycle
      - All are taken. Reports for different groups are all stored. Of reports
        for one group in one cycle, the slice with the lowest number wins.

@@ -236,6 +236,13 @@ its slot, one per carrier, so pending seeds can never overflow.
 * An aid seed is accepted only for a slot that is enabled and not locked. It
   writes the pending register with state track, replacing whatever was pending,
   and frees the searcher position that holds the slot, if any.
+* The slice judges an aid seed at the edge at which it arrives (*Top*,
+  Doppler-aid table) by the slot's bits of ``SLOT_ENABLE`` and ``LOCK_STATUS`` as
+  they stand before that edge. A ``LOCK_STATUS`` bit changes at the write-back
+  (e8) of the update that locks or unlocks the carrier. An aid seed that arrives
+  at e6, e7 or e8 of the update that unlocks a carrier is therefore dropped,
+  although the carrier is unlocked from the next symbol on. One that arrives at
+  e8 + 1 or later is accepted and lands on the next symbol.
 * A searcher seed is dropped if an aid seed for the slot is pending or arrives
   in the same cycle. Otherwise it replaces the pending seed.
 * When the slot's symbol passes e6 its pending seed is taken, and it lands at
@@ -256,8 +263,11 @@ unlocked in track state with settle count 0, no position holds the slot, no
 aid seed is pending for it, and the slice is not entering MBIST. The settle
 count keeps a carrier that has just been handed to the loop, by the searcher
 or by the aid, from being claimed again before it has had time to lock. The
-position starts at step 0 with the step frequency ``SEARCH_SWEEP[15:0]`` and
-posts a step seed (that frequency, search state).
+position starts at step 0 with the step frequency ``SEARCH_SWEEP[15:0]`` and a
+dwell count of 0, whatever it held for an earlier carrier, and posts a step
+seed (that frequency, search state). The first block after a claim is thus the
+first of a full dwell, and the records of a free position are never used
+before the claim that sets them.
 
 Samples. The position waits until the write-back reports that its step seed
 landed. From then on each symbol of its carrier whose context says search is
@@ -354,6 +364,22 @@ current frequency to each member slot. A report for a group that is being
 walked sets its pending bits again, so the group is walked once more with the
 new frequency. Lock reports are acted on only while ``CONTROL[0]`` is set.
 Loss reports only update the lock counts.
+
+Aid latency. Count edges from *W*, the edge that writes back the reporting
+update in its slice (e8 of that symbol). The table registers the report at *W*
+and sets the group's pending bits at *W* + 1. An idle walker starts the lowest
+pending group at *W* + 2. A busy walker finishes its walk and starts the lowest
+pending group at the edge after the one at which it visits slot 31, so walks
+follow each other without a gap and a report never interrupts a walk. A walk
+that starts at edge *S* sends the seed of slot *s* at *S* + 1 + *s*, and the
+slice registers it at its port and writes it into the slot's pending register
+at *S* + 3 + *s*. That edge is the seed's arrival. All eight walkers see the
+same pending bits, so while they are idle the seed of member slot *s* arrives at
+*W* + 5 + *s* in every slice. At the top's ports, *W* is the edge that loads
+the reporting symbol's output into the top output register. A symbol driven in
+cycle *k* is captured by the top input register at edge *k* + 1 and written
+back at *W* = *k* + 11, so with idle walkers the seeds of its report arrive at
+edge *k* + 16 + *s*.
 
 MBIST controller. A write of 1 to ``MBIST_CTRL`` starts a march:
 
