@@ -1208,6 +1208,7 @@ module crb_tb;
 
   initial if (run_is("handover")) begin
     run_handover();
+    run_aid_arrival();
     finish_run();
   end
 

@@ -920,6 +920,286 @@
     expect_freq(1, 0.0, "handover");
   endtask
 
+  // Aid seeds against the unlocking of a carrier
+
+  localparam int ARRIVAL_REPORTERS = 11;
+  localparam int ARRIVAL_TRIALS = 7;
+  localparam int ARRIVAL_FIRST_REPORTER = 16;
+  localparam int ARRIVAL_FIRST_TARGET = 20;
+  localparam int ARRIVAL_FIRST_PROBE = 28;
+  localparam int ARRIVAL_FILLERS = 3;
+  localparam int ARRIVAL_DWELL = 2;
+
+  // Send exactly one symbol of a slot in the given cycle; the lane is otherwise quiet
+  task automatic arrival_send(int lane, int slot, int at_cycle);
+    if (at_cycle <= cycle) begin
+      fail($sformatf("arrival: symbol of lane %0d slot %0d due in cycle %0d, already past", lane, slot, at_cycle));
+      return;
+    end
+    wait (cycle == at_cycle);
+    carrier_on[lane][slot] = 1'b1;
+    lane_schedule(lane, slot, 1, 1);
+    lane_on[lane] = 1'b1;
+    wait (cycle == at_cycle + 1);
+    lane_on[lane] = 1'b0;
+  endtask
+
+  // Apply the seed rule to the model for the symbol driven in the given cycle
+  task automatic arrival_land(int lane, int slot, int at_cycle, logic [15:0] seed);
+    context_t earlier;
+    wait (cycle == at_cycle + LANE_LATENCY);
+    earlier = contexts[lane][slot];
+    wait (cycle == at_cycle + LANE_LATENCY + 1);
+    contexts[lane][slot].phase = (earlier.phase + (earlier.freq >> 2)) & 32'h3F_FFFF;
+    contexts[lane][slot].freq = {seed, 8'h00};
+    contexts[lane][slot].locked = 1'b0;
+    contexts[lane][slot].count = 0;
+    model_locks[lane][slot] = 1'b0;
+  endtask
+
+  // Edge at which the seed of a member slot arrives, from the write-back edges of the reports and the
+  // walker rules; the walkers are idle before the first report
+  function automatic int arrival_edge(int report_edge[$], int report_group[$], int group, int slot);
+    bit pending[16], busy, start, reported;
+    int walk_slot, next_group, first;
+    pending = '{default: 0};
+    busy = 1'b0;
+    walk_slot = 0;
+    reported = 1'b0;
+    first = report_edge[0];
+    foreach (report_edge[index])
+      if (report_edge[index] < first) first = report_edge[index];
+    for (int edge_index = first; edge_index < first + 600; edge_index++) begin
+      next_group = 0;
+      for (int g = 15; g > 0; g--)
+        if (pending[g]) next_group = g;
+      start = (!busy || walk_slot == 31) && next_group != 0;
+      if (start) begin
+        if (next_group == group && reported)
+          return edge_index + 1 + 3 + slot;
+        pending[next_group] = 1'b0;
+        busy = 1'b1;
+        walk_slot = 0;
+      end else if (busy) begin
+        busy = (walk_slot != 31);
+        walk_slot++;
+      end
+      foreach (report_edge[index])
+        if (report_edge[index] == edge_index) begin
+          pending[report_group[index]] = 1'b1;
+          if (report_group[index] == group) reported = 1'b1;
+        end
+    end
+    return -1;
+  endfunction
+
+  // The next update of a reporter that is held back locks its carrier
+  function automatic bit arrival_armed(int lane, int slot);
+    context_t ctx;
+    int needed;
+    ctx = contexts[lane][slot];
+    needed = (loop_config[lane].lock_count == 0) ? 1 : loop_config[lane].lock_count;
+    return !ctx.locked && ctx.level > loop_config[lane].lock_thresh && ctx.count + 1 >= needed;
+  endfunction
+
+  task automatic run_aid_arrival();
+    int trial_first[ARRIVAL_TRIALS], trial_reports[ARRIVAL_TRIALS], trial_target[ARRIVAL_TRIALS];
+    int trial_offset[ARRIVAL_TRIALS], report_group[ARRIVAL_REPORTERS];
+    int edges[$], groups[$], waited, armed, locked, first_cycle, target_cycle, arrival, slot, reporter;
+    int target_group, filler_slot, searched_slot, fresh_slot, probe_cycle;
+    logic [15:0] report_freq[ARRIVAL_REPORTERS], seed;
+    logic [31:0] data, targets, reporters;
+
+    watchdog_cycles = cycle + 30000;
+    for (int lane = 0; lane < 8; lane++)
+      lane_idle(lane);
+    carriers_off();
+    for (int lane = 0; lane < 8; lane++)
+      for (int slot_index = 0; slot_index < 32; slot_index++) begin
+        watch_on[lane][slot_index] = 1'b0;
+        handover_watch[lane][slot_index] = 1'b0;
+      end
+    for (int word = 0; word < 32; word++)
+      aid_map_image[word] = 0;
+    wait_cycles(20);
+    core_reset(8);
+    $display("cycle %0d: arrival: core reset for the aid arrival trials", cycle);
+
+    // Trial 0 seeds four fresh slots of a searched slice. Trials 1 to 4 unlock a target with its aid
+    // seed arriving at e6, e7, e8 and e8 + 1 of that update, from an idle walker. Trials 5 and 6 do
+    // the same at e8 and e8 + 1 behind two other walks, one of them for a lower group.
+    trial_first = '{0, 1, 2, 3, 4, 5, 8};
+    trial_reports = '{1, 1, 1, 1, 1, 3, 3};
+    trial_target = '{-1, 20, 21, 22, 23, 24, 25};
+    trial_offset = '{0, 0, 1, 2, 3, 2, 3};
+    report_group = '{1, 2, 3, 4, 5, 10, 12, 11, 13, 15, 14};
+
+    // Reporters in slice 5 and targets in slice 4, both on the loop alone
+    reporters = ((32'h1 << ARRIVAL_REPORTERS) - 1) << ARRIVAL_FIRST_REPORTER;
+    targets = 32'h3F << ARRIVAL_FIRST_TARGET;
+    slice_write(5, SLOT_ENABLE, reporters);
+    slice_write(5, SLOT_QPSK, reporters);
+    slice_write(4, SLOT_ENABLE, targets);
+    slice_write(4, SLOT_QPSK, targets);
+    lane_schedule(5, ARRIVAL_FIRST_REPORTER, ARRIVAL_REPORTERS, 24);
+    lane_schedule(4, ARRIVAL_FIRST_TARGET, 6, 16);
+    for (int index = 0; index < ARRIVAL_REPORTERS; index++) begin
+      carrier(5, ARRIVAL_FIRST_REPORTER + index, 1'b1, 0.004, 5100 + index);
+      aid_map_set(5, ARRIVAL_FIRST_REPORTER + index, report_group[index]);
+    end
+    for (int trial = 1; trial < ARRIVAL_TRIALS; trial++) begin
+      carrier(4, trial_target[trial], 1'b1, -0.004, 5200 + trial);
+      aid_map_set(4, trial_target[trial], report_group[trial_first[trial] + trial_reports[trial] - 1]);
+    end
+    for (int slot_index = ARRIVAL_FIRST_PROBE; slot_index < 32; slot_index++)
+      aid_map_set(6, slot_index, 1);
+
+    // Slice 6 searches with a settle count; its four fresh members see nothing before their aid seed
+    slice_write(6, SLOT_ENABLE, 32'hF000_0000);
+    slice_write(6, SLOT_QPSK, 32'hF000_0000);
+    searcher_setup(6, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    for (int slot_index = ARRIVAL_FIRST_PROBE; slot_index < 32; slot_index++) begin
+      carrier(6, slot_index, 1'b1, 0.004, 5300 + slot_index);
+      carrier_on[6][slot_index] = 1'b0;
+      exact_left[6][slot_index] = EXACT_ALWAYS;
+    end
+
+    // Slice 0 searches on a dwell of two blocks: silent fillers hold positions 0 to 2, a carrier is
+    // reseeded from position 3, and a fresh carrier then takes that position
+    filler_slot = 16;
+    searched_slot = filler_slot + ARRIVAL_FILLERS;
+    fresh_slot = searched_slot + 1;
+    slice_write(0, SLOT_ENABLE, 32'h1F << filler_slot);
+    slice_write(0, SLOT_QPSK, 32'h1F << filler_slot);
+    searcher_setup(0, -0.1, 0.05, 4, ARRIVAL_DWELL, ARRIVAL_DWELL * PEAK_PER_BLOCK);
+    for (int index = 0; index < ARRIVAL_FILLERS; index++) begin
+      carrier(0, filler_slot + index, 1'b1, 0.0, 5400 + index);
+      carrier_amplitude[0][filler_slot + index] = 0.0;
+    end
+    carrier(0, searched_slot, 1'b1, -0.08, 5410);
+    lane_schedule(0, filler_slot, 5, 10);
+    claim_exact(0);
+    lanes_start();
+    $display("cycle %0d: arrival: reporters, targets and slice 0 start", cycle);
+
+    // Hold each reporter back one update before it locks, and stop slice 4 once every target is locked
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      armed = 0;
+      locked = 0;
+      for (int index = 0; index < ARRIVAL_REPORTERS; index++) begin
+        slot = ARRIVAL_FIRST_REPORTER + index;
+        if (carrier_on[5][slot] && arrival_armed(5, slot))
+          carrier_on[5][slot] = 1'b0;
+        if (!carrier_on[5][slot]) armed++;
+      end
+      for (int trial = 1; trial < ARRIVAL_TRIALS; trial++)
+        if (model_locks[4][trial_target[trial]]) locked++;
+      if (locked == ARRIVAL_TRIALS - 1)
+        lane_on[4] = 1'b0;
+      if (carrier_symbols[0][searched_slot] >= ARRIVAL_DWELL * fft_points + 20)
+        carrier_on[0][searched_slot] = 1'b0;
+    end while ((armed < ARRIVAL_REPORTERS || locked < ARRIVAL_TRIALS - 1 || carrier_on[0][searched_slot]) &&
+               waited < 8000);
+    lane_on[5] = 1'b0;
+    lane_on[4] = 1'b0;
+    if (waited >= 8000) begin
+      fail($sformatf("arrival: %0d of %0d reporters held back, %0d of %0d targets locked after 8000 cycles",
+                     armed, ARRIVAL_REPORTERS, locked, ARRIVAL_TRIALS - 1));
+      return;
+    end
+    $display("cycle %0d: arrival: reporters held one update before lock, targets locked", cycle);
+
+    // Unlock every target at its next update, and keep it from locking again
+    wait_cycles(LANE_LATENCY + 4);
+    slice_write(4, LOCK_THRESH, 32'h7FFF_7FFF);
+    aid_map_write();
+    reg_write32(ADDR_CONTROL, 32'h1);
+
+    // A claim resets the dwell count: the fresh carrier of slice 0 keeps its first step for two blocks
+    reg_read32(slice_addr(0, SEARCH_STATUS), data);
+    if (data != {16'd1, 16'h0007})
+      fail($sformatf("arrival: slice 0 SEARCH_STATUS 0x%08h after the carrier of position 3 was reseeded, expected 0x00010007",
+                     data));
+    carrier(0, fresh_slot, 1'b1, -0.06, 5411);
+    watch(0, fresh_slot, 1'b0);
+    plateau_lane = 0;
+    plateau_slot = fresh_slot;
+    plateau_count = 0;
+    wait_cycles(60);
+    reg_read32(slice_addr(0, SEARCH_STATUS), data);
+    if (data[15:0] != 16'h000F)
+      fail($sformatf("arrival: slice 0 SEARCH_STATUS 0x%08h after the fresh carrier started, expected position 3 busy again",
+                     data));
+
+    // Fire the reports of each trial two cycles apart, then the target's unlocking symbol
+    for (int trial = 0; trial < ARRIVAL_TRIALS; trial++) begin
+      first_cycle = cycle + 20;
+      edges = {};
+      groups = {};
+      for (int index = trial_first[trial]; index < trial_first[trial] + trial_reports[trial]; index++) begin
+        reporter = ARRIVAL_FIRST_REPORTER + index;
+        arrival_send(5, reporter, first_cycle + 2 * (index - trial_first[trial]));
+        edges.push_back(first_cycle + 2 * (index - trial_first[trial]) + LANE_LATENCY);
+        groups.push_back(report_group[index]);
+      end
+      wait (cycle == edges[edges.size() - 1] + 1);
+      for (int index = trial_first[trial]; index < trial_first[trial] + trial_reports[trial]; index++) begin
+        reporter = ARRIVAL_FIRST_REPORTER + index;
+        report_freq[index] = 16'(contexts[5][reporter].freq >> 8);
+        if (!model_locks[5][reporter])
+          fail($sformatf("arrival: reporter lane 5 slot %0d did not lock at the update it was held for", reporter));
+      end
+      target_group = report_group[trial_first[trial] + trial_reports[trial] - 1];
+      seed = report_freq[trial_first[trial] + trial_reports[trial] - 1];
+
+      if (trial == 0) begin
+        // First symbols of the fresh members after their seeds have arrived
+        probe_cycle = arrival_edge(edges, groups, target_group, 31) + 4;
+        $display("cycle %0d: arrival: group %0d reported, seeds of slice 6 slots %0d to 31 arrive by edge %0d",
+                 cycle, target_group, ARRIVAL_FIRST_PROBE, probe_cycle - 4);
+        lane_schedule(6, ARRIVAL_FIRST_PROBE, 32 - ARRIVAL_FIRST_PROBE, 12);
+        for (int slot_index = ARRIVAL_FIRST_PROBE; slot_index < 32; slot_index++)
+          carrier_on[6][slot_index] = 1'b1;
+        wait (cycle == probe_cycle);
+        lane_on[6] = 1'b1;
+        for (int slot_index = ARRIVAL_FIRST_PROBE; slot_index < 32; slot_index++)
+          arrival_land(6, slot_index, probe_cycle + slot_index - ARRIVAL_FIRST_PROBE, seed);
+        wait_cycles(40 * 12);
+        lane_on[6] = 1'b0;
+        continue;
+      end
+
+      arrival = arrival_edge(edges, groups, target_group, trial_target[trial]);
+      target_cycle = arrival - 9 - trial_offset[trial];
+      $display("cycle %0d: arrival: trial %0d, seed of lane 4 slot %0d arrives at %s of its unlocking update",
+               cycle, trial, trial_target[trial],
+               (trial_offset[trial] > 2) ? "e8 + 1" : $sformatf("e%0d", 6 + trial_offset[trial]));
+      arrival_send(4, trial_target[trial], target_cycle);
+
+      // The seed lands on the next symbol only when it arrived after e8
+      for (int symbol = 1; symbol <= 6; symbol++) begin
+        arrival_send(4, trial_target[trial], target_cycle + 10 + 20 * symbol);
+        if (symbol == 1 && trial_offset[trial] > 2)
+          arrival_land(4, trial_target[trial], target_cycle + 10 + 20 * symbol, seed);
+      end
+      wait_cycles(LANE_LATENCY + 2);
+    end
+
+    // Lock state of the modeled slices, and the first step of the fresh carrier of slice 0
+    expect_model_locks("arrival");
+    $display("arrival: lane 0 slot %0d held at its first step for %0d symbols", fresh_slot,
+             (plateau_count > 0) ? plateau_length[0] : 0);
+    if (plateau_count == 0)
+      fail($sformatf("arrival: lane 0 slot %0d never left its first sweep step", fresh_slot));
+    else if (plateau_length[0] < ARRIVAL_DWELL * fft_points + 1)
+      fail($sformatf("arrival: lane 0 slot %0d held at its first sweep step for %0d symbols after its claim, expected %0d or more for a dwell of %0d blocks",
+                     fresh_slot, plateau_length[0], ARRIVAL_DWELL * fft_points + 1, ARRIVAL_DWELL));
+    plateau_lane = -1;
+  endtask
+
   // Peak of the first block against the threshold, to the unit
 
   localparam int PEAK_PERIOD = 40;
