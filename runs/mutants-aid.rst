@@ -129,6 +129,7 @@ The arrival trials add about 6,000 cycles to ``handover`` after a core reset
      - 2.43 s
 
 The other runs did not change. The sign-off's bench check passed 16 of 16 items
-for the top and 14 of 14 for the slice (runs ``so-top`` and ``so-slice``). Not
-run here: the whole mutant check of the sign-off, the gate-level runs, and
-``handover`` from start states other than the sign-off's and three random ones.
+for the top and 14 of 14 for the slice (runs ``so-top`` and ``so-slice``).
+``handover`` also passed on the RTL from zero, all-ones and four random start
+states, and on the unmutated netlist from zero, all-ones and two random ones.
+Not run here: the whole mutant check of the sign-off and the gate-level runs.
