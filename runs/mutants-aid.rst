@@ -132,4 +132,36 @@ The other runs did not change. The sign-off's bench check passed 16 of 16 items
 for the top and 14 of 14 for the slice (runs ``so-top`` and ``so-slice``).
 ``handover`` also passed on the RTL from zero, all-ones and four random start
 states, and on the unmutated netlist from zero, all-ones and two random ones.
-Not run here: the whole mutant check of the sign-off and the gate-level runs.
+The gate-level runs were not repeated.
+
+Mutant check
+------------
+
+The sign-off's mutant check of the top, with the changed bench::
+
+    signoff run signoff/crb_top.toml --only mutants -j 3 --out so-top-mut
+
+    FAIL  mutants      2 of 3 items passed, 1319 s
+            fail pending/control: nothing fails under the pending row crb_top:mutants:control: remove the row
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - all modules
+     - survivors
+     - control logic
+     - survivors
+   * - release 1.2
+     - 26 of 30 (bar 26)
+     - 4, 11, 15, 30
+     - 12 of 20 (bar 14)
+     - 92, 93, 94, 95, 97, 105, 108, 109
+   * - ``so-top-mut``
+     - 27 of 30
+     - 11, 15, 30
+     - 14 of 20
+     - 92, 93, 95, 97, 105, 109
+
+Mutants 4, 94 and 108 are caught by ``handover``. Both bars are met, so the
+control row of ``tb/pending`` was removed, which was the only item that failed.
