@@ -165,3 +165,8 @@ The sign-off's mutant check of the top, with the changed bench::
 
 Mutants 4, 94 and 108 are caught by ``handover``. Both bars are met, so the
 control row of ``tb/pending`` was removed, which was the only item that failed.
+A second run after that passed with the same survivors::
+
+    signoff run signoff/crb_top.toml --only mutants -j 3 --out so-top-mut2
+
+    PASS  mutants      2 of 2 items passed, 1357 s
