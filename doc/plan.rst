@@ -319,6 +319,44 @@ freed position with a block queued or in the engine is cancelled: that block's
 bin updates, peak and seed are discarded, and the position is not reused until
 the block has left the engine. A freed position never posts a seed.
 
+Search time. The engine reads a block in *N* cycles and reports it 52 cycles
+after the read starts. The read can start in the cycle after the block's last
+sample is written, which is 4 cycles after that sample's symbol passed e6, so
+the report comes at least 57 cycles after the last sample. The position then
+takes samples again, or after the last block of its dwell its decision is
+posted 6 cycles after the report. A seed lands on the first symbol of its
+carrier that passes e6 after the cycle in which it is posted. A queued block
+waits while earlier blocks are read and while blocks of lower positions start
+ahead of it. A position holds at most one block, so when the carriers of the
+*B* busy positions of a slice each return at intervals of at least *B* cycles,
+no position queues twice while another waits, and a block is reported or
+decided at most 64 + *B N* cycles after its last sample. Each block therefore
+misses the symbols of its carrier that pass e6 within 56 cycles of its last
+sample, and at most those within 64 + *B N* cycles.
+
+A step hold is the number of symbols that follow the one on which a step seed
+lands, up to and including the one on which the position's next seed lands
+(the next step seed or the reseed). For a carrier that returns every *T*
+cycles and a dwell of *D* blocks it lies within these bounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bound
+     - symbols
+   * - shortest hold
+     - *D* (*N* + floor(56 / *T*)) + 1
+   * - longest hold
+     - *D* (*N* + floor((64 + *B N*) / *T*)) + 1
+
+A freed position can be claimed from the next cycle, or, if it was cancelled,
+once its block has left the engine, at most 64 + *B N* cycles after it was
+freed. A carrier that waits for a position is claimed at its first write-back
+after that, and its step seed lands on its next symbol, or on the one after
+when other positions post first. A position whose carrier stops is freed
+``SEARCH_TIMEOUT`` cycles after its last sample, or after its decision if its
+block was queued or in the engine then.
+
 Top
 ---
 
