@@ -857,6 +857,137 @@ module crb_tb;
     endcase
   endfunction
 
+  // Search time of paced carriers. A step hold runs from the landing of one seed to the landing of
+  // the next and is counted in rotation deltas, so it is the number of symbols between the two.
+  localparam int REPORT_EARLIEST = 57;
+  localparam int DECISION_LATEST = 64;
+
+  bit  pace_watch[8][32] = '{default: '{default: 0}};
+  int  pace_period[8][32] = '{default: '{default: 0}};
+  int  pace_dwell[8] = '{default: 1};
+  int  pace_busy[8] = '{default: 1};
+  bit  pace_aided[8] = '{default: 0};
+  int  pace_holds = 0;
+  bit  pace_verbose = 1'b0;
+  int  pace_claim_from[8][32] = '{default: '{default: -1}};
+  int  pace_claim_low[8][32] = '{default: '{default: 0}};
+  int  pace_claim_high[8][32] = '{default: '{default: 0}};
+  int  pace_claimed[8][32] = '{default: '{default: -1}};
+  bit  pace_on_steps[8][32] = '{default: '{default: 0}};
+
+  initial pace_verbose = $test$plusargs("pace");
+
+  function automatic void pace_setup(int lane, real first, real size, int steps, int dwell, int busy, bit aided);
+    sweep_start_freq[lane] = first;
+    sweep_size[lane] = size;
+    sweep_steps[lane] = steps;
+    pace_dwell[lane] = dwell;
+    pace_busy[lane] = busy;
+    pace_aided[lane] = aided;
+  endfunction
+
+  function automatic void pace_carrier(int lane, int slot, int period);
+    pace_watch[lane][slot] = 1'b1;
+    pace_period[lane][slot] = period;
+    pace_claim_from[lane][slot] = -1;
+    pace_claimed[lane][slot] = -1;
+    pace_on_steps[lane][slot] = 1'b0;
+  endfunction
+
+  // Fewest and most symbols in a hold: the dwell's samples, the symbols that pass while each block is
+  // in the engine, and the landing symbol
+  function automatic int pace_shortest(int lane, int slot);
+    return pace_dwell[lane] * (fft_points + (REPORT_EARLIEST - 1) / pace_period[lane][slot]) + 1;
+  endfunction
+
+  function automatic int pace_longest(int lane, int slot);
+    return pace_dwell[lane] * (fft_points + (DECISION_LATEST + pace_busy[lane] * fft_points)
+                               / pace_period[lane][slot]) + 1;
+  endfunction
+
+  // A held step turns the carrier at exactly its offset, so a tighter match than near() will do
+  function automatic int pace_step(int lane, int slot, real delta);
+    real offset;
+    for (int step = 0; step < sweep_steps[lane]; step++) begin
+      offset = wrap_cycle(delta - carrier_freq[lane][slot] + sweep_start_freq[lane] + step * sweep_size[lane]);
+      if (offset < 0.002 && offset > -0.002)
+        return step;
+    end
+    return -1;
+  endfunction
+
+  // Judge a hold when the seed that ends it lands. A carrier is on the steps from its first symbol
+  // at the first step until it leaves them, by a reseed or on aided lanes by an aid seed, which may cut
+  // a hold short.
+  function automatic void pace_close(int lane, int slot, real next_delta);
+    int step, next_step, length;
+    real quarter;
+    if (!pace_watch[lane][slot] || !pace_on_steps[lane][slot]) return;
+    step = pace_step(lane, slot, watch_run_delta[lane][slot]);
+    next_step = pace_step(lane, slot, next_delta);
+    length = watch_run_length[lane][slot];
+    if (step < 0) return;
+
+    // A reseed leaves the carrier within a quarter of a bin, which can also be the next step
+    quarter = (carrier_qpsk[lane][slot] ? 0.25 : 0.5) / fft_points + 0.001;
+    if (next_step != (step + 1) % sweep_steps[lane] || (next_delta < quarter && next_delta > -quarter)) begin
+      pace_on_steps[lane][slot] = 1'b0;
+      if (pace_aided[lane]) return;
+    end
+    pace_holds++;
+    if (length < pace_shortest(lane, slot))
+      fail($sformatf("lane %0d slot %0d held at sweep step %0d for %0d symbols, at least %0d with a dwell of %0d",
+                     lane, slot, step, length, pace_shortest(lane, slot), pace_dwell[lane]));
+    else if (length > pace_longest(lane, slot))
+      fail($sformatf("lane %0d slot %0d held at sweep step %0d for %0d symbols, at most %0d with a dwell of %0d",
+                     lane, slot, step, length, pace_longest(lane, slot), pace_dwell[lane]));
+    if (pace_verbose)
+      $display("cycle %0d: pace lane %0d slot %0d step %0d held %0d [%0d, %0d]", cycle, lane, slot, step, length,
+               pace_shortest(lane, slot), pace_longest(lane, slot));
+  endfunction
+
+  // Report the holds judged, which must not be none
+  function automatic void pace_report(string what);
+    $display("cycle %0d: %s: %0d step holds and reseeds timed", cycle, what, pace_holds);
+    if (pace_holds == 0)
+      fail($sformatf("%s: no step hold was timed", what));
+  endfunction
+
+  // A waiting carrier must be claimed, and show the first step, within a window from a given cycle
+  function automatic void pace_claim_window(int lane, int slot, int low, int high);
+    pace_claim_from[lane][slot] = cycle;
+    pace_claim_low[lane][slot] = cycle + low;
+    pace_claim_high[lane][slot] = cycle + high;
+    pace_claimed[lane][slot] = -1;
+  endfunction
+
+  // Cycles from the write-back that frees a position, seen from the ports, to the second symbol of a
+  // waiting carrier at the first step: a cancelled position waits for its block to leave the engine,
+  // then the carrier's next write-back claims it and its step seed lands one or two symbols later
+  function automatic int pace_claim_bound(int lane, int freeing_period, int waiting_period);
+    return freeing_period + DECISION_LATEST + pace_busy[lane] * fft_points + 6 * waiting_period + LANE_LATENCY + 30;
+  endfunction
+
+  function automatic void pace_follow(int lane, int slot, real delta, bit lock);
+    if (lock)
+      pace_on_steps[lane][slot] = 1'b0;
+    else if (pace_step(lane, slot, delta) == 0 && watch_run_length[lane][slot] >= 2)
+      pace_on_steps[lane][slot] = 1'b1;
+    if (pace_claim_from[lane][slot] < 0 || pace_claimed[lane][slot] >= 0) return;
+    if (pace_step(lane, slot, delta) == 0 && watch_run_length[lane][slot] >= 2) begin
+      pace_claimed[lane][slot] = cycle;
+      $display("cycle %0d: lane %0d slot %0d held at the first sweep step %0d cycles after cycle %0d", cycle, lane,
+               slot, cycle - pace_claim_from[lane][slot], pace_claim_from[lane][slot]);
+      if (cycle < pace_claim_low[lane][slot] || cycle > pace_claim_high[lane][slot])
+        fail($sformatf("lane %0d slot %0d held at the first sweep step in cycle %0d, expected %0d to %0d", lane, slot,
+                       cycle, pace_claim_low[lane][slot], pace_claim_high[lane][slot]));
+    end else if (cycle > pace_claim_high[lane][slot]) begin
+      pace_claimed[lane][slot] = cycle;
+      fail($sformatf("lane %0d slot %0d not held at the first sweep step by cycle %0d", lane, slot,
+                     pace_claim_high[lane][slot]));
+    end
+  endfunction
+
   function automatic void watch_output(int lane, int slot, int out_i, int out_q, int data, bit lock);
     real rotation, delta;
     rotation = $atan2($itor(out_q), $itor(out_i)) / 6.28318530717958647692
@@ -868,12 +999,15 @@ module crb_tb;
           (delta - watch_run_delta[lane][slot]) > -0.004) begin
         watch_run_length[lane][slot]++;
       end else begin
+        pace_close(lane, slot, delta);
         plateau_close(lane, slot);
         watch_run_length[lane][slot] = 1;
         watch_run_delta[lane][slot] = delta;
       end
       if (handover_watch[lane][slot])
         handover_follow(lane, slot, delta);
+      if (pace_watch[lane][slot])
+        pace_follow(lane, slot, delta, lock);
       if (lock && watch_locked[lane][slot]) begin
         watch_locked_symbols[lane][slot]++;
         if (delta > 0.03 || delta < -0.03) begin

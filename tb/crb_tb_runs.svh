@@ -459,6 +459,21 @@
     watch(4, 1, 1'b1);
     watch(4, 2, 1'b1);
     watch(5, 3, 1'b1);
+    // Time every step hold and reseed of the swept carriers
+    pace_setup(0, -0.1, 0.05, 4, 1, 1, 1'b0);
+    pace_carrier(0, 2, 10);
+    pace_setup(1, -0.1, 0.05, 4, 1, 1, 1'b0);
+    pace_carrier(1, 7, 10);
+    pace_setup(2, -0.2, 0.1, 4, 1, 1, 1'b0);
+    pace_carrier(2, 11, 9);
+    pace_setup(3, -0.1, 0.05, 4, 1, positions, 1'b0);
+    pace_carrier(3, 20, (positions + 1 > 9) ? positions + 1 : 9);
+    pace_setup(4, -0.1, 0.05, 4, 2, 3, 1'b0);
+    for (int slot = 0; slot < 3; slot++)
+      pace_carrier(4, slot, 9);
+    pace_setup(5, 0.1, 0.05, 4, 1, 1, 1'b0);
+    pace_carrier(5, 3, 12);
+
     plateau_lane = 1;
     plateau_slot = 7;
     plateau_count = 0;
@@ -478,6 +493,7 @@
     for (int slot = 0; slot < positions; slot++)
       carrier_on[3][slot] = 1'b0;
     carrier(3, 20, 1'b1, 0.05, 30);
+    pace_claim_window(3, 20, 600, 600 + pace_claim_bound(3, 0, (positions + 1 > 9) ? positions + 1 : 9));
     $display("cycle %0d: acquire: silent carriers stop, lane 3 slot 20 starts", cycle);
 
     // Sweep of lane 1: the step frequency seen in the derotated symbols
@@ -535,6 +551,7 @@
     reg_expect(ADDR_LOCK_COUNT0, 32'h0101_0101, "acquire: LOCK_COUNT0");
     expect_lock_status(5, 32'h0000_0008, "acquire");
     reg_expect(ADDR_LOCK_COUNT1, 32'h0000_0103, "acquire: LOCK_COUNT1");
+    pace_report("acquire");
   endtask
 
   // Doppler aid
@@ -871,6 +888,13 @@
       claim_exact(lane);
     end
 
+    // Time every full step hold of the members
+    for (int lane = 1; lane < 8; lane++) begin
+      pace_setup(lane, first, size, 4, 1, HANDOVER_FILLERS + HANDOVER_MEMBERS, 1'b1);
+      for (int slot = HANDOVER_FILLERS; slot < HANDOVER_FILLERS + HANDOVER_MEMBERS; slot++)
+        pace_carrier(lane, slot, 19 + 2 * lane);
+    end
+
     // Slice 0 reports group 1 from one new carrier a report, which its loop locks alone. The later
     // reporters are members as well and take the aid seeds of the earlier reports.
     model_drop(0);
@@ -918,6 +942,68 @@
       if (!done) return;
     end
     expect_freq(1, 0.0, "handover");
+    handover_leave_search();
+  endtask
+
+  // The fillers return and take the free positions, and sixteen more carriers wait for them. When
+  // the first sixteen slots are disabled, each one's next write-back reports that it left search,
+  // which frees its position at once. The idle timeout is back at its reset value, so a position that
+  // waits for it instead shows up late.
+  localparam int LEAVE_FIRST = HANDOVER_FILLERS + HANDOVER_MEMBERS;
+  localparam int LEAVE_PERIOD = 32;
+
+  task automatic handover_leave_search();
+    logic [31:0] data;
+
+    for (int lane = 1; lane < 8; lane++) begin
+      slice_write(lane, SEARCH_TIMEOUT, 32'h1000);
+      for (int slot = 0; slot < HANDOVER_FILLERS; slot++)
+        carrier_on[lane][slot] = 1'b1;
+    end
+    wait_cycles(200);
+    for (int lane = 1; lane < 8; lane++) begin
+      reg_read32(slice_addr(lane, SEARCH_STATUS), data);
+      if (data[15:0] != 16'hFFFF)
+        fail($sformatf("handover: slice %0d SEARCH_STATUS 0x%08h after the fillers returned", lane, data));
+    end
+
+    // QPSK carriers at +0.11 on the other sixteen slots, which the loop alone does not lock
+    for (int lane = 1; lane < 8; lane++) begin
+      pace_setup(lane, sweep_start_freq[lane], sweep_size[lane], 4, 1, 16, 1'b0);
+      slice_write(lane, SLOT_QPSK, 32'hFFFF_FFFF);
+      slice_write(lane, SLOT_ENABLE, 32'hFFFF_FFFF);
+      for (int slot = 0; slot < LEAVE_FIRST; slot++) begin
+        handover_watch[lane][slot] = 1'b0;
+        pace_watch[lane][slot] = 1'b0;
+      end
+      for (int slot = LEAVE_FIRST; slot < 32; slot++) begin
+        carrier(lane, slot, 1'b1, 0.11, 1600 + 32 * lane + slot);
+        watch(lane, slot, 1'b0);
+        pace_carrier(lane, slot, LEAVE_PERIOD);
+      end
+      lane_schedule(lane, 0, 32, LEAVE_PERIOD);
+    end
+    wait_cycles(600);
+    for (int lane = 1; lane < 8; lane++)
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        if (pace_on_steps[lane][slot])
+          fail($sformatf("handover: lane %0d slot %0d swept while every position was busy", lane, slot));
+    $display("cycle %0d: handover: every position busy, slots %0d to 31 wait in slices 1 to 7", cycle, LEAVE_FIRST);
+
+    // Free every position: the waiting carriers are claimed at their next write-backs
+    for (int lane = 1; lane < 8; lane++) begin
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        pace_claim_window(lane, slot, 0, 100000);
+      slice_write(lane, SLOT_ENABLE, 32'hFFFF_0000);
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        pace_claim_high[lane][slot] = cycle + pace_claim_bound(lane, LEAVE_PERIOD, LEAVE_PERIOD);
+    end
+    wait_cycles(1500);
+    for (int lane = 1; lane < 8; lane++)
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        if (pace_claimed[lane][slot] < 0)
+          fail($sformatf("handover: lane %0d slot %0d never held at the first sweep step", lane, slot));
+    pace_report("handover");
   endtask
 
   // Peak of the first block against the threshold, to the unit
@@ -1060,6 +1146,14 @@
         sweep_watch[lane][sweep_slot(index)] = 1'b1;
       end
     end
+
+    // Time every step hold and reseed
+    for (int lane = 0; lane < 8; lane++) begin
+      pace_setup(lane, first, size, 4, sweep_dwell(lane), SWEEP_CARRIERS, 1'b0);
+      for (int index = 0; index < SWEEP_CARRIERS; index++)
+        pace_carrier(lane, sweep_slot(index), (lane == 5 && index == 12) ? 2 * SWEEP_PERIOD : SWEEP_PERIOD);
+    end
+
     lanes_start();
     $display("cycle %0d: sweep: %0d carriers on every lane, every position searching", cycle, SWEEP_CARRIERS);
 
@@ -1105,6 +1199,7 @@
     end
     reg_expect(ADDR_LOCK_COUNT0, {4{8'(SWEEP_CARRIERS)}}, "sweep: LOCK_COUNT0");
     reg_expect(ADDR_LOCK_COUNT1, {4{8'(SWEEP_CARRIERS)}}, "sweep: LOCK_COUNT1");
+    pace_report("sweep");
   endtask
 
   // Resets
