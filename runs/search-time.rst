@@ -1,0 +1,140 @@
+Search time of the sweep searcher
+=================================
+
+Five control mutants of the release 1.2 sign-off survived because no run
+measured how long a search takes: 93 and 109 of the top, and 100, 103 and 107
+of the slice. *Chetwynd-CRB specification*, section *Sweep searcher*, now gives
+the search time as a rule of the design. Each step hold, counted in symbols
+from the landing of a step seed to the landing of the next seed, lies between
+*D* (*N* + floor(56 / *T*)) + 1 and *D* (*N* + floor((64 + *B N*) / *T*)) + 1
+for a dwell of *D* blocks, a carrier that returns every *T* cycles and *B*
+busy positions. A waiting carrier is claimed at its first write-back after a
+position is freed, or after a cancelled block has left the engine. The design
+was not changed.
+
+Checks
+------
+
+The bench measures a hold as the run of rotation deltas at one step's rate, and
+judges every hold that ends in the next step or in a reseed in the ``sweep``,
+``handover`` and ``acquire`` runs (948, 1,448 and 18 holds). The shortest hold
+is met exactly by many holds, because the engine's fixed latency is all a block
+waits when no other block is queued. The longest is a worst case in which all
+*B* positions queue at once. With a dwell of one block the ``sweep`` and
+``handover`` runs come within two symbols of it, because their positions are
+claimed in consecutive cycles and queue their blocks together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - dwell
+     - bounds (symbols)
+     - holds seen
+   * - ``sweep``, 20-cycle return
+     - 1
+     - 19 to 33
+     - 20 to 31
+   * - ``sweep``, 20-cycle return
+     - 2
+     - 37 to 65
+     - 38 to 50
+   * - ``handover``, 21- to 33-cycle return
+     - 1
+     - 18 to 32 (by lane)
+     - 18 to 30, each within its lane's bounds
+   * - ``acquire``
+     - 1 and 2
+     - 20 to 57 (by lane)
+     - 20 to 49, each within its lane's bounds
+
+The ``handover`` run now ends with every position busy and sixteen carriers
+waiting in each of slices 1 to 7, and then disables the sixteen held slots. The
+waiting carriers reach the first step 157 to 224 cycles after the write is
+requested, against a bound of about 600 cycles after it is acknowledged, and
+``SEARCH_TIMEOUT`` is 4,096 cycles there. In ``acquire`` the late carrier
+reaches the first step 677 cycles after the silent carriers stop, inside the
+window of 600 to 1,063 cycles.
+
+Mutants
+-------
+
+Each mutant was run on the mutated netlist of the release 1.2 sign-off with the
+new bench, from the sign-off's start state (``+verilator+seed+1
++verilator+rand+reset+1``).
+
+Mutant 93 keeps the sample count of position 3 of slice 3 when a step seed
+lands, so a position that was freed in the middle of a block fills its next
+block with fewer new samples. In ``handover`` the fillers that time out leave
+their counts behind, and the members claimed into their positions hold the
+first step for too few symbols. In ``sweep`` the count left by the start state
+shortens the first hold::
+
+    ERROR cycle 9478: lane 3 slot 9 held at sweep step 0 for 15 symbols, at least 19 with a dwell of 1
+    ERROR cycle 5207: lane 3 slot 3 held at sweep step 0 for 23 symbols, at least 37 with a dwell of 2
+
+Mutant 109 keeps a position of slice 1 when the write-back reports that its
+slot left search, so it is freed only by the idle timeout::
+
+    ERROR cycle 19423: lane 1 slot 31 not held at the first sweep step by cycle 19417
+
+Mutants 100, 103 and 107 of the slice change no lane output in ``sweep``,
+``acquire``, ``march``, ``aid``, ``peak`` or ``handover``, every slice run
+passes on each of them, and a probe of the unmutated RTL found the condition
+that each needs in none of the slice's eleven runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no check at the ports sees it
+   * - 100, position 0 goes from posting to landing on any clock edge
+     - The position's clock runs in the posting state only for its own post,
+       except when the last sample of a block that it held before it was freed
+       is written in that state. The position must be freed while that sample
+       is in the fourth power, claimed again within the 4 cycles before the
+       write, and kept from posting by another position's reseed in the cycle
+       of the write. The ports give neither the arrival cycle of an aid seed
+       nor the cycle of a sample, so such a run cannot be placed.
+   * - 103, valid of FFT stage 2 held at 1
+     - The extra valid cycles carry the stage's output count, which is 0 after
+       every block, and stage 3 starts a block only at index 1, so it drops
+       them. Only a start state in which the count, which has no reset, is 1
+       would change the first block, and the sign-off's start state does not
+       have it.
+   * - 107, the fourth power's busy without its first two stages
+     - Busy is read only while a slice drains for MBIST, and taps stop when the
+       drain starts. A sample taken in the last cycle before it is still
+       covered by the loop pipeline, unless the lane was idle for the 5 cycles
+       before. Then the march could start up to 4 cycles earlier, but the
+       documents give the march time only as about 1,450 cycles, and the
+       ports do not show the cycle in which the drain starts.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - after
+   * - top 93
+     - survived
+     - caught by ``sweep`` and ``handover``
+   * - top 109
+     - survived
+     - caught by ``handover``
+   * - slice 100, 103, 107
+     - survived
+     - survived, for the reasons above
+
+With no mutant on, all twelve top runs and all eleven slice runs pass on the
+mutated netlists, and the sign-off's design and bench checks of both levels
+pass (14 of 14 and 16 of 16, 14 of 14 and 14 of 14 items). ``sweep``,
+``handover`` and ``acquire`` also pass from three random start states. The
+``handover`` run grew from about 16,000 to 21,000 cycles. Its time in the
+sign-off's bench check was 0.68 s in the release run and 0.95 s here, on a busy
+machine, where the other runs also took about 30% longer. The other runs
+keep their length. The whole mutant check and the gate-level runs were not
+repeated.
