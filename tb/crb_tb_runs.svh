@@ -552,6 +552,75 @@
     expect_lock_status(5, 32'h0000_0008, "acquire");
     reg_expect(ADDR_LOCK_COUNT1, 32'h0000_0103, "acquire: LOCK_COUNT1");
     pace_report("acquire");
+    acquire_reclaim();
+  endtask
+
+  // A position freed while the last sample of its block is still on its way to the symbol memory is
+  // claimed again before that sample is written, in the cycle in which another position's reseed
+  // keeps it from posting its step seed. The new carrier must still get its step seed at once.
+  localparam int RECLAIM_FREED = 2;
+  localparam int RECLAIM_RESEEDED = 5;
+  localparam int RECLAIM_NEW = 9;
+  localparam int RECLAIM_PERIOD = 10;
+
+  // The reseed is posted 63 cycles after its carrier's last sample passes e6, and the freed
+  // position's last sample is written 4 cycles after its own, with the claim between the two
+  localparam int RECLAIM_GAP = 57;
+
+  // Send one symbol of a slot on lane 0 at the next falling edge
+  task automatic reclaim_send(int slot);
+    pattern[0][0] = slot;
+    @(posedge clk);
+    pattern[0][0] = -1;
+  endtask
+
+  task automatic acquire_reclaim();
+    for (int lane = 0; lane < 8; lane++)
+      lane_idle(lane);
+    carriers_off();
+    wait_cycles(20);
+    core_reset(8);
+
+    carrier(0, RECLAIM_FREED, 1'b1, 0.03, 60);
+    carrier(0, RECLAIM_RESEEDED, 1'b1, -0.095, 61);
+    carrier(0, RECLAIM_NEW, 1'b1, 0.11, 62);
+    slice_write(0, SLOT_ENABLE, (32'h1 << RECLAIM_FREED) | (32'h1 << RECLAIM_RESEEDED) | (32'h1 << RECLAIM_NEW));
+    slice_write(0, SLOT_QPSK, 32'hFFFF_FFFF);
+    searcher_setup(0, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    pace_setup(0, -0.1, 0.05, 4, 1, 3, 1'b0);
+    pace_carrier(0, RECLAIM_NEW, RECLAIM_PERIOD);
+    watch(0, RECLAIM_NEW, 1'b0);
+    pattern_length[0] = 1;
+    pattern_position[0] = 0;
+    pattern[0][0] = -1;
+    lane_on[0] = 1'b1;
+    $display("cycle %0d: acquire: slots %0d and %0d claimed, slot %0d to be freed with its last sample", cycle,
+             RECLAIM_FREED, RECLAIM_RESEEDED, RECLAIM_FREED);
+
+    // Both carriers up to the last sample of their first block
+    wait_cycles(2);
+    for (int symbol = 0; symbol < fft_points + 1; symbol++) begin
+      reclaim_send(RECLAIM_FREED);
+      wait_cycles(RECLAIM_PERIOD / 2 - 1);
+      reclaim_send(RECLAIM_RESEEDED);
+      wait_cycles(RECLAIM_PERIOD / 2 - 1);
+    end
+    slice_write(0, SLOT_ENABLE, (32'h1 << RECLAIM_RESEEDED) | (32'h1 << RECLAIM_NEW));
+    wait_cycles(100);
+
+    // The last samples, placed so that the reseed is posted in the cycle in which the freed
+    // position's last sample is written
+    reclaim_send(RECLAIM_RESEEDED);
+    wait_cycles(RECLAIM_GAP - 1);
+    reclaim_send(RECLAIM_FREED);
+    wait_cycles(1);
+    pace_claim_window(0, RECLAIM_NEW, 0, pace_claim_bound(0, 0, RECLAIM_PERIOD));
+    lane_schedule(0, 0, 0, RECLAIM_PERIOD);
+    pattern[0][0] = RECLAIM_NEW;
+    pattern[0][RECLAIM_PERIOD / 2] = RECLAIM_RESEEDED;
+    wait_cycles(600);
+    if (pace_claimed[0][RECLAIM_NEW] < 0)
+      fail($sformatf("acquire: lane 0 slot %0d never held at the first sweep step", RECLAIM_NEW));
   endtask
 
   // Doppler aid
