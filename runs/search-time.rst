@@ -78,7 +78,21 @@ slot left search, so it is freed only by the idle timeout::
 
     ERROR cycle 19423: lane 1 slot 31 not held at the first sweep step by cycle 19417
 
-Mutants 100, 103 and 107 of the slice change no lane output in ``sweep``,
+Mutant 100 of the slice moves position 0 from posting to landing on any edge
+of its clock, not only when it posts its step seed. That clock runs in the
+posting state without a post only when the last sample of a block that the
+position held before it was freed is written in that state, and another
+position's reseed keeps it from posting in that cycle. None of the slice's
+runs did that, so ``acquire`` now ends with it. After a core reset, slice 0
+disables the slot in position 0 as the last sample of its first block passes,
+a new carrier claims the position before that sample is written, and the
+carrier in position 1, whose last sample went 57 cycles earlier, has its
+reseed posted in the cycle of the write. The mutant then lands without a step
+seed and waits for the idle timeout::
+
+    ERROR cycle 12222: lane 0 slot 9 not held at the first sweep step by cycle 12213
+
+Mutants 103 and 107 of the slice change no lane output in ``sweep``,
 ``acquire``, ``march``, ``aid``, ``peak`` or ``handover``, every slice run
 passes on each of them, and a probe of the unmutated RTL found the condition
 that each needs in none of the slice's eleven runs:
@@ -88,14 +102,6 @@ that each needs in none of the slice's eleven runs:
 
    * - mutant
      - why no check at the ports sees it
-   * - 100, position 0 goes from posting to landing on any clock edge
-     - The position's clock runs in the posting state only for its own post,
-       except when the last sample of a block that it held before it was freed
-       is written in that state. The position must be freed while that sample
-       is in the fourth power, claimed again within the 4 cycles before the
-       write, and kept from posting by another position's reseed in the cycle
-       of the write. The ports give neither the arrival cycle of an aid seed
-       nor the cycle of a sample, so such a run cannot be placed.
    * - 103, valid of FFT stage 2 held at 1
      - The extra valid cycles carry the stage's output count, which is 0 after
        every block, and stage 3 starts a block only at index 1, so it drops
@@ -125,7 +131,10 @@ Result
    * - top 109
      - survived
      - caught by ``handover``
-   * - slice 100, 103, 107
+   * - slice 100
+     - survived
+     - caught by ``acquire``
+   * - slice 103, 107
      - survived
      - survived, for the reasons above
 
@@ -133,8 +142,32 @@ With no mutant on, all twelve top runs and all eleven slice runs pass on the
 mutated netlists, and the sign-off's design and bench checks of both levels
 pass (14 of 14 and 16 of 16, 14 of 14 and 14 of 14 items). ``sweep``,
 ``handover`` and ``acquire`` also pass from three random start states. The
-``handover`` run grew from about 16,000 to 21,000 cycles. Its time in the
-sign-off's bench check was 0.68 s in the release run and 0.95 s here, on a busy
-machine, where the other runs also took about 30% longer. The other runs
-keep their length. The whole mutant check and the gate-level runs were not
-repeated.
+three runs that changed grew as below, and the others keep their length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - sign-off bench time, release run
+     - sign-off bench time, here
+   * - ``acquire``
+     - 11,000
+     - 13,000
+     - 0.40 s
+     - 0.65 s
+   * - ``handover``
+     - 16,000
+     - 21,000
+     - 0.68 s
+     - 1.20 s
+   * - ``sweep``
+     - 17,000
+     - 17,000
+     - 0.73 s
+     - 1.01 s
+
+The machine was busy here, and runs that did not change also took 8 to 66%
+longer than in the release run. The whole mutant check and the gate-level runs
+were not repeated.
