@@ -352,12 +352,13 @@ cycles and a dwell of *D* blocks it lies within these bounds:
 A freed position can be claimed from the next cycle, or, if it was cancelled,
 once its block has left the engine, at most 64 + *B N* cycles after it was
 freed. A position freed while the last sample of its block is still on its way
-to ``u_sym_mem`` is not cancelled: it can be claimed at once, and the late
-write does not change what it does for its new carrier. A carrier that waits for a position is claimed at its first write-back
-after that, and its step seed lands on its next symbol, or on the one after
-when other positions post first. A position whose carrier stops is freed
-``SEARCH_TIMEOUT`` cycles after its last sample, or after its decision if its
-block was queued or in the engine then.
+to ``u_sym_mem`` is not cancelled, so it can be claimed at once, and that late
+write does not delay the step seed of its new carrier. A carrier that waits for
+a position is claimed at its first write-back after that, and its step seed
+lands on its next symbol, or on the one after when other positions post first.
+A position whose carrier stops is freed ``SEARCH_TIMEOUT`` cycles after its
+last sample, or after its decision if its block was queued or in the engine
+then.
 
 Top
 ---
