@@ -594,7 +594,7 @@
     pattern_position[0] = 0;
     pattern[0][0] = -1;
     lane_on[0] = 1'b1;
-    $display("cycle %0d: acquire: slots %0d and %0d claimed, slot %0d to be freed with its last sample", cycle,
+    $display("cycle %0d: acquire: slots %0d and %0d searched, slot %0d to be freed at its last sample", cycle,
              RECLAIM_FREED, RECLAIM_RESEEDED, RECLAIM_FREED);
 
     // Both carriers up to the last sample of their first block
