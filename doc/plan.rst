@@ -399,10 +399,11 @@ Loss reports only update the lock counts.
 MBIST controller. A write of 1 to ``MBIST_CTRL`` starts a march:
 
 1. ``bist_mode`` rises. Every slice ignores its lane at e0, stops claiming,
-   taking new blocks and posting seeds, lets the updates in flight pass e8 and
-   the FFT engine finish its block and bin updates, idles its macros for 4
-   cycles, switches its collars and raises ``bist_ready`` after 4 more idle
-   cycles.
+   taking samples and new blocks and posting seeds, lets the updates in flight
+   pass e8, the samples in flight reach ``u_sym_mem`` (4 cycles after their
+   symbol passed e6) and the FFT engine finish its block and bin updates,
+   idles its macros for 4 cycles, switches its collars and raises
+   ``bist_ready`` after 4 more idle cycles.
 2. When all eight slices are ready the controller clears the fail bits and runs
    March C- over addresses 0 to 127 on all 32 macros at once, one operation a
    cycle: ⇑(w0), ⇑(r0, w1), ⇑(r1, w0), ⇓(r0, w1), ⇓(r1, w0), ⇑(r0). The 32-word
