@@ -382,6 +382,86 @@
 
     // No further march was started by the ignored write
     reg_expect(ADDR_STATUS, {28'h0, expected_fail == 0, 3'b101}, "march: STATUS at the end");
+    march_drain();
+  endtask
+
+  // A slice hands its macros over only after the samples in flight have been written, 4 cycles
+  // after their symbol passed e6, while the loop's last update is written at e8. A march started
+  // as the last symbol of the lane passes e6 must therefore take longer when that symbol is a sample.
+  localparam int DRAIN_SAMPLED = 3;
+  localparam int DRAIN_CLAIMED = 4;
+
+  // Send the last symbol 11 core cycles after the falling edge of reg_clk that precedes the
+  // request's, which puts it at e6 two cycles before the slice sees bist_mode. The count holds for the
+  // 1.0-ns core clock only, because the crossing's length in core cycles follows the two periods.
+  localparam int DRAIN_LEAD = 11;
+
+  task automatic march_drain_cycles(bit sampled, output int cycles);
+    int req_cycle, ack_cycle, polls;
+    logic [31:0] data;
+
+    for (int lane = 0; lane < 8; lane++)
+      lane_idle(lane);
+    carriers_off();
+    wait_cycles(20);
+    core_reset(8);
+    carrier(0, DRAIN_SAMPLED, 1'b1, 0.07, 70);
+    carrier(0, DRAIN_CLAIMED, 1'b1, 0.07, 71);
+    slice_write(0, SLOT_ENABLE, (32'h1 << DRAIN_SAMPLED) | (32'h1 << DRAIN_CLAIMED));
+    slice_write(0, SLOT_QPSK, 32'hFFFF_FFFF);
+    searcher_setup(0, -0.1, 0.05, 4, 1, 32'hFFFF_FFFF);
+    pattern_length[0] = 1;
+    pattern_position[0] = 0;
+    pattern[0][0] = -1;
+    lane_on[0] = 1'b1;
+
+    // Claim, landing and a few samples, far from the end of a block
+    wait_cycles(2);
+    for (int symbol = 0; symbol < 6; symbol++) begin
+      reclaim_send(DRAIN_SAMPLED);
+      wait_cycles(9);
+    end
+    wait_cycles(30);
+
+    // Start the march with the lane's last symbol placed at e6 in the last cycle before the drain
+    @(negedge reg_clk);
+    fork
+      begin
+        wait_cycles(DRAIN_LEAD);
+        reclaim_send(sampled ? DRAIN_SAMPLED : DRAIN_CLAIMED);
+      end
+    join_none
+    strict_now = 1'b0;
+    history_relax();
+    req_raise(1'b1, ADDR_MBIST_CTRL, 32'h1);
+    req_cycle = cycle;
+    wait_ack();
+    ack_cycle = cycle;
+    quiet_from[1] = ack_cycle + 16;
+    quiet_to[1] = req_cycle + 1280;
+    clear_at = ack_cycle + 16;
+    clear_config = 1'b0;
+    req_release();
+    polls = 0;
+    do begin
+      reg_read32(ADDR_STATUS, data);
+      polls++;
+    end while (!(data[2] && !data[1]) && polls < 100);
+    strict_now = 1'b1;
+    reg_read32(ADDR_MBIST_CYCLES, data);
+    cycles = data;
+  endtask
+
+  task automatic march_drain();
+    int with_sample, without_sample;
+    if (period_ns != 1.0) return;
+    march_drain_cycles(1'b0, without_sample);
+    march_drain_cycles(1'b1, with_sample);
+    $display("cycle %0d: march: MBIST_CYCLES %0d with a sample in flight at the start, %0d without", cycle,
+             with_sample, without_sample);
+    if (with_sample < without_sample + 2)
+      fail($sformatf("march: MBIST_CYCLES %0d with a sample in flight, %0d without, expected at least 2 more",
+                     with_sample, without_sample));
   endtask
 
   // Searcher acquisition
