@@ -1,9 +1,9 @@
 Search time of the sweep searcher
 =================================
 
-Five control mutants of the release 1.2 sign-off survived because no run
-measured how long a search takes: 93 and 109 of the top, and 100, 103 and 107
-of the slice. *Chetwynd-CRB specification*, section *Sweep searcher*, now gives
+Five control mutants of the searcher and its engine survived the release 1.2
+sign-off, because no run measured how long a search takes: 93 and 109 of the
+top, and 100, 103 and 107 of the slice. *Chetwynd-CRB specification*, section *Sweep searcher*, now gives
 the search time as a rule of the design. Each step hold, counted in symbols
 from the landing of a step seed to the landing of the next seed, lies between
 *D* (*N* + floor(56 / *T*)) + 1 and *D* (*N* + floor((64 + *B N*) / *T*)) + 1
@@ -92,29 +92,28 @@ seed and waits for the idle timeout::
 
     ERROR cycle 12222: lane 0 slot 9 not held at the first sweep step by cycle 12213
 
-Mutants 103 and 107 of the slice change no lane output in ``sweep``,
-``acquire``, ``march``, ``aid``, ``peak`` or ``handover``, every slice run
-passes on each of them, and a probe of the unmutated RTL found the condition
-that each needs in none of the slice's eleven runs:
+Mutant 107 of the slice leaves the first two stages of the fourth power out of
+its busy, which only the drain before a march reads. *Chetwynd-CRB
+specification*, section *MBIST controller*, now says that the drain waits for
+the samples in flight to reach ``u_sym_mem``. ``march`` ends with two more
+marches after a core reset, each requested so that the last symbol of lane 0
+passes e6 two cycles before slice 0 sees ``bist_mode``. That symbol is a sample
+in one and the first symbol of another carrier in the other. The design reports
+1,363 and 1,359 cycles in ``MBIST_CYCLES``, and the check asks for at least 2
+more with the sample, because it is written 2 cycles after the update. The
+placement holds for the 1.0-ns core clock only, so the check is skipped at
+other periods::
 
-.. list-table::
-   :header-rows: 1
+    ERROR cycle 23762: march: MBIST_CYCLES 1359 with a sample in flight, 1359 without, expected at least 2 more
 
-   * - mutant
-     - why no check at the ports sees it
-   * - 103, valid of FFT stage 2 held at 1
-     - The extra valid cycles carry the stage's output count, which is 0 after
-       every block, and stage 3 starts a block only at index 1, so it drops
-       them. Only a start state in which the count, which has no reset, is 1
-       would change the first block, and the sign-off's start state does not
-       have it.
-   * - 107, the fourth power's busy without its first two stages
-     - Busy is read only while a slice drains for MBIST, and taps stop when the
-       drain starts. A sample taken in the last cycle before it is still
-       covered by the loop pipeline, unless the lane was idle for the 5 cycles
-       before. Then the march could start up to 4 cycles earlier, but the
-       documents give the march time only as about 1,450 cycles, and the
-       ports do not show the cycle in which the drain starts.
+Mutant 103 of the slice holds the valid of FFT stage 2 at 1. It changes no lane
+output in ``sweep``, ``acquire``, ``march``, ``aid``, ``peak`` or ``handover``,
+and every slice run passes on it. The extra valid cycles carry the stage's
+output count, which is 0 after every block, and stage 3 starts a block only at
+index 1, so it drops them. Only a start state in which the count, which has no
+reset, is 1 would change the first block. A probe of the unmutated RTL found no
+idle cycle with that count in the slice's eleven runs, and the sign-off's start
+state does not have it, so no input at the ports shows this mutant.
 
 Result
 ------
@@ -134,15 +133,19 @@ Result
    * - slice 100
      - survived
      - caught by ``acquire``
-   * - slice 103, 107
+   * - slice 107
      - survived
-     - survived, for the reasons above
+     - caught by ``march`` (both runs)
+   * - slice 103
+     - survived
+     - survived, for the reason above
 
 With no mutant on, all twelve top runs and all eleven slice runs pass on the
 mutated netlists, and the sign-off's design and bench checks of both levels
 pass (14 of 14 and 16 of 16, 14 of 14 and 14 of 14 items). ``sweep``,
-``handover`` and ``acquire`` also pass from three random start states. The
-three runs that changed grew as below, and the others keep their length:
+``handover``, ``acquire`` and ``march`` also pass from three random start
+states. The runs with new checks are below, and the others keep their
+length:
 
 .. list-table::
    :header-rows: 1
@@ -156,18 +159,24 @@ three runs that changed grew as below, and the others keep their length:
      - 11,000
      - 13,000
      - 0.40 s
-     - 0.65 s
+     - 0.63 s
    * - ``handover``
      - 16,000
      - 21,000
      - 0.68 s
-     - 1.20 s
+     - 1.47 s
    * - ``sweep``
      - 17,000
      - 17,000
      - 0.73 s
-     - 1.01 s
+     - 0.90 s
+   * - ``march``
+     - 19,000
+     - 24,000
+     - 0.74 s
+     - 1.30 s
 
-The machine was busy here, and runs that did not change also took 8 to 66%
-longer than in the release run. The whole mutant check and the gate-level runs
-were not repeated.
+The machine was busy here, and runs that did not change took 4 to 100% longer
+than in the release run. All runs of the sign-off's bench check took 11.4 s of
+CPU time together, against 8.1 s in the release run. The whole mutant check and
+the gate-level runs were not repeated.
