@@ -382,6 +382,86 @@
 
     // No further march was started by the ignored write
     reg_expect(ADDR_STATUS, {28'h0, expected_fail == 0, 3'b101}, "march: STATUS at the end");
+    march_drain();
+  endtask
+
+  // A slice hands its macros over only after the samples in flight have been written, 4 cycles
+  // after their symbol passed e6, while the loop's last update is written at e8. A march started
+  // as the last symbol of the lane passes e6 must therefore take longer when that symbol is a sample.
+  localparam int DRAIN_SAMPLED = 3;
+  localparam int DRAIN_CLAIMED = 4;
+
+  // Send the last symbol 11 core cycles after the falling edge of reg_clk that precedes the
+  // request's, which puts it at e6 two cycles before the slice sees bist_mode. The count holds for the
+  // 1.0-ns core clock only, because the crossing's length in core cycles follows the two periods.
+  localparam int DRAIN_LEAD = 11;
+
+  task automatic march_drain_cycles(bit sampled, output int cycles);
+    int req_cycle, ack_cycle, polls;
+    logic [31:0] data;
+
+    for (int lane = 0; lane < 8; lane++)
+      lane_idle(lane);
+    carriers_off();
+    wait_cycles(20);
+    core_reset(8);
+    carrier(0, DRAIN_SAMPLED, 1'b1, 0.07, 70);
+    carrier(0, DRAIN_CLAIMED, 1'b1, 0.07, 71);
+    slice_write(0, SLOT_ENABLE, (32'h1 << DRAIN_SAMPLED) | (32'h1 << DRAIN_CLAIMED));
+    slice_write(0, SLOT_QPSK, 32'hFFFF_FFFF);
+    searcher_setup(0, -0.1, 0.05, 4, 1, 32'hFFFF_FFFF);
+    pattern_length[0] = 1;
+    pattern_position[0] = 0;
+    pattern[0][0] = -1;
+    lane_on[0] = 1'b1;
+
+    // Claim, landing and a few samples, far from the end of a block
+    wait_cycles(2);
+    for (int symbol = 0; symbol < 6; symbol++) begin
+      reclaim_send(DRAIN_SAMPLED);
+      wait_cycles(9);
+    end
+    wait_cycles(30);
+
+    // Start the march with the lane's last symbol placed at e6 in the last cycle before the drain
+    @(negedge reg_clk);
+    fork
+      begin
+        wait_cycles(DRAIN_LEAD);
+        reclaim_send(sampled ? DRAIN_SAMPLED : DRAIN_CLAIMED);
+      end
+    join_none
+    strict_now = 1'b0;
+    history_relax();
+    req_raise(1'b1, ADDR_MBIST_CTRL, 32'h1);
+    req_cycle = cycle;
+    wait_ack();
+    ack_cycle = cycle;
+    quiet_from[1] = ack_cycle + 16;
+    quiet_to[1] = req_cycle + 1280;
+    clear_at = ack_cycle + 16;
+    clear_config = 1'b0;
+    req_release();
+    polls = 0;
+    do begin
+      reg_read32(ADDR_STATUS, data);
+      polls++;
+    end while (!(data[2] && !data[1]) && polls < 100);
+    strict_now = 1'b1;
+    reg_read32(ADDR_MBIST_CYCLES, data);
+    cycles = data;
+  endtask
+
+  task automatic march_drain();
+    int with_sample, without_sample;
+    if (period_ns != 1.0) return;
+    march_drain_cycles(1'b0, without_sample);
+    march_drain_cycles(1'b1, with_sample);
+    $display("cycle %0d: march: MBIST_CYCLES %0d with a sample in flight at the start, %0d without", cycle,
+             with_sample, without_sample);
+    if (with_sample < without_sample + 2)
+      fail($sformatf("march: MBIST_CYCLES %0d with a sample in flight, %0d without, expected at least 2 more",
+                     with_sample, without_sample));
   endtask
 
   // Searcher acquisition
@@ -459,6 +539,21 @@
     watch(4, 1, 1'b1);
     watch(4, 2, 1'b1);
     watch(5, 3, 1'b1);
+    // Time every step hold and reseed of the swept carriers
+    pace_setup(0, -0.1, 0.05, 4, 1, 1, 1'b0);
+    pace_carrier(0, 2, 10);
+    pace_setup(1, -0.1, 0.05, 4, 1, 1, 1'b0);
+    pace_carrier(1, 7, 10);
+    pace_setup(2, -0.2, 0.1, 4, 1, 1, 1'b0);
+    pace_carrier(2, 11, 9);
+    pace_setup(3, -0.1, 0.05, 4, 1, positions, 1'b0);
+    pace_carrier(3, 20, (positions + 1 > 9) ? positions + 1 : 9);
+    pace_setup(4, -0.1, 0.05, 4, 2, 3, 1'b0);
+    for (int slot = 0; slot < 3; slot++)
+      pace_carrier(4, slot, 9);
+    pace_setup(5, 0.1, 0.05, 4, 1, 1, 1'b0);
+    pace_carrier(5, 3, 12);
+
     plateau_lane = 1;
     plateau_slot = 7;
     plateau_count = 0;
@@ -478,6 +573,7 @@
     for (int slot = 0; slot < positions; slot++)
       carrier_on[3][slot] = 1'b0;
     carrier(3, 20, 1'b1, 0.05, 30);
+    pace_claim_window(3, 20, 600, 600 + pace_claim_bound(3, 0, (positions + 1 > 9) ? positions + 1 : 9));
     $display("cycle %0d: acquire: silent carriers stop, lane 3 slot 20 starts", cycle);
 
     // Sweep of lane 1: the step frequency seen in the derotated symbols
@@ -535,6 +631,76 @@
     reg_expect(ADDR_LOCK_COUNT0, 32'h0101_0101, "acquire: LOCK_COUNT0");
     expect_lock_status(5, 32'h0000_0008, "acquire");
     reg_expect(ADDR_LOCK_COUNT1, 32'h0000_0103, "acquire: LOCK_COUNT1");
+    pace_report("acquire");
+    acquire_reclaim();
+  endtask
+
+  // A position freed while the last sample of its block is still on its way to the symbol memory is
+  // claimed again before that sample is written, in the cycle in which another position's reseed
+  // keeps it from posting its step seed. The new carrier must still get its step seed at once.
+  localparam int RECLAIM_FREED = 2;
+  localparam int RECLAIM_RESEEDED = 5;
+  localparam int RECLAIM_NEW = 9;
+  localparam int RECLAIM_PERIOD = 10;
+
+  // The reseed is posted 63 cycles after its carrier's last sample passes e6, and the freed
+  // position's last sample is written 4 cycles after its own, with the claim between the two
+  localparam int RECLAIM_GAP = 57;
+
+  // Send one symbol of a slot on lane 0 at the next falling edge
+  task automatic reclaim_send(int slot);
+    pattern[0][0] = slot;
+    @(posedge clk);
+    pattern[0][0] = -1;
+  endtask
+
+  task automatic acquire_reclaim();
+    for (int lane = 0; lane < 8; lane++)
+      lane_idle(lane);
+    carriers_off();
+    wait_cycles(20);
+    core_reset(8);
+
+    carrier(0, RECLAIM_FREED, 1'b1, 0.03, 60);
+    carrier(0, RECLAIM_RESEEDED, 1'b1, -0.095, 61);
+    carrier(0, RECLAIM_NEW, 1'b1, 0.11, 62);
+    slice_write(0, SLOT_ENABLE, (32'h1 << RECLAIM_FREED) | (32'h1 << RECLAIM_RESEEDED) | (32'h1 << RECLAIM_NEW));
+    slice_write(0, SLOT_QPSK, 32'hFFFF_FFFF);
+    searcher_setup(0, -0.1, 0.05, 4, 1, PEAK_PER_BLOCK);
+    pace_setup(0, -0.1, 0.05, 4, 1, 3, 1'b0);
+    pace_carrier(0, RECLAIM_NEW, RECLAIM_PERIOD);
+    watch(0, RECLAIM_NEW, 1'b0);
+    pattern_length[0] = 1;
+    pattern_position[0] = 0;
+    pattern[0][0] = -1;
+    lane_on[0] = 1'b1;
+    $display("cycle %0d: acquire: slots %0d and %0d searched, slot %0d to be freed at its last sample", cycle,
+             RECLAIM_FREED, RECLAIM_RESEEDED, RECLAIM_FREED);
+
+    // Both carriers up to the last sample of their first block
+    wait_cycles(2);
+    for (int symbol = 0; symbol < fft_points + 1; symbol++) begin
+      reclaim_send(RECLAIM_FREED);
+      wait_cycles(RECLAIM_PERIOD / 2 - 1);
+      reclaim_send(RECLAIM_RESEEDED);
+      wait_cycles(RECLAIM_PERIOD / 2 - 1);
+    end
+    slice_write(0, SLOT_ENABLE, (32'h1 << RECLAIM_RESEEDED) | (32'h1 << RECLAIM_NEW));
+    wait_cycles(100);
+
+    // The last samples, placed so that the reseed is posted in the cycle in which the freed
+    // position's last sample is written
+    reclaim_send(RECLAIM_RESEEDED);
+    wait_cycles(RECLAIM_GAP - 1);
+    reclaim_send(RECLAIM_FREED);
+    wait_cycles(1);
+    pace_claim_window(0, RECLAIM_NEW, 0, pace_claim_bound(0, 0, RECLAIM_PERIOD));
+    lane_schedule(0, 0, 0, RECLAIM_PERIOD);
+    pattern[0][0] = RECLAIM_NEW;
+    pattern[0][RECLAIM_PERIOD / 2] = RECLAIM_RESEEDED;
+    wait_cycles(600);
+    if (pace_claimed[0][RECLAIM_NEW] < 0)
+      fail($sformatf("acquire: lane 0 slot %0d never held at the first sweep step", RECLAIM_NEW));
   endtask
 
   // Doppler aid
@@ -871,6 +1037,13 @@
       claim_exact(lane);
     end
 
+    // Time every full step hold of the members
+    for (int lane = 1; lane < 8; lane++) begin
+      pace_setup(lane, first, size, 4, 1, HANDOVER_FILLERS + HANDOVER_MEMBERS, 1'b1);
+      for (int slot = HANDOVER_FILLERS; slot < HANDOVER_FILLERS + HANDOVER_MEMBERS; slot++)
+        pace_carrier(lane, slot, 19 + 2 * lane);
+    end
+
     // Slice 0 reports group 1 from one new carrier a report, which its loop locks alone. The later
     // reporters are members as well and take the aid seeds of the earlier reports.
     model_drop(0);
@@ -918,6 +1091,68 @@
       if (!done) return;
     end
     expect_freq(1, 0.0, "handover");
+    handover_leave_search();
+  endtask
+
+  // The fillers return and take the free positions, and sixteen more carriers wait for them. When
+  // the first sixteen slots are disabled, each one's next write-back reports that it left search,
+  // which frees its position at once. The idle timeout is back at its reset value, so a position that
+  // waits for it instead shows up late.
+  localparam int LEAVE_FIRST = HANDOVER_FILLERS + HANDOVER_MEMBERS;
+  localparam int LEAVE_PERIOD = 32;
+
+  task automatic handover_leave_search();
+    logic [31:0] data;
+
+    for (int lane = 1; lane < 8; lane++) begin
+      slice_write(lane, SEARCH_TIMEOUT, 32'h1000);
+      for (int slot = 0; slot < HANDOVER_FILLERS; slot++)
+        carrier_on[lane][slot] = 1'b1;
+    end
+    wait_cycles(200);
+    for (int lane = 1; lane < 8; lane++) begin
+      reg_read32(slice_addr(lane, SEARCH_STATUS), data);
+      if (data[15:0] != 16'hFFFF)
+        fail($sformatf("handover: slice %0d SEARCH_STATUS 0x%08h after the fillers returned", lane, data));
+    end
+
+    // QPSK carriers at +0.11 on the other sixteen slots, which the loop alone does not lock
+    for (int lane = 1; lane < 8; lane++) begin
+      pace_setup(lane, sweep_start_freq[lane], sweep_size[lane], 4, 1, 16, 1'b0);
+      slice_write(lane, SLOT_QPSK, 32'hFFFF_FFFF);
+      slice_write(lane, SLOT_ENABLE, 32'hFFFF_FFFF);
+      for (int slot = 0; slot < LEAVE_FIRST; slot++) begin
+        handover_watch[lane][slot] = 1'b0;
+        pace_watch[lane][slot] = 1'b0;
+      end
+      for (int slot = LEAVE_FIRST; slot < 32; slot++) begin
+        carrier(lane, slot, 1'b1, 0.11, 1600 + 32 * lane + slot);
+        watch(lane, slot, 1'b0);
+        pace_carrier(lane, slot, LEAVE_PERIOD);
+      end
+      lane_schedule(lane, 0, 32, LEAVE_PERIOD);
+    end
+    wait_cycles(600);
+    for (int lane = 1; lane < 8; lane++)
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        if (pace_on_steps[lane][slot])
+          fail($sformatf("handover: lane %0d slot %0d swept while every position was busy", lane, slot));
+    $display("cycle %0d: handover: every position busy, slots %0d to 31 wait in slices 1 to 7", cycle, LEAVE_FIRST);
+
+    // Free every position: the waiting carriers are claimed at their next write-backs
+    for (int lane = 1; lane < 8; lane++) begin
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        pace_claim_window(lane, slot, 0, 100000);
+      slice_write(lane, SLOT_ENABLE, 32'hFFFF_0000);
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        pace_claim_high[lane][slot] = cycle + pace_claim_bound(lane, LEAVE_PERIOD, LEAVE_PERIOD);
+    end
+    wait_cycles(1500);
+    for (int lane = 1; lane < 8; lane++)
+      for (int slot = LEAVE_FIRST; slot < 32; slot++)
+        if (pace_claimed[lane][slot] < 0)
+          fail($sformatf("handover: lane %0d slot %0d never held at the first sweep step", lane, slot));
+    pace_report("handover");
   endtask
 
   // Aid seeds against the unlocking of a carrier
@@ -1420,6 +1655,14 @@
         sweep_watch[lane][sweep_slot(index)] = 1'b1;
       end
     end
+
+    // Time every step hold and reseed
+    for (int lane = 0; lane < 8; lane++) begin
+      pace_setup(lane, first, size, 4, sweep_dwell(lane), SWEEP_CARRIERS, 1'b0);
+      for (int index = 0; index < SWEEP_CARRIERS; index++)
+        pace_carrier(lane, sweep_slot(index), (lane == 5 && index == 12) ? 2 * SWEEP_PERIOD : SWEEP_PERIOD);
+    end
+
     lanes_start();
     $display("cycle %0d: sweep: %0d carriers on every lane, every position searching", cycle, SWEEP_CARRIERS);
 
@@ -1465,6 +1708,7 @@
     end
     reg_expect(ADDR_LOCK_COUNT0, {4{8'(SWEEP_CARRIERS)}}, "sweep: LOCK_COUNT0");
     reg_expect(ADDR_LOCK_COUNT1, {4{8'(SWEEP_CARRIERS)}}, "sweep: LOCK_COUNT1");
+    pace_report("sweep");
   endtask
 
   // Resets
