@@ -2,6 +2,8 @@
 
 `timescale 1ns/1ps
 
+`include "crb_tb_regfile.svh"
+
 module crb_tb;
   import crb_tb_pkg::*;
 
@@ -367,6 +369,23 @@ module crb_tb;
       (!rst_n && cycle >= rst_fall_cycle + 6) |-> lane_out_valid == 8'h00;
   endproperty
   assert property (no_lane_output_in_reset) else fail("assertion: lane output valid during rst_n");
+
+  // Register-file activity
+
+  // Start the macro checks with the other checks, and hold the searcher's macros idle from 6 cycles
+  // into a core reset until a searcher is enabled or a march is started
+  always @(negedge clk) begin
+    crb_tb_regfile_pkg::regfile_watch = checks_on;
+    if (!rst_n && cycle - rst_fall_cycle >= 6)
+      crb_tb_regfile_pkg::search_idle = 1'b1;
+    while (crb_tb_regfile_pkg::regfile_errors.size() > 0)
+      fail(crb_tb_regfile_pkg::regfile_errors.pop_front());
+  end
+
+  always @(posedge reg_req)
+    if (reg_write && ((reg_addr == ADDR_MBIST_CTRL && reg_wdata[0]) ||
+                      (reg_addr[11] && reg_addr[7:0] == 8'(SEARCH_CTRL) && reg_wdata[31])))
+      crb_tb_regfile_pkg::search_idle = 1'b0;
 
   // Loop model of a track-mode carrier
 
