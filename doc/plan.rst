@@ -499,6 +499,18 @@ MBIST, and the searcher's macros only for block writes, FFT reads, bin read-modi
 A read data output is used only in the cycle after its read, so a stopped macro's held output is
 never consumed. The collar rules are unchanged.
 
+Two access rules hold for every register file. First, a word is written between any two reads of
+it, in functional use and in the march alike. A context word is read at e1 and written back at e8
+for every symbol, and the context clear writes every word before the lanes are taken again. A
+symbol-memory word is written by its position and then read once by the FFT engine. A bin-memory
+word is read once per block, as the even output of its pair leaves the engine, and written back
+after the odd one. The first block of a dwell writes it without a read, and after a cancelled
+block, whose write-back is dropped, the position's next carrier starts a new dwell. In March C-
+every read element writes the address that it has read, and the final ⇑(r0) follows a ⇓(r1, w0).
+Second, a slice's symbol and bin memories are neither read nor written from a core reset until its
+searcher is enabled (``SEARCH_CTRL[31]``) or a march starts, because the reset flushes the searcher
+and the FFT engine, and a disabled searcher claims no carrier.
+
 Each logic gate sits at the root of the subtree that it clocks, and the tree is built below it to
 the same 60 ps slew target. A register file's gate is hung on the tree, with a buffer after it for
 the two clock pins, where the macro's clock arrives about 50 to 90 ps (slow corner) ahead of the
