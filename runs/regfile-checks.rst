@@ -1,0 +1,159 @@
+Register-file activity checks
+============================
+
+Six mutants of the release 1.2 sign-off survive because they only add register-file reads or
+writes that no output uses: top mutants 95 and 105 and slice mutants 2, 7, 12 and 27. No lane,
+register or reset port shows them. The testbench now binds a checker to both macro modules, which
+judges the enables and addresses at each macro's own clock edge against two access rules that the
+specification now states (*Chetwynd-CRB specification*, *Clocks, resets and modes*): a word is
+written between any two reads of it, and a slice's symbol and bin memories stay idle from a core
+reset until its searcher is enabled or a march starts. Slice 2 of the ``sweep`` run now dwells two
+blocks, so that its bin memory sees read-modify-writes. The design was not changed.
+
+Commands
+--------
+
+Each mutant was run on the mutated netlist of the release 1.2 sign-off, built with the changed
+bench, in every run of its level, with ``+verilator+seed+1 +verilator+rand+reset+1`` and
+``+signoff_mutant=N``. The sign-off runs were::
+
+    signoff run signoff/crb_slice.toml --only gatesim -j 3 --out /var/cache/wt-regfile/gs-slice
+    signoff run signoff/crb_top.toml --only gatesim -j 3 --out /var/cache/wt-regfile/gs-top
+    signoff run signoff/crb_top.toml --only design,bench -j 3 --out /var/cache/wt-regfile/so-top
+    signoff run signoff/crb_slice.toml --only design,bench -j 3 --out /var/cache/wt-regfile/so-slice
+
+Caught
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - mutant
+     - change
+     - runs that fail, and the first error
+   * - top 95
+     - bin-memory read on odd outputs too, slice 2
+     - ``sweep``::
+
+         ERROR cycle 5422: register file crb_tb.dut.u_slice_2.u_bin_mem.u_macro: word 0 read again with no write since its last read
+   * - top 105
+     - symbol-memory read enable held high, slice 5
+     - all twelve::
+
+         ERROR cycle 7: register file crb_tb.dut.u_slice_5.u_sym_mem.u_macro: read after a reset before the searcher was enabled or a march started
+   * - slice 12
+     - the fourth power's ``out_valid`` set by reset
+     - all eleven (``resets`` at cycle 15, ``registers`` at 27)::
+
+         ERROR cycle 23: register file crb_tb.dut.u_slice_0.u_sym_mem.u_macro: written after a reset before the searcher was enabled or a march started
+   * - slice 27
+     - ``u_ctx_nco`` read in every cycle of MBIST
+     - both ``march`` runs and ``resets`` (cycle 22029)::
+
+         ERROR cycle 8679: register file crb_tb.dut.u_slice_0.u_ctx_nco.u_macro: word 0 read again with no write since its last read
+
+Not caught
+----------
+
+Slice mutant 2 resets ``u_ctx_nco.write_addr_q`` to 2 instead of 0. The macro's gate opens only
+for a registered read or write, and the address register loads on the same edge as the registered
+write enable, so every write edge sees the request's own address. After a reset the first edge of
+the context macros is the clear's first write, because the lanes are ignored during the clear. The
+reset value is therefore never seen at a clocked edge, and the specification only asks that it be
+known. The spread analysis of the release run found the difference at the idle address pin in frame
+2 (``spread2.log``), which is a pin that the macro ignores with its enable low.
+
+Slice mutant 7 drops ``valid_2`` from the clock enable of the bin accumulator's data registers.
+The FFT engine emits the *N* outputs of a block in consecutive cycles, so whenever a bin is in the
+second stage, the next bin is in the first (``valid_1``), or the last pair but one is being
+presented to the peak search (``high_turn``). Both are in the enable, so the gate opens in the same
+cycles, and no register, macro pin or port changes. A probe in all bin accumulators found no cycle
+with ``valid_2`` as the only term in the ``sweep``, ``aid``, ``acquire``, ``handover``, ``peak`` and
+``march`` runs (49,728 cycles with ``valid_2`` high). The sign-off's proof agrees. In run
+``so-mut-p4`` the spread analysis of mutant 7 ended with ``Property proved. Time = 10.67 sec``, and
+the mutant was replaced as equivalent. In the release run, ``proof7.log`` is empty (its 20-s limit
+ran out), and ``spread7.log`` stops in frame 10 at 7.30 s without a result under its 13-s limit,
+which is why ``runs/mutants-control.rst`` and ``tb/pending`` list it as a survivor.
+
+Both mutants pass all eleven slice runs with the new checks.
+
+Result
+------
+
+The unmutated design passes every run with the checks, on RTL and on the mutated-netlist builds
+without a mutant, and through the sign-off's gate-level check from three random starts and from all
+ones::
+
+    PASS  gatesim      22 of 22 items passed, 516 s      (slice)
+    PASS  gatesim      24 of 24 items passed, 217 s      (top)
+    PASS  bench        16 of 16 items passed, 90 s       (top)
+    PASS  bench        14 of 14 items passed, 94 s       (slice)
+
+The sign-off's design check fails on the bench, because a bind places the checker inside the
+design::
+
+    FAIL  design       13 of 14 items passed, 24 s
+            fail bench/inside: 2 places where the bench reaches inside the design: tb/crb_tb_regfile.svh:86 bind fakeregfile_32x46, tb/crb_tb_regfile.svh:89 bind fakeregfile_128x64
+
+The sign-off gives no allowance for that item, so both levels fail ``design`` as long as the
+checker is bound. The same check passes on the bench without it.
+
+Run times are CPU seconds in the simulator, the lowest of five runs each, taken in turn on a
+machine busy with other jobs, where one run varies by about 0.2 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - before
+     - after
+   * - ``workload``
+     - 0.23
+     - 0.30
+   * - ``partial``
+     - 0.19
+     - 0.21
+   * - ``corners``
+     - 0.27
+     - 0.32
+   * - ``march``
+     - 0.83
+     - 0.80
+   * - ``march`` with ``+mbist_stuck``
+     - 0.93
+     - 0.87
+   * - ``acquire``
+     - 0.53
+     - 0.46
+   * - ``aid``
+     - 1.37
+     - 1.49
+   * - ``sweep``
+     - 0.80
+     - 0.93
+   * - ``peak``
+     - 0.81
+     - 0.67
+   * - ``handover``
+     - 0.77
+     - 0.80
+   * - ``resets``
+     - 1.86
+     - 1.96
+   * - ``registers``
+     - 2.22
+     - 2.40
+   * - all
+     - 10.80
+     - 11.21
+
+Every run ends at the same simulated time as before, the ``sweep`` run included, so the checker
+adds about 4% at most, within the spread of these figures.
+
+Not checked
+-----------
+
+The sign-off's mutant check was not run again, so the counts of both levels are those of the
+release run. The idle rule is checked until the first searcher of any slice is enabled, not per
+slice.
