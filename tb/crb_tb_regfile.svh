@@ -51,8 +51,8 @@ module crb_tb_regfile_check #(
     reported++;
   endfunction
 
-  // Take the read before the write of the same edge; the two pins share one clock, so judge each
-  // time step once
+  // Take the read before the write of the same edge. Both pins carry one clock, so each time step
+  // is judged once.
   always @(posedge rclk or posedge wclk) begin
     if (regfile_watch && $realtime != edge_time) begin
       edge_time = $realtime;
