@@ -2,6 +2,12 @@
 
 `timescale 1ns/1ps
 
+// The register-file checks bind into the macros, which a sign-off bench may not do, so they are
+// built only for the project's own check (make regfile-activity)
+`ifdef CRB_MACRO_CHECKS
+`include "crb_tb_regfile.svh"
+`endif
+
 module crb_tb;
   import crb_tb_pkg::*;
 
@@ -367,6 +373,25 @@ module crb_tb;
       (!rst_n && cycle >= rst_fall_cycle + 6) |-> lane_out_valid == 8'h00;
   endproperty
   assert property (no_lane_output_in_reset) else fail("assertion: lane output valid during rst_n");
+
+`ifdef CRB_MACRO_CHECKS
+  // Register-file activity
+
+  // Start the macro checks with the other checks, and hold the searcher's macros idle from 6 cycles
+  // into a core reset until a searcher is enabled or a march is started
+  always @(negedge clk) begin
+    crb_tb_regfile_pkg::regfile_watch = checks_on;
+    if (!rst_n && cycle - rst_fall_cycle >= 6)
+      crb_tb_regfile_pkg::search_idle = 1'b1;
+    while (crb_tb_regfile_pkg::regfile_errors.size() > 0)
+      fail(crb_tb_regfile_pkg::regfile_errors.pop_front());
+  end
+
+  always @(posedge reg_req)
+    if (reg_write && ((reg_addr == ADDR_MBIST_CTRL && reg_wdata[0]) ||
+                      (reg_addr[11] && reg_addr[7:0] == 8'(SEARCH_CTRL) && reg_wdata[31])))
+      crb_tb_regfile_pkg::search_idle = 1'b0;
+`endif
 
   // Loop model of a track-mode carrier
 
@@ -1139,6 +1164,8 @@ module crb_tb;
       watch_output(lane, out_slot, out_i, out_q, history_data[lane][index], out_lock);
   endfunction
 
+  int last_driven[8][32] = '{default: '{default: -1}};
+
   function automatic void drive_lane(int lane, int index);
     int slot, in_i, in_q, data, traffic;
     bit valid;
@@ -1165,6 +1192,12 @@ module crb_tb;
       if (slot >= 0 && carrier_on[lane][slot]) begin
         make_symbol(lane, slot, in_i, in_q, data);
         valid = 1'b1;
+
+        // Keep the bench's own symbols to the 9-cycle return of a carrier
+        if (last_driven[lane][slot] >= 0 && cycle - last_driven[lane][slot] < 9)
+          fail($sformatf("bench: lane %0d slot %0d driven again %0d cycles after its last symbol",
+                         lane, slot, cycle - last_driven[lane][slot]));
+        last_driven[lane][slot] = cycle;
       end else begin
         slot = 0;
       end

@@ -1130,7 +1130,11 @@
         watch(lane, slot, 1'b0);
         pace_carrier(lane, slot, LEAVE_PERIOD);
       end
+      // Pause the lane before the new pattern, so that no slot returns within 9 cycles
+      lane_on[lane] = 1'b0;
+      wait_cycles(9);
       lane_schedule(lane, 0, 32, LEAVE_PERIOD);
+      lane_on[lane] = 1'b1;
     end
     wait_cycles(600);
     for (int lane = 1; lane < 8; lane++)
