@@ -36,3 +36,6 @@ TOP_LAYOUT_HOOK = LAYOUT_HOOK=$(CURDIR)/tools/top_layout.tcl
 
 # Simulation of the bench with every clock gate open, for the clock gate check
 GATE_SIM_HOOK = $(CURDIR)/tools/gate_sim.sh
+
+# Simulation of the bench with the register-file checks bound into the macros
+BENCH_SIM_HOOK = $(CURDIR)/tools/bench_sim.sh
