@@ -512,6 +512,19 @@ check-hold-table-cases:
 	@if $(PYTHON) scripts/hold_table.py --table bad=tests/cases/hold_buffers_bad.tsv; then \
 		echo "tests/cases/hold_buffers_bad.tsv passed, but should fail"; exit 1; fi
 
+# Register-file activity over every bench run, with the checks bound into the macros, which the
+# sign-off's bench may not do
+.PHONY: regfile-activity check-regfile-activity-case
+regfile-activity:
+	$(PYTHON) scripts/regfile_activity.py --simulator $(BENCH_SIM_HOOK) --work $(BUILD)/regfile/activity
+
+# The check must fail where the symbol memory is read in every cycle
+check-regfile-activity-case:
+	@echo "Expecting tests/cases/regfile_read_held.patch to fail"
+	@if $(PYTHON) scripts/regfile_activity.py --simulator $(BENCH_SIM_HOOK) --work $(BUILD)/regfile/case \
+		--patch tests/cases/regfile_read_held.patch; then \
+		echo "tests/cases/regfile_read_held.patch passed, but should fail"; exit 1; fi
+
 # Power by group and unit from the sign-off's report, against a baseline folder if POWER_BASELINE names one
 POWER_TABLES = $(BUILD)/crb_slice/power_table.rst $(BUILD)/crb_top/power_table.rst
 power-table: $(POWER_TABLES)
