@@ -401,7 +401,8 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # hand-off views. The slice goes first, since the top's levels check reads the slice's run. Every
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
-	signoff-top clock-report-top flat-timing chain-map-top shift-top check-floorplan views
+	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
+	check-floorplan views
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
@@ -488,7 +489,8 @@ early-top: $(TOP)/synth/synth.v $(SLICE)/views.done
 early: early-slice early-top
 
 # Continuous integration: the slice through global placement and its checks
-ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-report-cases
+ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-report-cases regfile-activity \
+	check-regfile-activity-case
 
 clean:
 	rm -rf $(SLICE) $(TOP)
@@ -534,6 +536,26 @@ $(POWER_TABLES): $(BUILD)/%/power_table.rst: $(BUILD)/signoff/%/report.json $(BU
 	@mkdir -p $(dir $@)
 	$(PYTHON) scripts/power_table.py --level $* $(if $(POWER_BASELINE),--run "release 1.1=$(POWER_BASELINE)/$*") \
 		--run "this build=$(BUILD)/signoff/$*" > $@.new
+	mv $@.new $@
+	cat $@
+
+# Power and static IR drop while the searchers are busy: the sign-off's power and ir checks on the
+# sweep run's activity. The top's sign-off takes a slice's power only from a whole slice run in
+# build/signoff, so its run here counts its own cells, and the table adds the slices' sweep run.
+ACQUISITION = $(BUILD)/acquisition
+.PHONY: acquisition-power
+acquisition-power: $(ACQUISITION)/crb_slice/power_table.rst $(ACQUISITION)/crb_top/power_table.rst
+
+$(ACQUISITION)/crb_slice/report.json: $(SLICE)/gds.done
+	signoff run signoff/crb_slice.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
+
+$(ACQUISITION)/crb_top/report.json: $(TOP_RESULTS)/6_final.gds
+	signoff run signoff/crb_top.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
+
+$(ACQUISITION)/%/power_table.rst: $(ACQUISITION)/%/report.json $(ACQUISITION)/crb_slice/report.json \
+		scripts/power_table.py
+	$(PYTHON) scripts/power_table.py --level $* --run "workload=$(BUILD)/signoff/$*" \
+		--run "sweep=$(ACQUISITION)/$*" > $@.new
 	mv $@.new $@
 	cat $@
 

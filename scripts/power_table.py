@@ -66,6 +66,10 @@ def read_instances(path):
     return rows
 
 
+def MACRO_MW_CELLS(limits):
+    return set(tomllib.loads(limits.read_text()).get("power", {}).get("macro_mw", {}))
+
+
 def read_run(text, level, instances):
     label, _, folder = text.partition("=")
     folder = Path(folder)
@@ -114,6 +118,18 @@ def read_run(text, level, instances):
             prefix = re.sub(r"\d+", "*", name.split(".")[0])
             other[prefix] = [other[prefix][0] + mw, other[prefix][1] + 1]
     total = sum(mw for unit, (mw, _) in units.items() if unit != ONE_SLICE)
+
+    # A top whose sign-off found no whole run of a block on the same activity counts the block as its
+    # Liberty alone; the block's own run beside this one is then added here
+    notes = report.get("checks", {}).get("power", {}).get("notes", [])
+    blocks_counted = any("counts with" in note for note in notes)
+    added = sum(stated[cell][0] for _, cell, _ in rows if cell in stated and cell not in MACRO_MW_CELLS(limits))
+    if not blocks_counted and added:
+        print(f"power_table: {label}: the sign-off counted no block run, so {added:.3f} mW of block runs are added",
+              file=sys.stderr)
+        figures["power_mw"] += added
+        figures["macro_power_mw"] += added
+        figures["logic_mw"] = figures["power_mw"] - figures["macro_power_mw"]
     if abs(total - figures["power_mw"]) > TOLERANCE_MW:
         fail(f"{label}: the instances add up to {total:.3f} mW, not the total of {figures['power_mw']:.3f} mW "
              "(each block needs its own sign-off folder beside this one)")
