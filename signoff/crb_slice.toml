@@ -2,12 +2,6 @@
 include = "signoff/crb_slice.limits.toml"
 design = "designs/crb_slice.json"
 
-# Give every tool eight times its time-out. The proofs behind the mutant check need it on the gated
-# slice: the proof that the bin accumulator's clock enable needs no valid_2 term was left undecided
-# with the default minute, finished within four on a quiet machine (run s12/mutants-p4 in runs/),
-# and was left undecided again with four in a whole run beside other jobs (s12/slice-record).
-patience = 8
-
 [files]
 synth = "build/crb_slice/synth/synth.v"
 def = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def"
