@@ -736,3 +736,47 @@ fill, taps or macros.
      - n/a
      - 4f5c75a
      - drc-draws-1.2
+   * - s13/slice-acquisition
+     - slice
+     - --only power,ir on the sweep run's activity: 25.42 mW (workload 18.99), IR 0.61% VDD, 0.51% VSS (share 0.8%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8d992db
+     - acquisition-power
+   * - s13/slice-acquisition-whole
+     - slice
+     - whole run on the sweep run's activity, for the top's power: SIGNOFF FAIL (record: power 25.42 against 18.99 recorded; mutants of the release 1.2 bench open), every other check passed
+     - +60.9
+     - 0
+     - +8.1
+     - n/a
+     - 0
+     - 4836
+     - 8d992db
+     - acquisition-power
+   * - s13/top-acquisition
+     - top
+     - --only power,ir on the sweep run's activity with s13/slice-acquisition-whole in build/signoff: 211.85 mW (workload 160.02), IR 1.13% VDD, 1.17% VSS (share 2.2%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - aa8c13f
+     - acquisition-power
+   * - s13/ci
+     - both
+     - .ci/run from a fresh clone, empty environment, quiet machine: passed in 16 min 35 s; mutants slice 26/30 and 19/20 (327 s), top 27/30 and 16/20 (558 s), side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - de58fc7
+     - mutants-control

@@ -239,3 +239,175 @@ Top (the bar of all mutants met, control 12 of 20 against a bar of 14, listed in
    * - 97
      - a slice's ``aid_lock_slot`` updated in every cycle
      - the aid table reads it only with its valid
+
+Release 1.3: the bench grows again
+----------------------------------
+
+For release 1.3 the bench is the project's own again, with the vector cases still held, while the
+RTL, constraints and layouts stay those of release 1.2, so the draw of both levels is unchanged. No
+run or check of the bench of release 1.2 was taken out or loosened. Four groups of checks went in,
+each written from a statement that the specification or the interface document now makes, and each
+first seen failing on the mutated netlist of the release 1.2 sign-off run with ``+signoff_mutant=N``
+(records: runs/search-time.rst, runs/mutants-aid.rst, runs/mutants-fft.rst,
+runs/regfile-checks.rst):
+
+* Search time (*Chetwynd-CRB specification*, *Sweep searcher*, Search time): every step hold and
+  reseed of the ``sweep``, ``handover`` and ``acquire`` runs lies between the shortest and longest
+  hold for the carrier's return, its dwell and the busy positions, and a carrier that waits for a
+  position shows its first step within the bound from the event that frees one.
+* Aid latency (*Top*, Doppler-aid table, and *Seeds*): arrival trials after the ``handover`` run
+  place aid seeds at e6, e7, e8 and e8 + 1 of an update that unlocks the carrier, from an idle
+  walker and behind two walks, and aid fresh slots of a searching slice.
+* FFT rounding (*Sweep searcher*, FFT engine): three more passes of the ``peak`` run put two peaks
+  in the bins fed by the stage-1 sums, one unit either side of the threshold.
+* Register-file access (*Clocks, resets and modes*): a checker bound into the macros. The sign-off's
+  design check counts a bind as reaching inside the design, so it is built only for the project's
+  own check ``make regfile-activity`` and does not count for the sign-off.
+
+The mutant check of both levels in CI, from a fresh clone of de58fc7 (the bench of release 1.3),
+with the default time-outs (the slice's ``patience = 8`` was taken out)::
+
+    signoff run signoff/crb_slice.toml --only lock,design,bench,coverage,mutants -j 6
+    PASS  mutants      2 of 2 items passed, 327 s
+            all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+            control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    signoff run signoff/crb_top.toml --only lock,design,bench,coverage,mutants -j 8
+    PASS  mutants      2 of 2 items passed, 558 s
+            all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+
+The mutants proved equivalent are 109 of the slice's control draw and 0 of the top's, both proved
+in release 1.2 as well, which put 110 and 30 into the draws. Had those proofs not finished, 109 and
+0 would have stayed as survivors in place of 110 and 30: slice control 18 of 20 (bar 14) and top
+27 of 30 (bar 26). So both bars are met by the bench without any proof.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - slice, all
+     - slice, control
+     - top, all
+     - top, control
+   * - release 1.2 (held bench)
+     - 25 of 30 (bar 26)
+     - 17 of 20
+     - 26 of 30
+     - 12 of 20 (bar 14)
+   * - release 1.3 bench, CI of de58fc7
+     - 26 of 30
+     - 19 of 20
+     - 27 of 30
+     - 16 of 20
+
+The slice's aim of 27 of 30 is not reached by the sign-off's bench: mutants 12 and 27 are caught
+only by the project's own register-file check.
+
+Slice survivors of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - mutant
+     - test or reason
+   * - 23
+     - caught by ``peak``: ``ERROR cycle 29512: peak sums: slice 0 counted 1 reseeds with first
+       block peaks 11558 and 8185 and threshold 11558, expected 0``
+   * - 100
+     - caught by ``acquire``, whose last phase frees position 0 at its block's last sample and
+       claims it again before that sample is written: ``ERROR cycle 12222: lane 0 slot 9 not held
+       at the first sweep step by cycle 12213``
+   * - 107
+     - caught by both ``march`` runs, which start a march as the last symbol of lane 0 passes e6
+       and need the drain to wait for the sample in flight: ``ERROR cycle 23762: march:
+       MBIST_CYCLES 1359 with a sample in flight, 1359 without, expected at least 2 more``
+   * - 12
+     - survives the sign-off's bench: the fourth power's output valid set by reset writes one
+       sample into the symbol memory while the searcher is flushed, and every position's block is
+       written again before it is read, so no port shows it. The own register-file check catches
+       it (``written after a reset before the searcher was enabled or a march started``)
+   * - 27
+     - survives the sign-off's bench: the collar's read select held at 1 adds march reads that no
+       compare uses. The own check catches it in both ``march`` runs and ``resets`` (``word 0 read
+       again with no write since its last read``)
+   * - 2
+     - no input can show it: the context write address register's reset value reaches the macro
+       only at a clocked edge, and the macro is clocked only for a registered read or write; the
+       first edge after reset is the context clear's first write, which loads the address on the
+       same edge. The sign-off's analysis found a difference only on the idle address pin
+   * - 7
+     - no input can show it: the FFT emits a block's outputs in consecutive cycles, so whenever
+       ``valid_2`` is high, ``valid_1`` or the high turn is high too and the gate opens in the same
+       cycles. The sign-off's proof finished in run s12/mutants-p4 (``Property proved``, 10.7 s)
+       and was left undecided in the release 1.2 run and in this one
+   * - 103
+     - no input can show it: stage 2's held output count is 0 after every block and stage 3
+       starts a block only at index 1, so the extra valid cycles are dropped. Only a start state
+       whose unreset count is 1 changes the first block; no port shows it in any run, and it was not
+       proved either way
+
+Top survivors of release 1.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - mutant
+     - test or reason
+   * - 93
+     - caught by ``sweep`` and ``handover``: the sample count is not cleared at a landing, so a
+       reused position's block fills early. ``ERROR cycle 5207: lane 3 slot 3 held at sweep step 0
+       for 23 symbols, at least 37 with a dwell of 2``
+   * - 109
+     - caught by ``handover``, whose phase frees all sixteen positions by disabling their slots
+       while sixteen carriers wait: ``ERROR cycle 19423: lane 1 slot 31 not held at the first sweep
+       step by cycle 19417``
+   * - 94
+     - caught by the arrival trials: a seed at e6, e7 or e8 of the unlocking update must be
+       dropped. ``ERROR cycle 20145: lane 4 slot 20: got lock 0 (-679,720), model gives lock 0
+       (-684,715) for input (306,942)``
+   * - 4
+     - caught by the arrival trials: the mutant reloads slot 31's pending state from the
+       searcher's last post on any seed into slots 28 to 31 of slice 6, so an aid seed lands there
+       in search state. ``ERROR cycle 19593: lane 6 slot 31: got lock 0 (974,-174), model gives lock
+       0 (966,-210) for input (985,-99)``
+   * - 108
+     - caught by the arrival trials (the earlier reason was wrong: the mutant acts on the claim
+       itself and keeps the old dwell count). ``ERROR cycle 21802: arrival: lane 0 slot 20 held at
+       its first sweep step for 23 symbols after its claim, expected 33 or more for a dwell of 2
+       blocks``
+   * - 105
+     - survives the sign-off's bench: the symbol memory's read enable held at 1 adds reads that no
+       output uses. The own check catches it in every run (``read after a reset before the searcher
+       was enabled or a march started``)
+   * - 95
+     - no port shows it: the odd output's read addresses the word of the even read one cycle
+       earlier, and no write reaches that word in between. The own check caught it on a trial bench
+       whose ``sweep`` run gave slice 2 a dwell of two blocks; that trial fails the search-time
+       check (open item in runs/regfile-checks.rst), so the sweep keeps slice 2 at one block and
+       the own check no longer reaches this mutant
+   * - 92
+     - no input can show it: the specification now says that a claim sets the step frequency and
+       that a free position's records are unused until then; the mutant only loads
+       ``SEARCH_SWEEP`` into a free position's step frequency, and the claim loads the same value
+   * - 97
+     - no input can show it: ``aid_lock_slot`` carries a report only while ``aid_lock_valid`` is
+       high (*Chetwynd-CRB interface*), and on every lock change the design and the mutant load the
+       same slot
+   * - 30
+     - no input can show it: stage 1's held output count is 0 after every complete block and
+       stage 2 starts a block only on index 2, so only a start state or a reset that cuts a block
+       with the count at 2 changes anything, and then only one bin-memory write that the block's
+       own first write overwrites
+   * - 11
+     - no input can show it: a pair of outputs takes two cycles, so ``write_position`` does not
+       change between the write cycle of the last pair and the high-turn cycle after it, and
+       ``done_position`` is read only with ``done_valid``
+   * - 15
+     - no input can show it: a stored lock count is at most 254, since a count that reaches the
+       lock count (at most 255) locks the carrier and returns to 0, and contexts start at 0 after
+       reset and after MBIST. The sign-off's proof cuts out the context macros, so for it 255 is
+       reachable and the proof does not finish
+
+None of these survivors was taken out of the draw. ``signoff/pending`` holds no mutant row.

@@ -209,8 +209,14 @@ So mutants 95, 105, 12 and 27 and the top's 108 count as survivors of the sign-o
 where no port check catches them (runs/mutants-control.rst). The trial bench's dwell of two blocks
 in slice 2 of the ``sweep`` run was taken back: together with the search-time checks of the same
 release it fails (``lane 2 slot 1 held at sweep step 0 for 12 symbols, at least 37 with a dwell of
-2``, cycle 10325, as the thresholds come down), which is not yet explained and stays an open item.
-Without it the own check no longer catches mutant 95.
+2``, cycle 10325, as the thresholds come down). A run with ``+pace`` shows why, as far as its
+lines go: slot 1 of lane 2 held steps 0, 1 and 2 for 38 or 39 symbols each, the thresholds came down
+at cycle 9,872, and the landing at cycle 10,085 ended step 2 after 38 symbols. That landing was the
+reseed, whose rotation matched step 0's rate, and the check took it for a step seed of step 0 and
+the loop's first pull 12 symbols later for the next landing. So the trial shows a weakness of the
+search-time check (a reseed at a step's own rate is taken for that step, unless the rate is near
+zero) rather than of the design, by this reading; it was not run further, and the sweep keeps
+slice 2 at one block. Without that trial the own check no longer catches mutant 95.
 
 On the merged bench the checker found a fault of the bench itself. The ``handover`` run's phase
 that frees every position by disabling slots started a new lane pattern at once, so slots 0 to 3
