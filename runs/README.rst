@@ -780,3 +780,14 @@ fill, taps or macros.
      - n/a
      - de58fc7
      - mutants-control
+   * - s13/release
+     - both
+     - release sign-off from a clean clone of a971214: SIGNOFF PASS at both levels (slice 29, top 30 checks), mutants slice 26/30 and 19/20, top 27/30 and 16/20; every own check passed; 67 min 9 s
+     - +60.9 / +115.3
+     - 0
+     - +8.1 / +10.2
+     - n/a
+     - 0
+     - 4836 / 2686
+     - a971214
+     - release-1.3
