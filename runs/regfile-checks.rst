@@ -19,12 +19,12 @@ Each mutant was run on the mutated netlist of the release 1.2 sign-off, built wi
 bench, in every run of its level, with ``+verilator+seed+1 +verilator+rand+reset+1`` and
 ``+signoff_mutant=N``. The sign-off runs were::
 
-    signoff run signoff/crb_slice.toml --only gatesim -j 3 --out /var/cache/wt-regfile/gs-slice
-    signoff run signoff/crb_top.toml --only gatesim -j 3 --out /var/cache/wt-regfile/gs-top
-    signoff run signoff/crb_top.toml --only design,bench -j 3 --out /var/cache/wt-regfile/so-top
-    signoff run signoff/crb_slice.toml --only design,bench -j 3 --out /var/cache/wt-regfile/so-slice
-    signoff run signoff/crb_top.toml --only mutants -j 3 --out /var/cache/wt-regfile/mut-top
-    signoff run signoff/crb_slice.toml --only mutants -j 3 --out /var/cache/wt-regfile/mut-slice
+    signoff run signoff/crb_slice.toml --only gatesim -j 3 --out build/regfile/gs-slice
+    signoff run signoff/crb_top.toml --only gatesim -j 3 --out build/regfile/gs-top
+    signoff run signoff/crb_top.toml --only design,bench -j 3 --out build/regfile/so-top
+    signoff run signoff/crb_slice.toml --only design,bench -j 3 --out build/regfile/so-slice
+    signoff run signoff/crb_top.toml --only mutants -j 3 --out build/regfile/mut-top
+    signoff run signoff/crb_slice.toml --only mutants -j 3 --out build/regfile/mut-slice
 
 Caught
 ------
