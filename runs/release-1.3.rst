@@ -91,6 +91,7 @@ floorplan check (slice 53.9%) and the views.
 Not run
 -------
 
-The acquisition power (``make acquisition-power``) is not part of ``make signoff``; its figures come
-from the runs in runs/acquisition-power.rst on the same layouts. Releases 1.1 and 1.2 were not
-rebuilt from their tags in this work.
+The bench guide of a971214 held two placeholders for run times, which f493510 fills in; no file that
+a check reads changed after the release commit. The acquisition power (``make acquisition-power``)
+is not part of ``make signoff``; its figures come from the runs in runs/acquisition-power.rst on the
+same layouts. Releases 1.1 and 1.2 were not rebuilt from their tags in this work.
