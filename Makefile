@@ -540,8 +540,8 @@ $(POWER_TABLES): $(BUILD)/%/power_table.rst: $(BUILD)/signoff/%/report.json $(BU
 	cat $@
 
 # Power and static IR drop while the searchers are busy: the sign-off's power and ir checks on the
-# sweep run's activity. The top's sign-off takes a slice's power only from a whole slice run in
-# build/signoff, so its run here counts its own cells, and the table adds the slices' sweep run.
+# sweep run's activity. The top's sign-off takes a slice's power from the whole slice run in
+# build/signoff, whatever its activity, so the table counts the slices with their sweep run instead.
 ACQUISITION = $(BUILD)/acquisition
 .PHONY: acquisition-power
 acquisition-power: $(ACQUISITION)/crb_slice/power_table.rst $(ACQUISITION)/crb_top/power_table.rst

@@ -119,16 +119,29 @@ def read_run(text, level, instances):
             other[prefix] = [other[prefix][0] + mw, other[prefix][1] + 1]
     total = sum(mw for unit, (mw, _) in units.items() if unit != ONE_SLICE)
 
-    # A top whose sign-off found no whole run of a block on the same activity counts the block as its
-    # Liberty alone; the block's own run beside this one is then added here
+    # The table counts each block copy with the block's run beside this one. A top's sign-off counts a
+    # block with the whole run in build/signoff, whatever its activity, or, without one, as its Liberty
+    # alone; the difference is moved into the figures here.
     notes = report.get("checks", {}).get("power", {}).get("notes", [])
-    blocks_counted = any("counts with" in note for note in notes)
-    added = sum(stated[cell][0] for _, cell, _ in rows if cell in stated and cell not in MACRO_MW_CELLS(limits))
-    if not blocks_counted and added:
-        print(f"power_table: {label}: the sign-off counted no block run, so {added:.3f} mW of block runs are added",
-              file=sys.stderr)
-        figures["power_mw"] += added
-        figures["macro_power_mw"] += added
+    counted = {}
+    for note in notes:
+        if found := re.match(r"each (\S+) counts with the ([0-9.]+) mW of its own run", note):
+            block, mw = found.group(1), float(found.group(2))
+
+            # Take the unrounded figure of the run that the sign-off read, where it is that one
+            whole = REPO / "build" / "signoff" / block / "report.json"
+            if whole.is_file():
+                exact = json.loads(whole.read_text()).get("figures", {}).get("power_mw")
+                if isinstance(exact, (int, float)) and abs(exact - mw) < 0.006:
+                    mw = exact
+            counted[block] = mw
+    moved = sum(stated[cell][0] - counted.get(cell, 0.0) for _, cell, _ in rows
+                if cell in stated and cell not in MACRO_MW_CELLS(limits))
+    if abs(moved) > TOLERANCE_MW:
+        print(f"power_table: {label}: the sign-off counted the blocks with {counted or 'their Liberty alone'}; "
+              f"the block runs beside this one move the total by {moved:+.3f} mW", file=sys.stderr)
+        figures["power_mw"] += moved
+        figures["macro_power_mw"] += moved
         figures["logic_mw"] = figures["power_mw"] - figures["macro_power_mw"]
     if abs(total - figures["power_mw"]) > TOLERANCE_MW:
         fail(f"{label}: the instances add up to {total:.3f} mW, not the total of {figures['power_mw']:.3f} mW "

@@ -148,9 +148,11 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
   ([runs/regfile-checks.rst](runs/regfile-checks.rst)).
 - Survivors with a reason but no proof by the sign-off: slice 2, 7 and 103,
   top 11, 15, 30, 92 and 97.
-- The top's power check counts the slices only from a whole slice run in
-  `build/signoff`, so its figure on the `sweep` run came from such a run; `make
-  acquisition-power` adds the slices in its table and its top IR leaves them out.
+- The top's power check counts each slice with the whole slice run in
+  `build/signoff`, whatever its activity, so its figure on the `sweep` run came
+  from a whole slice run on that activity; `make acquisition-power` counts the
+  slices' sweep power in its table, but its top IR takes the slices at the power
+  of the whole run in `build/signoff`.
 - The top is not gated, and the slice's loop, fourth-power stage, read and
   decision pipelines and port registers are not either (reasons in the
   specification's clocking section).
