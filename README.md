@@ -153,6 +153,10 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
   from a whole slice run on that activity; `make acquisition-power` counts the
   slices' sweep power in its table, but its top IR takes the slices at the power
   of the whole run in `build/signoff`.
+- An incremental `make acquisition-power` on the development build wrote the
+  slice's views again and routed the top again from global routing, although
+  no source had changed; the views step follows the dates of its inputs. The
+  top's DEF came out identical (MD5), and a clean build is not affected.
 - The top is not gated, and the slice's loop, fourth-power stage, read and
   decision pipelines and port registers are not either (reasons in the
   specification's clocking section).
