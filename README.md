@@ -32,7 +32,8 @@ that the specification or the interface document now makes: the search time
 of the sweep searcher, the latency of an aid seed and the lock status that
 judges it, the FFT's rounding through a peak decision, and the register files'
 access rules. The bench alone now meets both mutant bars at both levels
-(slice 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20 in CI), so no verdict
+(slice 26 of 30 and 19 of 20, top 27 of 30 and 16 of 20, in CI and in the
+release run), so no verdict
 turns on a proof, and `signoff/pending` holds no mutant row
 ([runs/mutants-control.rst](runs/mutants-control.rst)). The register-file
 check binds into the macros, which a sign-off bench may not do, so it runs
@@ -91,7 +92,7 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
 | SLVT share | at most 32% a level | slice 12.6%, top 1.2% | slice 11.5%, top 0.6% | as release 1.2 | placement of each level |
 | slice utilization | 54% after global placement | 53.8% | 53.9% | as release 1.2 | `make check-floorplan` |
 | outline | slice at most 10,650 um², top at most 109,700 um² | 10,619 and 109,341 um² | 10,619 and 109,341 um² | as release 1.2 | sign-off goals |
-| static IR drop | 0.8% slice, 2.2% top | 0.78%, 1.88/1.94% | 0.46%, 0.85/0.88% | 0.46%, 0.85/0.88% on the workload; 0.61%, 1.13/1.17% on the `sweep` run | record runs |
+| static IR drop | 0.8% slice, 2.2% top | 0.78%, 1.88/1.94% | 0.46%, 0.85/0.88% | 0.46%, 0.85/0.88% on the workload; 0.61%, 1.13/1.17% on the `sweep` run | record runs, runs/acquisition-power |
 | scan chains | 24, at most 2,400 flops, within 10% | 2,043 to 2,047 | 2,049 to 2,052 flops, 26 lockup latches; all 24 shift | as release 1.2 | `make chain-map-top shift-top` |
 | DRC | no marker | 86 of 110 slice windows, 349 of 1,128 top | no marker in 32 slice draws (105 of 110 windows; the other 5 pass the stand-in below) and 4 top draws (548 of 1,128 windows) | as release 1.2 | runs/drc-draws-1.2, `make drc-stand-in-slice` |
 | coverage | 90% lines and branches | met | met at both levels | met at both levels | sign-off coverage |
