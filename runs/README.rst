@@ -791,3 +791,14 @@ fill, taps or macros.
      - 4836 / 2686
      - a971214
      - release-1.3
+   * - s13/ci-2
+     - both
+     - .ci/run from a fresh clone, empty environment, quiet machine: passed in 19 min 13 s; mutants slice 406 s, top 620 s, side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 96e9b97
+     - mutants-control

@@ -42,7 +42,8 @@ busy (the `sweep` run) the slice takes 25.4 mW and the whole block 212 mW,
 with static IR drops of 0.61% and 1.17% against shares of 0.8% and 2.2%
 ([runs/acquisition-power.rst](runs/acquisition-power.rst)). CI passed from a
 fresh clone of de58fc7 with an empty environment in 16 min 35 s on a quiet
-machine, the mutants of both levels included.
+machine, the mutants of both levels included, and from a fresh clone of
+96e9b97 in 19 min 13 s.
 
 Release 1.2 (ada050f) was not signed off ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
@@ -120,7 +121,8 @@ the slow corner for setup and the fast corner for hold, with 5% OCV.
   IR shares ([runs/acquisition-power.rst](runs/acquisition-power.rst)).
 - The hold-buffer misses and the DRC windows that the sign-off's draws never
   reach stand in `signoff/pending` under keys of the project's own.
-- CI within 20 minutes with the mutants of both levels (16 min 35 s).
+- CI within 20 minutes with the mutants of both levels (16 min 35 s and
+  19 min 13 s in two runs; the top's mutant check took 558 and 620 s).
 - Earlier releases: clock gates and their activity check, register files
   clocked only when used, slice logic power, outline and DRC at the register
   files' pins, capture cycle and clock slew, flat timing, grid via stacks, the
