@@ -31,6 +31,7 @@
     "rtl/crb_aid_table.sv",
     "rtl/crb_mbist_ctrl.sv",
     "rtl/crb_lock_count.sv",
+    "rtl/crb_revision.sv",
     "rtl/crb_top.sv"
   ],
   "inc": [],

@@ -24,6 +24,7 @@ module crb_reg_core
   input  logic [15:0]  mbist_cycles,
   input  logic [31:0]  lock_count0,
   input  logic [31:0]  lock_count1,
+  input  logic [7:0]   revision,
 
   // Doppler-aid page
   output logic         map_write,
@@ -155,7 +156,7 @@ module crb_reg_core
   // Read the global page
   always_comb begin
     case (offset)
-      8'h00:   global_word = {16'h4352, 8'd1, 8'(FFT_POINTS)};
+      8'h00:   global_word = {16'h4352, revision, 8'(FFT_POINTS)};
       8'h01:   global_word = {31'd0, aid_enable};
       8'h02:   global_word = {28'd0, mbist_done && mbist_fail == 32'd0, mbist_done, mbist_busy, initialized};
       8'h04:   global_word = mbist_fail;

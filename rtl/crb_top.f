@@ -8,4 +8,5 @@ rtl/crb_reg_core.sv
 rtl/crb_aid_table.sv
 rtl/crb_mbist_ctrl.sv
 rtl/crb_lock_count.sv
+rtl/crb_revision.sv
 rtl/crb_top.sv

@@ -73,6 +73,7 @@ module crb_top (
   logic [15:0]  mbist_cycles;
   logic [31:0]  lock_count0;
   logic [31:0]  lock_count1;
+  logic [7:0]   revision;
   logic         map_write;
   logic [4:0]   map_index;
   logic [31:0]  map_wdata;
@@ -211,6 +212,11 @@ module crb_top (
     .cross_rdata (cross_rdata)
   );
 
+  // Revision cells beside the read multiplexer
+  crb_revision u_revision (
+    .revision (revision)
+  );
+
   crb_reg_core u_reg_core (
     .clk           (clk),
     .rst_n         (spine_rst_n),
@@ -229,6 +235,7 @@ module crb_top (
     .mbist_cycles  (mbist_cycles),
     .lock_count0   (lock_count0),
     .lock_count1   (lock_count1),
+    .revision      (revision),
     .map_write     (map_write),
     .map_index     (map_index),
     .map_wdata     (map_wdata),
