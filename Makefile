@@ -127,7 +127,7 @@ floorplan-slice: $(SLICE)/floorplan.done
 $(SLICE)/place.inputs: FORCE $(SLICE)/floorplan.done
 	@test -f $(SLICE_RESULTS)/3_3_place_gp.odb || rm -f $@
 	$(call stamp,$(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
-		flow/crb_slice/config.mk flow/crb_slice/place.tcl \
+		flow/crb_slice/config.mk flow/crb_slice/place.tcl flow/common/spare_cells.tcl \
 		flow/scan_stitch.tcl flow/common/placed_reports.tcl,)
 
 $(SLICE)/place.done: $(SLICE)/place.inputs
@@ -207,7 +207,12 @@ slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_DESIGN=crb_slice VIEW_OUT=$(
 	VIEW_SDC=constraints/crb_slice.func.sdc \
 	$(call layout_script,flow/common/write_views.tcl,$(SLICE)/views/$(1).log)
 
-$(SLICE)/views.done: $(SLICE)/route.done flow/common/write_views.tcl scripts/open_bands.py
+# The views are written again only when the routed slice or their scripts change in content
+$(SLICE)/views.inputs: FORCE $(SLICE)/route.done
+	$(call stamp,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/common/write_views.tcl \
+		scripts/open_bands.py constraints/crb_slice.func.sdc $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),)
+
+$(SLICE)/views.done: $(SLICE)/views.inputs
 	@echo "Writing the views of crb_slice"
 	mkdir -p $(SLICE)/views
 	$(call slice_view,slow,$(SLOW_LIBS))
@@ -238,7 +243,7 @@ picture-slice: doc/images/crb_slice.png
 TOP_FLOORPLAN_FILES = $(TOP)/synth/synth.v $(TOP_SDC) scripts/floorplan.py $(SLICE)/views/crb_slice.lef \
 	$(SLICE)/views/crb_slice_slow.lib $(SLICE)/views/crb_slice_fast.lib \
 	flow/crb_top/config.mk flow/crb_top/pins.tcl flow/crb_top/slices.tcl flow/crb_top/pdn.tcl \
-	flow/crb_top/floorplan.tcl flow/crb_top/fastroute.tcl flow/scan_swap.tcl flow/common/dont_use.tcl \
+	flow/crb_top/floorplan.tcl flow/crb_top/fastroute.tcl flow/scan_swap.tcl flow/common/dont_use.tcl flow/crb_top/pre_floorplan.tcl \
 	tools/top_layout.tcl
 
 $(TOP)/floorplan.inputs: FORCE $(TOP)/synth/synth.v $(SLICE)/views.done
@@ -258,7 +263,7 @@ floorplan-top: $(TOP)/floorplan.done
 # Top global placement
 $(TOP)/place.inputs: FORCE $(TOP)/floorplan.done
 	$(call stamp,$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/crb_top/config.mk flow/crb_top/place.tcl \
-		flow/scan_stitch.tcl flow/common/placed_reports.tcl,)
+		flow/common/spare_cells.tcl flow/scan_stitch.tcl flow/common/placed_reports.tcl,)
 
 $(TOP)/place.done: $(TOP)/place.inputs $(TOP)/floorplan.done
 	@echo "Placing crb_top"
@@ -286,7 +291,12 @@ cts-top: $(TOP)/cts.done
 
 # Top global route, judged on its overflow before the detailed route starts. Edges short of real
 # tracks fail it; a few edges over the adjusted capacity whose tracks are free are reported.
-$(TOP)/grt.done: $(TOP)/cts.done flow/crb_top/global_route.tcl flow/crb_top/shift_hold.tcl
+$(TOP)/grt.inputs: FORCE $(TOP)/cts.done
+	@test -f $(TOP_RESULTS)/5_1_grt.odb || rm -f $@
+	$(call stamp,$(TOP_RESULTS)/4_cts.odb flow/crb_top/config.mk flow/crb_top/global_route.tcl \
+		flow/crb_top/shift_hold.tcl,)
+
+$(TOP)/grt.done: $(TOP)/grt.inputs
 	@echo "Routing crb_top globally"
 	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-5_1_grt)
 	@sed -n '/^Global route: full route/,$$p' $(BUILD)/crb_top/orfs/logs/asap7/crb_top/base/5_1_grt.log \
@@ -299,7 +309,12 @@ $(TOP)/grt.done: $(TOP)/cts.done flow/crb_top/global_route.tcl flow/crb_top/shif
 grt-top: $(TOP)/grt.done
 
 # Top detailed route, fill and final views: DEF, netlist and parasitics for the sign-off
-$(TOP)/route.done: $(TOP)/grt.done flow/crb_top/final.tcl flow/crb_top/route_repair.tcl
+$(TOP)/route.inputs: FORCE $(TOP)/grt.done
+	@test -f $(TOP_RESULTS)/6_final.odb || rm -f $@
+	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb flow/crb_top/config.mk flow/crb_top/final.tcl \
+		flow/crb_top/route_repair.tcl,)
+
+$(TOP)/route.done: $(TOP)/route.inputs
 	@echo "Routing crb_top"
 	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6)

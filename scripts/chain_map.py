@@ -20,6 +20,7 @@ DEFAULT_LEFS = [
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 LATCH = re.compile(r"^D[HL]Lx")
+SPARE_FLOP = re.compile(r"(^|[./])spare_g\d+_dff_\d+$")
 PLAIN_FLOP = re.compile(r"^DFF")
 SCAN_MUX = re.compile(r"^AO22x")
 PASS_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
@@ -585,8 +586,15 @@ def check(design, chains, library, block_names, limits):
         for element in chain.elements:
             if element["kind"] == "flop":
                 on_chain.add(element["name"])
-    loose = [name for name, (master, _) in design.insts.items()
-             if (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)) and name not in on_chain]
+    flops = [name for name, (master, _) in design.insts.items()
+             if SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)]
+    spares = [name for name in flops if SPARE_FLOP.search(name)]
+    chained_spares = [name for name in spares if name in on_chain]
+    for name in chained_spares:
+        faults.append("spare flop %s is on a chain" % name)
+    results.append(("spare flops on a chain", "none", "%d of %d" % (len(chained_spares), len(spares)),
+                    not chained_spares))
+    loose = [name for name in flops if name not in on_chain and not SPARE_FLOP.search(name)]
     for name in loose[:10]:
         faults.append("flop %s is on no chain" % name)
     if len(loose) > 10:

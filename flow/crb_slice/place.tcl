@@ -24,5 +24,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 global_connect
 puts "Buffered $chain_count scan outputs"
 
+# Place the spare groups: a 4 by 4 grid, then beside the configuration registers, the searcher's
+# position state and the two context collars
+set spare_grid {4 4}
+set spare_reach 0
+set spare_halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set spare_targets {{u_cfg.*} {u_searcher.g_position*} {u_ctx_nco.*} {u_ctx_track.*}}
+set spare_cover {}
+set spare_cover_patterns {}
+source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
+
 # Report the stitched placement
 source $::env(PROJECT_ROOT)/flow/common/placed_reports.tcl

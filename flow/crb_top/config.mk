@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/crb_slice_fast.lib
 # Floorplan
 include $(LEVEL_BUILD)/floorplan/floorplan.mk
 export FLOORPLAN_PLAN = $(LEVEL_BUILD)/floorplan/plan.tcl
-export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/crb_top/pre_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/crb_top/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/crb_top/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/crb_top/slices.tcl

@@ -70,5 +70,56 @@ puts "Scan stitch: $kept scan cells and nets kept as built"
 # Read the constraints again, for the exceptions on the new lockup latches
 read_sdc $::env(LEVEL_SDC)
 
+# Place the spare groups within 25 um of every standard cell of the spine and the lane stations, and
+# one beside the register core and the MBIST controller. The script aims 3 um inside the reach, for
+# the moves of legalization and the buffers added later. The west strip beside the slices is narrower
+# than a group, so its port buffers are left out.
+source $::env(FLOORPLAN_PLAN)
+set spare_cover $spine_box
+set spare_cover_patterns {g_lane*.u_input_station.* g_lane*.u_output_station.*}
+set spare_grid {}
+set spare_reach 22.0
+set spare_halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set spare_targets {{u_reg_core.* u_mbist_ctrl.*}}
+source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
+
+# Place each revision pair side by side at the load of its bit
+for {set bit 0} {$bit < 8} {incr bit} {
+    set pair [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "u_revision.g_bit\\\[$bit\\\].*"]
+    if {[llength $pair] != 2} {
+        utl::error FLW 44 "Revision bit $bit has [llength $pair] cells, not a pair"
+    }
+    set load {}
+    set width 0
+    foreach name $pair {
+        set inst [$block findInst $name]
+        incr width [[$inst getMaster] getWidth]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach sink [$net getITerms] {
+                if {[$sink getInst] ne $inst} {
+                    set load [$sink getInst]
+                }
+            }
+        }
+    }
+    if {$load eq ""} {
+        utl::error FLW 45 "Revision bit $bit drives nothing"
+    }
+    lassign [$load getLocation] load_x load_y
+    lassign [free_spot $load_x $load_y $width] row x y
+    foreach name [lsort $pair] {
+        set inst [$block findInst $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr x [[$inst getMaster] getWidth]
+    }
+    lappend ::spare_obstacles [list [expr {$x - $width}] $y $x [expr {$y + [[$row getSite] getHeight]}]]
+    puts [format "Revision bit %d: %s at %.2f %.2f, beside %s" $bit [join [lsort $pair] " and "] \
+        [expr {($x - $width) / double($units)}] [expr {$y / double($units)}] [$load getName]]
+}
+
 # Report the placement and keep it as DEF and netlist
 source $::env(PROJECT_ROOT)/flow/common/placed_reports.tcl
