@@ -417,7 +417,7 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
-	check-floorplan views
+	check-floorplan spare-report check-spare-report-case views
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
@@ -493,6 +493,28 @@ check-drc-stand-in-case: $(SLICE)/route.done
 	@echo "Expecting the stand-in to fail with an M2 wire 10 nm wide"
 	@if $(drc_stand_in) --work $(SLICE)/drc_stand_in_case --add-shape $(DRC_BAD_WIRE); then \
 		echo "the bad wire passed, but should fail"; exit 1; fi
+
+# Spare cells of each level, at placement and in the final layout: groups, reach, ties, open outputs,
+# chains and, at the top, the revision pairs
+.PHONY: spare-report check-spare-report-case
+TOP_SPINE_BOX = $(shell sed -n 's/^set spine_box {\(.*\)}/\1/p' $(TOP)/floorplan/plan.tcl 2>/dev/null)
+spare_report_slice = $(PYTHON) scripts/spare_report.py crb_slice --placed $(SLICE)/placed/placed.def \
+	--lef $(CELL_LEFS) $(MACRO_LEFS) --groups 20 --reach 19
+spare_report_top = $(PYTHON) scripts/spare_report.py crb_top --placed $(TOP)/placed/placed.def \
+	--lef $(CELL_LEFS) $(SLICE)/views/crb_slice.lef --reach 25 --cover-box $(TOP_SPINE_BOX) \
+	--cover-pattern 'g_lane\[\d\]\.u_(input|output)_station\..*' --revision
+
+spare-report: $(SLICE)/route.done $(TOP)/route.done
+	$(spare_report_slice) --final $(SLICE_RESULTS)/6_final.def
+	$(spare_report_top) --final $(TOP_RESULTS)/6_final.def --revision-value 1
+
+# The report must fail on a slice whose group g07 was taken out
+check-spare-report-case: $(SLICE)/route.done
+	@mkdir -p $(SLICE)/spare_case
+	grep -v -- '- spare_g07_' $(SLICE_RESULTS)/6_final.def > $(SLICE)/spare_case/6_final.def
+	@echo "Expecting the slice without group g07 to fail"
+	@if $(spare_report_slice) --final $(SLICE)/spare_case/6_final.def; then \
+		echo "the slice without group g07 passed, but should fail"; exit 1; fi
 
 # Early sign-off: the slice on its placed DEF, the top on its synthesized netlist
 early-slice: $(SLICE)/place.done

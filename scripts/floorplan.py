@@ -12,9 +12,12 @@ ROW_HEIGHT = 0.270
 
 # Slice outline
 SLICE_UTILIZATION = 0.54
-# One row more than release 1.3's 96.66 um holds the spare cells' 24 um2 at 54%
-SLICE_CORE = (105.30, 96.93)
+# One row and four sites more than release 1.3's 105.30 by 96.66 um hold the spare cells' 24 um2 at
+# 54%. The four sites come out of the east margin, so the die stays within its goal and the macros'
+# pins keep their phase to the tracks.
+SLICE_CORE = (105.516, 96.93)
 SLICE_CORE_MARGIN = 1.08
+SLICE_EAST_MARGIN = 0.864
 
 # Growth from the synthesized netlist to global placement. Scan flops replace the plain ones and
 # flops with an asynchronous reset get a mux. Placement buffers and resizes the other cells by
@@ -23,6 +26,9 @@ SLICE_CORE_MARGIN = 1.08
 PLACEMENT_GROWTH = 1.05
 SCAN_MUX = "AO22x1_ASAP7_75t_L"
 TAP_AREA_PER_ROW = 4 * 0.108 * 0.27
+
+# Spare cells: 20 groups of 4.482 um of the smallest drives in one row
+SLICE_SPARE_AREA = 20 * 4.482 * 0.27
 
 # Reserved M6 bands: one each strap period, together a third of the slice's M6 tracks
 BAND_PERIOD = 10.8
@@ -157,8 +163,8 @@ def slice_plan(args):
     core_width, core_height = SLICE_CORE
     rows = round(core_height / ROW_HEIGHT)
     placed_area = (cell_area - flop_area) * PLACEMENT_GROWTH + flop_area + scan_area + macro_area
-    placed_area += rows * TAP_AREA_PER_ROW
-    die_width = round(core_width + 2 * SLICE_CORE_MARGIN, 4)
+    placed_area += rows * TAP_AREA_PER_ROW + SLICE_SPARE_AREA
+    die_width = round(core_width + SLICE_CORE_MARGIN + SLICE_EAST_MARGIN, 4)
     die_height = round(core_height + 2 * SLICE_CORE_MARGIN, 4)
     utilization = placed_area / (core_width * core_height)
     print(f"floorplan: {placed_area:.1f} um2 expected after global placement "
@@ -212,7 +218,7 @@ def slice_plan(args):
     (out / "floorplan.mk").write_text(
         f"export DIE_AREA = 0 0 {die_width} {die_height}\n"
         f"export CORE_AREA = {SLICE_CORE_MARGIN} {SLICE_CORE_MARGIN} "
-        f"{round(die_width - SLICE_CORE_MARGIN, 4)} {round(die_height - SLICE_CORE_MARGIN, 4)}\n")
+        f"{round(die_width - SLICE_EAST_MARGIN, 4)} {round(die_height - SLICE_CORE_MARGIN, 4)}\n")
     lines = [
         "# Slice floorplan, written by scripts/floorplan.py",
         f"set die_box {{0 0 {die_width} {die_height}}}",
