@@ -614,6 +614,101 @@ it, so lane wires run straight on M7 across a row of slices. Register, clock
 and test pins are on the west edge. The top routes signals to M7, with M8 and
 M9 supply straps tied down to the slices' M6 straps.
 
+Spare cells. From release 1.4 every level carries groups of spare cells, so
+that a later logic change can be made in metal alone. A script places them
+after global placement and before detailed placement. It lays the groups on a
+grid that it computes by query from the placed design, over the level's
+standard-cell area, which is the core less the macros, their halos and the
+placement blockages. The slice has 16 groups on a 4 by 4 grid, which puts
+every standard cell within about 18 um of a group, and four more beside the
+configuration registers, the searcher's position state and the two context
+collars, where a later change is most likely. The top has a group within 25 um
+of every standard cell of the spine and the lane stations, and one more beside
+the register core and the MBIST controller.
+
+Every group holds the same cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - cell
+     - count
+     - note
+   * - INVx1
+     - 2
+     -
+   * - BUFx2
+     - 1
+     -
+   * - NAND2xp33
+     - 2
+     -
+   * - NOR2xp33
+     - 2
+     -
+   * - AOI22xp33
+     - 1
+     -
+   * - OAI22xp33
+     - 1
+     -
+   * - AO22x1
+     - 1
+     - stands in for a 2:1 mux, which the kit does not have
+   * - XOR2xp5
+     - 1
+     -
+   * - DFFHQNx1
+     - 1
+     - the spare flop. The kit's only flop with a reset also has a set and no
+       scan form, so a change that needs a reset builds it from gates.
+   * - TIEHIx1
+     - 1
+     - the group's spare constant
+   * - TIELOx1
+     - 1
+     - ties every spare input of the group
+
+A group takes about 1.2 um², so the slice's 20 groups take about 24 um². Every
+spare input is tied to its group's tie-low cell and every spare output is left
+open. The spare logic cells are ``dont_touch``, fixed once placed, and left out
+of sizing, buffering and hold repair. The spare flop carries no
+``dont_touch``, because the clock tree builder stops at one. It joins its
+level's functional clock net before the tree is built, so the builder
+clusters it with its neighbours and it is clocked by the nearest leaf. Its
+data input is tied low (see `Test`_).
+
+Utilization counts the spare cells, and the floorplan check measures it with
+the spares in place. The slice stays at 54%, so its outline may grow within its
+goal of 10,650 um². The release 1.3 slice holds 5,486 um² in its core at
+53.9%, and the spares bring that to about 5,510 um², which at 54% needs a core
+of about 10,204 um² and a die of about 10,645 um². The top grows with its
+slices and stays within 109,700 um². Cell count, utilization and power of each
+level are reported with and without the spares.
+
+Revision cells. The revision field of ``ID`` (bits 15:8) comes from eight pairs
+of tie cells, one TIEHIx1 and one TIELOx1 for each bit, behind the wrapper
+``crb_revision`` (instance ``u_revision``) at the top. The sixteen cells are
+placed side by side next to the register core's read multiplexer. For each bit
+one cell of its pair drives the bit and the other is left open, so a new
+revision moves that connection in metal (see `Revisions`_). The floorplan step
+removes every cell that drives nothing and its tie repair replaces connected
+tie cells with new ones, so the revision cells are kept from synthesis on
+(``keep``, and ``dont_touch`` in the layout). Their count and places are
+checked after placement.
+
+Spare-cell report. ``make spare-report`` checks each level, and ``make
+signoff`` runs it. It reports:
+
+* the groups and their cells by type
+* the largest distance from a standard cell to its nearest group, which must
+  be about 18 um in the slice and at most 25 um at the top
+* that every spare input is tied and every spare output is open
+* that the final database holds the same spare cells as the placement
+* that no spare flop is on a scan chain
+* that the eight revision pairs are present (top)
+
 Test
 ----
 
@@ -625,6 +720,11 @@ step between clock trees. A chain holds at most 2,400 flops and the longest is
 within 10% of the shortest. Each synchronizer's stages are stitched
 consecutively, and no segment end or lockup latch follows any stage but the
 last.
+
+The spare flops are on no chain. Each has its data input tied low and takes
+its clock from the nearest leaf of its level's tree, so the 24 chains keep the
+limits above with the spares placed. The revision cells are tie cells and
+hold no scan state.
 
 Budgets
 -------
@@ -645,7 +745,7 @@ Budgets
    * - SLVT
      - at most 32% of cells at each level; LVT is the default
    * - utilization
-     - 54% per slice
+     - 54% per slice, spare cells counted
    * - scan
      - 24 chains of at most 2,400 flops, balanced within 10%
    * - clock
@@ -705,6 +805,76 @@ Clock slew. Every mode's constraints give the clock tree one slew target, 60 ps 
 every clock (``set_max_transition -clock_path``), the sign-off's limit on clock pins at the typical
 corner. The trees are built to meet it at the slow corner, and the clock reports of both levels
 measure it at every corner and mode.
+
+Revisions
+---------
+
+The revision field of ``ID`` (bits 15:8) gives the metal revision of a part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 34 40
+
+   * - revision
+     - releases
+     - base layers
+     - change
+   * - 1
+     - up to 1.4
+     - each release's own. Release 1.4 is the first with spare and revision
+       cells.
+     -
+   * - 2
+     - 1.5
+     - those of release 1.4
+     - metal only: the reseed count saturates and ``ID`` reads 2
+
+Revision 2 carries one change request in two parts:
+
+* The reseed count of ``SEARCH_STATUS`` (bits 31:16) saturates at 0xFFFF, as
+  ``MBIST_CYCLES`` does. In revision 1 it wraps to 0. The count is held in the
+  searcher of the slice, so the change reaches all eight copies.
+* ``ID`` reads revision 2. Bit 8 moves from the tie-high cell of its pair to
+  the tie-low cell, and bit 9 from the tie-low cell to the tie-high cell.
+
+Frozen base. Release 1.4 is the frozen design. Its RTL, testbench and flow
+scripts stay as they are, so that ``make`` rebuilds its database. The RTL and
+testbench changes of revision 2 are a patch in ``eco/``, which ``make``
+applies to a copy of the sources.
+
+Proof. The count reaches 0xFFFF after 65,535 reseeds. Each reseed follows at
+least one block of *N* = 16 samples of its carrier, and a slice takes at most
+one sample a cycle, so the count cannot saturate within 1,048,560 cycles of
+reset, which is beyond any testbench run. A formal proof on ``crb_searcher``,
+the module that holds the count, therefore shows three properties: the count
+holds at 0xFFFF, reset clears it from any value, and below 0xFFFF each reseed
+adds exactly one. ``make signoff`` runs the proof, and it must fail on the
+release 1.4 RTL.
+
+ECO stage. ``make`` rebuilds the release 1.4 database of each level and
+compares it with a committed digest of its placement, which lists every
+cell's name, master, place and orientation, fill included. The ECO stage stops
+on any difference. It then reconnects spare cells in the slice and revision
+cells at the top, routes only the nets of the change with every other wire
+held, and writes the new database, GDS, parasitics, netlist and views. No cell
+is added, removed, resized or moved, fill included. Other wires must stay,
+because incremental detailed routing also reroutes neighbouring nets and clock
+trunks, fixed ones included, and no cell may be added to repair the timing
+that this moves.
+
+The slice's pins, obstructions and abstract stay those of release 1.4, so the
+top keeps its base layers. For its LVS, timing and flat timing the top takes
+the revision 2 slice's GDS, netlist, parasitics and timing views.
+
+Sign-off. Each level has a sign-off configuration for revision 2 with the
+limits of release 1.4. Its frozen table starts from that level's release 1.4
+database and keeps the base layers, placement, clock tree, ports, pins and
+outline. The netlist is proved against the patched RTL. The change adds two
+goals of its own:
+
+* no cell added, removed, resized or moved
+* the rerouted nets are exactly the nets of the change, and none of them is a
+  clock net
 
 RTL freeze
 ----------
