@@ -270,7 +270,8 @@ Global page
    * - ``0x000``
      - ``ID``
      - RO
-     - ``[31:16]`` 0x4352, ``[15:8]`` revision 1, ``[7:0]`` FFT_POINTS
+     - ``[31:16]`` 0x4352, ``[15:8]`` revision: 1 in releases up to 1.4, 2 from
+       release 1.5, ``[7:0]`` FFT_POINTS
    * - ``0x001``
      - ``CONTROL``
      - RW
@@ -404,7 +405,8 @@ Offsets within page ``0x8`` + *k*.
      - ``SEARCH_STATUS``
      - RO
      - ``[15:0]`` busy positions (bit per position that holds a carrier),
-       ``[31:16]`` reseeds since reset
+       ``[31:16]`` reseeds since reset. In revision 1 the count wraps to 0
+       after 0xFFFF. From revision 2 it saturates at 0xFFFF.
 
 Frequencies in registers and seeds are the upper 16 bits of the 24-bit NCO
 frequency, in units of 2\ :sup:`-16` cycle per symbol, two's complement.
