@@ -253,3 +253,91 @@ The clock gating plan of release 1.2 was checked against four findings before th
        42.1 mW with leakage inside each, so the logic's power is 12.7 mW. The 87 flops left over
        are the slice's port registers.
      - ``make power-table``, which fails where the groups do not add up to the total
+
+Spare cells and revisions
+-------------------------
+
+These rows cover the spare cells and revision cells that release 1.4 puts into
+the base layers, and the metal-only revision 2 of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R15
+     - Spare cells push the slice over its utilization or outline. The slice
+       core holds 5,486 um² of cells at 53.9%. Groups within 15 um of every
+       cell need 31 groups (about 41 um²), which gives 54.3%. Holding 54% would
+       then need a 10,678 um² die, over the 10,650 um² goal, and the top would
+       pass 109,700 um². The floorplan check in CI measures before the spares
+       go in, so it would not see this.
+     - major
+     - 20 slice groups of the smallest drives (about 24 um², every cell within
+       about 18 um of a group). Utilization is held at 54% with the spares
+       counted and measured with the spares in, and the die stays within its
+       goal (about 10,645 um²).
+     - the floorplan check and the outline goals of the release 1.4 sign-off;
+       ``make spare-report`` at each level
+   * - R16
+     - The floorplan step removes the revision cells. It removes every cell
+       that drives nothing, which is the open tie of each pair, and its tie
+       repair replaces the connected ties with new ones named after their
+       loads. The base would then have no second cell beside bits 8 and 9, and
+       revision 2 could not be made in metal.
+     - major
+     - The sixteen revision cells are kept from synthesis on (``keep``, and
+       ``dont_touch`` in the layout). Their count and places are checked after
+       placement.
+     - ``make spare-report`` at placement and in the release 1.4 run; the ECO
+       stage finds the pairs by query
+   * - R17
+     - The frozen start is not the released base. Rebuilding the base from a
+       pinned commit fails in a clone without that commit, and the ECO would be
+       compared with whatever the rebuild gives.
+     - major
+     - ``rtl/`` and the flow stay at release 1.4. The RTL and testbench changes
+       are a patch in ``eco/`` that ``make`` applies to a copy. A committed
+       digest of the base placement is checked before the ECO stage runs.
+     - the ECO stage, which stops on a digest difference and must be run once
+       on a changed digest to show it; the release 1.5 run
+   * - R18
+     - The ECO's routing moves other wires. Incremental detailed routing also
+       reroutes neighbouring nets and clock trunks, fixed ones included. The
+       reseed count's flops share a clock leaf with the change, so that leaf
+       can move. The frozen check's clock-tree comparison looks only at cells,
+       places and sinks, so it passes while the slice's clock slew (53.0 of
+       60 ps) and hold slack (+8.1 ps) move, and no cell may be added to repair
+       them.
+     - major
+     - Only the ECO's nets are routed, with every other wire held. An ECO goal
+       requires the rerouted nets to be exactly the ECO's nets, with no clock
+       net among them.
+     - the sign-off's ``nets_rerouted`` figure against the ECO's net list in
+       each level's ECO configuration; slack and clock slew before and after
+       in the release 1.5 record
+   * - R19
+     - Nothing shows the saturation. The count reaches 0xFFFF only after
+       65,535 reseeds of at least 16 samples each, over a million cycles and
+       beyond any testbench run. A patch that saturates at 0xFFFE, or still
+       wraps, passes the testbench, the mutants and both equivalence checks.
+     - major
+     - A formal proof on ``crb_searcher``, the module that holds the count:
+       the count holds at 0xFFFF, reset clears it from any value, and below
+       0xFFFF each reseed adds exactly one.
+     - the proof in ``make signoff``, which must fail on the release 1.4 RTL
+   * - R20
+     - The kit has no 2:1 mux cell, and its only flop with a reset also has a
+       set and no scan form. The top needs the ECO slice's netlist and
+       parasitics as well as its GDS and timing views, or its LVS and flat
+       timing use the base slice.
+     - minor
+     - AO22x1 stands in for the mux in each group, and DFFHQNx1 is the spare
+       flop, with any reset built from gates. The top's revision 2 sign-off
+       takes the ECO slice's GDS, netlist, parasitics and timing views.
+     - ``make spare-report`` (cells by type); the top's LVS, timing and flat
+       timing in the release 1.5 sign-off
