@@ -664,7 +664,8 @@ page*. Each resets to 0.
    * - ``0x000``
      - ``ID``
      - RO
-     - reads 0x4352_0110 (revision 1, FFT_POINTS = 16)
+     - reads 0x4352_0110 in revision 1 and 0x4352_0210 in revision 2
+       (FFT_POINTS = 16)
    * - ``0x002``
      - ``STATUS``
      - RO
@@ -706,8 +707,9 @@ page*. Each resets to 0.
 
 Run the march as follows. Each step is one access of the handshake below.
 
-1. Read ``ID`` (``0x000``) and expect 0x4352_0110. The read is acknowledged
-   only once the core has initialized.
+1. Read ``ID`` (``0x000``) and expect 0x4352_0110, or 0x4352_0210 on a
+   revision 2 part. The read is acknowledged only once the core has
+   initialized.
 2. Read ``STATUS`` (``0x002``) and expect bit 0 set and bit 1 clear (0x0000_0001
    after reset).
 3. Write 0x0000_0001 to ``MBIST_CTRL`` (``0x003``).
@@ -751,6 +753,47 @@ A global-page access takes about 7 ``reg_clk`` cycles in all. ``reg_ack``
 never rises while either reset is asserted or the core is initializing, so a
 tester should wait well beyond that (the testbench gives up after 3,000
 ``reg_clk`` cycles) before it reports a hung port.
+
+Revisions and spare cells
+-------------------------
+
+The revision field of ``ID`` (bits 15:8) tells you which metal revision a part
+carries. Read it before you rely on a behaviour that differs between
+revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - releases
+     - ``ID`` reads
+     - reseed count of ``SEARCH_STATUS``
+   * - 1
+     - up to 1.4
+     - 0x4352_0110
+     - wraps to 0 after 0xFFFF
+   * - 2
+     - 1.5
+     - 0x4352_0210
+     - saturates at 0xFFFF
+
+Revision 2 is release 1.4's base layers with a metal change. Its outline,
+pins, abstract, supplies, placement and clock tree are those of release 1.4,
+and only some of its wires differ. The hand-off views of release 1.5 are those
+of revision 2. Use its GDS, netlists, parasitics and timing views together, and
+do not mix them with the views of release 1.4, because the slice's netlist and
+parasitics change with its wires although its abstract does not.
+
+From release 1.4 every level carries groups of spare cells for later metal
+changes, and the top carries the sixteen tie cells of the revision field beside
+its register core. The spare cells do nothing in the part. Their inputs are
+tied low, their outputs are open, and the spare flops are on no scan chain, so
+the chain lengths and the test procedures of this guide do not change. The
+spare flops are clocked, and each level's power is reported with and without
+the spares. Utilization counts the spares, so the slice and the top may grow
+within their outline goals of 10,650 um² and 109,700 um². The dimensions and
+pin positions given in this guide are those of release 1.3. Take those of
+release 1.4 and later from the abstract that is handed off with the layout.
 
 Hand-off views
 --------------
