@@ -702,8 +702,8 @@ Spare-cell report. ``make spare-report`` checks each level, and ``make
 signoff`` runs it. It reports:
 
 * the groups and their cells by type
-* the largest distance from a standard cell to its nearest group, which must
-  be about 18 um in the slice and at most 25 um at the top
+* the largest distance from a standard cell to its nearest group (about 18 um
+  in the slice, at most 25 um at the top)
 * that every spare input is tied and every spare output is open
 * that the final database holds the same spare cells as the placement
 * that no spare flop is on a scan chain
@@ -827,7 +827,7 @@ The revision field of ``ID`` (bits 15:8) gives the metal revision of a part.
    * - 2
      - 1.5
      - those of release 1.4
-     - metal only: the reseed count saturates and ``ID`` reads 2
+     - metal only. The reseed count saturates and ``ID`` reads 2.
 
 Revision 2 carries one change request in two parts:
 
@@ -844,8 +844,8 @@ applies to a copy of the sources.
 
 Proof. The count reaches 0xFFFF after 65,535 reseeds. Each reseed follows at
 least one block of *N* = 16 samples of its carrier, and a slice takes at most
-one sample a cycle, so the count cannot saturate within 1,048,560 cycles of
-reset, which is beyond any testbench run. A formal proof on ``crb_searcher``,
+one sample a cycle, so the count cannot reach 0xFFFF in under 1,048,560
+cycles from reset, which is beyond any testbench run. A formal proof on ``crb_searcher``,
 the module that holds the count, therefore shows three properties: the count
 holds at 0xFFFF, reset clears it from any value, and below 0xFFFF each reseed
 adds exactly one. ``make signoff`` runs the proof, and it must fail on the
@@ -854,7 +854,7 @@ release 1.4 RTL.
 ECO stage. ``make`` rebuilds the release 1.4 database of each level and
 compares it with a committed digest of its placement, which lists every
 cell's name, master, place and orientation, fill included. The ECO stage stops
-on any difference. It then reconnects spare cells in the slice and revision
+on any difference. Otherwise it reconnects spare cells in the slice and revision
 cells at the top, routes only the nets of the change with every other wire
 held, and writes the new database, GDS, parasitics, netlist and views. No cell
 is added, removed, resized or moved, fill included. Other wires must stay,
@@ -891,3 +891,8 @@ Release 1.2 changed the RTL again for power, on the sign-off's power report of r
 per slice on the workload, 29.4 mW of it in the register files and most of the rest in clock pins
 of flops that hold their value): the clock gates above (d8bf018 to 659fb0b). The function is
 unchanged: the bench of release 1.1 passes on it with every output of every vector case bit-exact.
+
+Release 1.4 adds the revision wrapper (67a9ac2), so that the revision field can
+be changed in metal. ``ID`` still reads revision 1. From release 1.4 on the RTL
+stays as it is, and later revisions change it only through the patch in
+``eco/`` (see `Revisions`_).
