@@ -12,10 +12,10 @@ ROW_HEIGHT = 0.270
 
 # Slice outline
 SLICE_UTILIZATION = 0.54
-# One row and four sites more than release 1.3's 105.30 by 96.66 um hold the spare cells' 24 um2 at
-# 54%. The four sites come out of the east margin, so the die stays within its goal and the macros'
-# pins keep their phase to the tracks.
-SLICE_CORE = (105.516, 96.93)
+# Eight sites more than release 1.3's 105.30 um hold the spare cells' 24 um2 at 54%. Four of them
+# come out of the east margin, so the die stays within its goal, and the height stays, so the north
+# register files keep their place against the rows.
+SLICE_CORE = (105.732, 96.66)
 SLICE_CORE_MARGIN = 1.08
 SLICE_EAST_MARGIN = 0.864
 
