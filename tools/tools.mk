@@ -39,3 +39,6 @@ GATE_SIM_HOOK = $(CURDIR)/tools/gate_sim.sh
 
 # Simulation of the bench with the register-file checks bound into the macros
 BENCH_SIM_HOOK = $(CURDIR)/tools/bench_sim.sh
+
+# Router options of the ECO's scratch route
+ECO_ROUTE_HOOK = ECO_ROUTE_HOOK=$(CURDIR)/tools/eco_route.tcl
