@@ -622,3 +622,6 @@ check-gate-activity-cases: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
 			echo "$$case passed, but should fail"; exit 1; fi; \
 		grep -E '^(MISS|FAIL)' $(BUILD)/gates/$$(basename $$case .patch).log; \
 	done
+
+# Metal-only ECO of a frozen base
+include eco/eco_layout.mk

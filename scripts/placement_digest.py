@@ -107,12 +107,14 @@ def main():
     for old, new in zip(expected.splitlines()[:2], digest.splitlines()[:2]):
         if old != new:
             print(f"  expected {old}\n  found    {new}")
-    if args.listing and Path(args.listing).is_file():
+    if not args.listing:
+        print("  give --listing with the reference listing to see which components differ")
+    elif not Path(args.listing).is_file():
+        print(f"  the reference listing {args.listing} is missing, so the differing components are not shown")
+    else:
         reference_rows = Path(args.listing).read_text().splitlines()
         for old, new in first_differences(reference_rows, rows, args.show):
             print(f"  was {old}\n  now {new}")
-    else:
-        print("  give --listing with the reference listing to see which components differ")
     return 1
 
 
