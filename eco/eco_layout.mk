@@ -48,7 +48,8 @@ $(ECO)/$(1)/base.checked: $(ECO)/$(1)/base.inputs scripts/placement_digest.py
 $(ECO)/$(1)/patched.def: $(ECO)/$(1)/base.checked eco/eco_stage.tcl
 	@echo "Editing $(1)"
 	ECO_BASE_DB=$$(ECO_BASE_$(1))/6_final.odb ECO_EDIT=$$(ECO_EDIT_$(1)) ECO_PATCHED_DEF=$$@ \
-		ECO_NETS=$(ECO)/$(1)/eco_nets.txt $$(call layout_script,eco/eco_stage.tcl,$(ECO)/$(1)/stage.log)
+		ECO_NETS=$(ECO)/$(1)/eco_nets.txt ECO_KEEP=$(ECO)/$(1)/dont_touch.txt \
+		$$(call layout_script,eco/eco_stage.tcl,$(ECO)/$(1)/stage.log)
 	grep '^ECO stage' $(ECO)/$(1)/stage.log
 
 # Route those nets alone, with every other wire held
@@ -73,7 +74,8 @@ $(ECO)/$(1)/final.done: $(ECO)/$(1)/spliced.def eco/eco_database.tcl eco/eco_che
 	@echo "Writing the final files of $(1)"
 	rm -rf $(ECO)/$(1)/orfs
 	mkdir -p $$(call eco_results,$(1))
-	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_SPLICED_DEF=$$< ECO_DB=$$(call eco_results,$(1))/6_1_fill.odb \
+	ECO_LEFS='$$(ECO_LEFS_$(1))' ECO_SPLICED_DEF=$$< ECO_KEEP=$(ECO)/$(1)/dont_touch.txt \
+		ECO_DB=$$(call eco_results,$(1))/6_1_fill.odb \
 		$$(call layout_script,eco/eco_database.tcl,$(ECO)/$(1)/database.log)
 	cp $$(ECO_BASE_$(1))/6_final.sdc $$(call eco_results,$(1))/6_1_fill.sdc
 	$$(call orfs,$(1),WORK_HOME=$(ECO)/$(1)/orfs FLOW_VARIANT=eco $$(ECO_FLOW_ARGS_$(1)) do-6_report do-gds)

@@ -104,3 +104,21 @@ set channel [open $::env(ECO_NETS) w]
 puts $channel [join $names \n]
 close $channel
 puts "ECO stage: [llength $names] nets to route, listed in $::env(ECO_NETS)"
+
+# List the dont_touch cells and nets, which the DEF does not carry
+set channel [open $::env(ECO_KEEP) w]
+set kept 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        puts $channel "cell [$inst getName]"
+        incr kept
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        puts $channel "net [$net getName]"
+        incr kept
+    }
+}
+close $channel
+puts "ECO stage: $kept dont_touch cells and nets, listed in $::env(ECO_KEEP)"
