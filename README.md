@@ -75,6 +75,8 @@ the runs in the last column ([runs/README.rst](runs/README.rst)), with 5% OCV.
   include them are estimates, and their layout is not in the GDS.
 - The top's `min_period` check at the slices' clock pins passes by 44.0 ps, its
   smallest margin.
+- The ECO layout steps were tried on release 1.3 only. Release 1.4's placement
+  digests are not committed yet, and no sign-off has judged an ECO layout.
 
 ## Building and signing off
 
@@ -87,6 +89,7 @@ Link `build/` to a scratch folder first.
 |---|---|
 | `make` | both levels through placement, with their early sign-off |
 | `make signoff` | everything from the sources: both sign-offs, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make eco-crb_slice`, `make eco-crb_top` | the metal-only ECO of a level on its frozen base, into `build/eco/` (record "ECO route prototype") |
 | `bash .ci/run` | what CI runs |
 
 More targets are in [runs/releases.rst](runs/releases.rst). The
