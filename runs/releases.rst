@@ -329,6 +329,16 @@ scratch folder.
    * - ``make acquisition-power``
      - power and IR of both levels on the ``sweep`` run's activity, and their
        tables
+   * - ``make eco-crb_slice``, ``make eco-crb_top``
+     - the metal-only ECO of a level on its frozen base: the level's edit, the
+       route of its changed nets with every other wire held, and the final
+       files in ``build/eco/``, checked against the base's wiring and placement
+   * - ``make eco-digest-crb_slice``, ``make eco-digest-crb_top``
+     - the placement digest of a frozen base, to be committed as
+       ``eco/LEVEL.placement``
+   * - ``make check-placement-digest-case``, ``make check-eco-wiring-case``,
+       ``make check-gds-vias-case-crb_slice``
+     - the ECO's checks, each on a bad input that it must refuse
    * - ``bash .ci/run``
      - what CI runs on every change
    * - ``python3 model/test_model.py``
