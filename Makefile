@@ -527,7 +527,7 @@ early: early-slice early-top
 
 # Continuous integration: the slice through global placement and its checks
 ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-report-cases regfile-activity \
-	check-regfile-activity-case
+	check-regfile-activity-case check-placement-digest-case
 
 clean:
 	rm -rf $(SLICE) $(TOP)
