@@ -495,6 +495,7 @@ ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-repo
 clean:
 	rm -rf $(SLICE) $(TOP)
 include views.mk
+include eco/eco.mk
 
 # Hold buffers of each routed level, classed by the endpoints that they pad, and their table
 .PHONY: hold-buffers check-hold-table-cases power-table check-power-table-case
