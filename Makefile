@@ -71,6 +71,12 @@ TOP = $(BUILD)/crb_top
 SLICE_RESULTS = $(call orfs_results,crb_slice)
 TOP_RESULTS = $(call orfs_results,crb_top)
 
+# Where the own checks of the routed levels write, and the slice's timing views that the top's read;
+# the ECO's checks point them at revision 2
+SLICE_REPORTS ?= $(SLICE)
+TOP_REPORTS ?= $(TOP)
+SLICE_TIMING_VIEWS ?= $(SLICE)/views
+
 # Slice synthesis
 SLICE_SDC = $(wildcard constraints/crb_slice.*.sdc)
 SLICE_SYNTH_WORDS = $(SLICE_RTL) reset=rst_n
@@ -178,7 +184,7 @@ chain-map-slice: $(SLICE)/route.done
 	$(PYTHON) scripts/chain_map.py $(SLICE_RESULTS)/6_final.v --top crb_slice
 
 shift-slice: $(SLICE)/route.done
-	$(PYTHON) scripts/shift_sim.py $(SLICE_RESULTS)/6_final.v --top crb_slice --out $(SLICE)/shift
+	$(PYTHON) scripts/shift_sim.py $(SLICE_RESULTS)/6_final.v --top crb_slice --out $(SLICE_REPORTS)/shift
 
 # Clock tree reports of the routed slice, one mode and corner a session:
 # $(call slice_clock_report,MODE,CORNER,LIBS). Every pin of the tree is held to the one slew target
@@ -192,14 +198,14 @@ clock_slew_target = $(shell sed -n 's/^set_max_transition -clock_path \([0-9.]*\
 slice_clock_report = CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" CLOCK_DB=$(SLICE_RESULTS)/6_final.odb \
 	CLOCK_SPEF=$(SLICE_RESULTS)/6_final.spef CLOCK_SDC=constraints/crb_slice.$(1).sdc \
 	CLOCK_SLEW_LIMIT=$(or $(CLOCK_SLEW_LIMIT),$(call clock_slew_target,crb_slice)) \
-	CLOCK_OUT=$(SLICE)/clock/$(1)_$(2).rpt $(call layout_script,scripts/clock_report.tcl,$(SLICE)/clock/$(1)_$(2).log)
+	CLOCK_OUT=$(SLICE_REPORTS)/clock/$(1)_$(2).rpt $(call layout_script,scripts/clock_report.tcl,$(SLICE_REPORTS)/clock/$(1)_$(2).log)
 
 clock-report-slice: $(SLICE)/route.done
-	@mkdir -p $(SLICE)/clock
+	@mkdir -p $(SLICE_REPORTS)/clock
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 		case $$corner in slow) libs='$(SLOW_LIBS)';; typical) libs='$(TYPICAL_LIBS)';; fast) libs='$(FAST_LIBS)';; esac; \
 		( $(call slice_clock_report,$${mode},$${corner},$$libs) ) || status=1; \
-		echo "== $$mode $$corner"; tail -5 $(SLICE)/clock/$${mode}_$${corner}.rpt; done; done; exit $$status
+		echo "== $$mode $$corner"; tail -5 $(SLICE_REPORTS)/clock/$${mode}_$${corner}.rpt; done; done; exit $$status
 
 # Slice views for the top from the routed slice, one corner a session: $(call slice_view,CORNER,LIBS)
 slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_DESIGN=crb_slice VIEW_OUT=$(SLICE)/views TIMING_VIEW=1 \
@@ -343,15 +349,15 @@ top_clock_report = CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" \
 	TAP_SKEW_LIMIT=$(or $(TAP_SKEW_LIMIT),10) PORT_SPREAD_LIMIT=$(or $(PORT_SPREAD_LIMIT),30) \
 	CLOCK_DB=$(TOP_RESULTS)/$(CLOCK_STAGE).odb CLOCK_SPEF=$(TOP_RESULTS)/$(CLOCK_STAGE).spef \
 	CLOCK_SDC=constraints/crb_top.$(1).sdc \
-	$(call layout_script,scripts/clock_report_top.tcl,$(TOP)/clock/$(1)_$(2).log)
+	$(call layout_script,scripts/clock_report_top.tcl,$(TOP_REPORTS)/clock/$(1)_$(2).log)
 
 clock-report-top: $(TOP)/route.done
-	@mkdir -p $(TOP)/clock
+	@mkdir -p $(TOP_REPORTS)/clock
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 		case $$corner in slow) libs='$(SLOW_LIBS)';; typical) libs='$(TYPICAL_LIBS)';; fast) libs='$(FAST_LIBS)';; esac; \
-		( $(call top_clock_report,$${mode},$${corner},$$libs $(SLICE)/views/crb_slice_$${corner}.lib) ) || status=1; \
+		( $(call top_clock_report,$${mode},$${corner},$$libs $(SLICE_TIMING_VIEWS)/crb_slice_$${corner}.lib) ) || status=1; \
 		echo "== $$mode $$corner"; grep -h -E '^(tap|skew|slice|spread|slew|Clock network|PASS|FAIL)' \
-			$(TOP)/clock/$${mode}_$${corner}.log; done; done; exit $$status
+			$(TOP_REPORTS)/clock/$${mode}_$${corner}.log; done; done; exit $$status
 
 # Flat timing of both levels from their final netlists, one mode and corner a session, with the
 # parasitics that the sign-off extracted from each level (the slow set at the slow corner, the fast
@@ -362,28 +368,28 @@ TOP_FINAL = $(TOP_RESULTS)/6_final
 FLAT_AGREEMENT_PS ?= 5
 SLICE_PATH_COUNT ?= 20
 signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
-flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP)/flat \
+flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP_REPORTS)/flat \
 	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(call signoff_spef,crb_top,$(2)) \
-	REFERENCE_LIBS='$(3) $(SLICE)/views/crb_slice_$(2).lib' REFERENCE_OUT=$(TOP)/flat/reference_$(1)_$(2).tcl \
-	$(call layout_script,scripts/port_reference.tcl,$(TOP)/flat/reference_$(1)_$(2).log) && \
+	REFERENCE_LIBS='$(3) $(SLICE_TIMING_VIEWS)/crb_slice_$(2).lib' REFERENCE_OUT=$(TOP_REPORTS)/flat/reference_$(1)_$(2).tcl \
+	$(call layout_script,scripts/port_reference.tcl,$(TOP_REPORTS)/flat/reference_$(1)_$(2).log) && \
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' TIMING_READING=$(TIMING_READING) \
 	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(call signoff_spef,crb_slice,$(2)) \
-	SLICE_PATH_COUNT=$(SLICE_PATH_COUNT) SLICE_PATHS_OUT=$(TOP)/flat/slice_paths_$(1)_$(2).txt \
-	$(call layout_script,scripts/slice_paths.tcl,$(TOP)/flat/slice_paths_$(1)_$(2).log) && \
-	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP)/flat TIMING_READING=$(TIMING_READING) \
+	SLICE_PATH_COUNT=$(SLICE_PATH_COUNT) SLICE_PATHS_OUT=$(TOP_REPORTS)/flat/slice_paths_$(1)_$(2).txt \
+	$(call layout_script,scripts/slice_paths.tcl,$(TOP_REPORTS)/flat/slice_paths_$(1)_$(2).log) && \
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP_REPORTS)/flat TIMING_READING=$(TIMING_READING) \
 	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(call signoff_spef,crb_top,$(2)) \
 	SLICE_NETLIST=$(SLICE_FINAL).v SLICE_SPEF=$(call signoff_spef,crb_slice,$(2)) \
-	FLAT_REFERENCE=$(TOP)/flat/reference_$(1)_$(2).tcl FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
-	SLICE_PATHS=$(TOP)/flat/slice_paths_$(1)_$(2).txt \
-	$(call layout_script,scripts/flat_timing.tcl,$(TOP)/flat/$(1)_$(2).log)
+	FLAT_REFERENCE=$(TOP_REPORTS)/flat/reference_$(1)_$(2).tcl FLAT_AGREEMENT_PS=$(FLAT_AGREEMENT_PS) \
+	SLICE_PATHS=$(TOP_REPORTS)/flat/slice_paths_$(1)_$(2).txt \
+	$(call layout_script,scripts/flat_timing.tcl,$(TOP_REPORTS)/flat/$(1)_$(2).log)
 
 flat-timing: $(TOP)/route.done
-	@mkdir -p $(TOP)/flat
+	@mkdir -p $(TOP_REPORTS)/flat
 	@status=0; for mode in func shift mbist; do \
 		( $(call flat_session,$${mode},slow,$(SLOW_LIBS)) ) || status=1; \
 		( $(call flat_session,$${mode},fast,$(FAST_LIBS)) ) || status=1; \
 	done; \
-	grep -h -E '^(setup|hold|slice paths|MISS|PASS)' $(TOP)/flat/*.log; exit $$status
+	grep -h -E '^(setup|hold|slice paths|MISS|PASS)' $(TOP_REPORTS)/flat/*.log; exit $$status
 
 # Scan chain map and shift simulation of the stitched top with its routed slices. The top is taken
 # as stitched, ahead of its hold repair, whose chains of up to a dozen buffers at a scan input the
@@ -393,7 +399,7 @@ chain-map-top: $(TOP)/place.done
 
 shift-top: $(TOP)/place.done
 	$(PYTHON) scripts/shift_sim.py $(TOP)/placed/placed.v --top crb_top --block crb_slice=$(SLICE_FINAL).v \
-		--out $(TOP)/shift
+		--out $(TOP_REPORTS)/shift
 
 # Picture of the routed top for the documents, drawn by OpenROAD from the DEF
 TOP_LEFS = $(CELL_LEFS) $(SLICE)/views/crb_slice.lef
@@ -505,8 +511,9 @@ spare_report_top = $(PYTHON) scripts/spare_report.py crb_top --placed $(TOP)/pla
 	--cover-pattern 'g_lane\[\d\]\.u_(input|output)_station\..*' --revision
 
 spare-report: $(SLICE)/route.done $(TOP)/route.done
-	$(spare_report_slice) --final $(SLICE_RESULTS)/6_final.def
-	$(spare_report_top) --final $(TOP_RESULTS)/6_final.def --revision-value 1
+	$(spare_report_slice) --final $(SLICE_RESULTS)/6_final.def --power $(BUILD)/signoff/crb_slice/power/instances.tsv
+	$(spare_report_top) --final $(TOP_RESULTS)/6_final.def --revision-value 1 \
+		--power $(BUILD)/signoff/crb_top/power/instances.tsv
 
 # The report must fail on a slice whose group g07 was taken out
 check-spare-report-case: $(SLICE)/route.done
@@ -626,3 +633,4 @@ check-gate-activity-cases: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
 
 # Metal-only ECO of a frozen base
 include eco/eco_layout.mk
+include eco/eco_signoff.mk

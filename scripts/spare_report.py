@@ -189,6 +189,23 @@ def check_level(args):
     print(f"spare_report: {len(core_cells)} standard cells with the spares, {len(core_cells) - spare_count} without; "
           f"spare area {spare_area:.1f} um2 of {cell_area:.1f} um2")
 
+    # Sum the power of the spares, from the sign-off's instance report
+    if args.power:
+        total = spare_power = 0.0
+        rows = 0
+        with open(args.power) as table:
+            header = table.readline().split("\t")
+            column = header.index("total_w")
+            for line in table:
+                fields = line.rstrip("\n").split("\t")
+                watts = float(fields[column])
+                total += watts
+                rows += 1
+                if SPARE.match(fields[0]):
+                    spare_power += watts
+        item(rows > 0, f"power {1000 * total:.3f} mW with the spares, {1000 * (total - spare_power):.3f} mW without "
+                       f"({1000 * spare_power:.4f} mW in the spares, {args.power})")
+
     # Check the revision pairs
     if args.revision:
         pairs = defaultdict(dict)
@@ -236,6 +253,7 @@ def main():
     parser.add_argument("--cover-pattern", action="append", default=[], help="and cells of these names")
     parser.add_argument("--revision", action="store_true", help="check the eight revision pairs")
     parser.add_argument("--revision-value", type=int)
+    parser.add_argument("--power", help="the sign-off's instance power report")
     parser.add_argument("--used-allowed", action="store_true", help="list reconnected spares instead of failing")
     return check_level(parser.parse_args())
 

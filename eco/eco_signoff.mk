@@ -1,0 +1,86 @@
+# Revision 2 sign-off: synthesis and design descriptions of the patched copy, the ECO slice's views
+# and the sign-off of both levels with their ECO configurations
+
+.PHONY: eco-designs eco-synth eco-views signoff-slice-eco signoff-top-eco spare-report-eco \
+	clock-report-slice-eco clock-report-top-eco flat-timing-eco chain-map-slice-eco shift-slice-eco \
+	shift-top-eco eco-nets-goal signoff-eco
+
+ECO_SLICE_RESULTS = $(ECO)/crb_slice/orfs/results/asap7/crb_slice/eco
+ECO_TOP_RESULTS = $(ECO)/crb_top/orfs/results/asap7/crb_top/eco
+
+# The top's stream step needs the ECO slice's GDS first
+$(ECO)/crb_top/final.done: $(ECO)/crb_slice/final.done
+
+# Design descriptions with every source in the patched copy
+ECO_DESIGNS = $(ECO)/designs/crb_slice.json $(ECO)/designs/crb_top.json
+$(ECO_DESIGNS): $(ECO)/designs/%.json: $(ECO)/src.done scripts/eco_design.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/eco_design.py $(ECO_SRC)/designs/$*.json --root $(ECO_SRC) \
+		--prefix $(patsubst $(PROJECT_ROOT)/%,%,$(ECO_SRC)) > $@.new
+	mv $@.new $@
+
+eco-designs: $(ECO_DESIGNS)
+
+# Synthesis of the patched RTL, the reference of the equivalence check
+ECO_SLICE_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
+ECO_TOP_RTL = $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+
+$(ECO)/crb_slice/synth/synth.v: $(ECO)/src.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,crb_slice,$(@D),$(ECO_SRC)/constraints/crb_slice.func.sdc,$(ECO_SLICE_RTL) reset=rst_n)
+
+$(ECO)/crb_top/synth/synth.v: $(ECO)/src.done
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(call synthesize,crb_top,$(@D),$(ECO_SRC)/constraints/crb_top.func.sdc,$(ECO_TOP_RTL) box=crb_slice \
+		reset=rst_n reset=reg_rst_n)
+
+eco-synth: $(ECO)/crb_slice/synth/synth.v $(ECO)/crb_top/synth/synth.v
+
+# Timing views of the ECO slice, one corner a session; its abstract stays the base's
+eco_slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_DESIGN=crb_slice VIEW_OUT=$(ECO)/crb_slice/views TIMING_VIEW=1 \
+	VIEW_DB=$(ECO_SLICE_RESULTS)/6_final.odb VIEW_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef VIEW_CLOCK_TREE=1 \
+	VIEW_SDC=constraints/crb_slice.func.sdc \
+	$(call layout_script,flow/common/write_views.tcl,$(ECO)/crb_slice/views/$(1).log)
+
+$(ECO)/crb_slice/views.done: $(ECO)/crb_slice/final.done flow/common/write_views.tcl
+	@echo "Writing the timing views of the ECO slice"
+	mkdir -p $(ECO)/crb_slice/views
+	$(call eco_slice_view,slow,$(SLOW_LIBS))
+	$(call eco_slice_view,typical,$(TYPICAL_LIBS))
+	$(call eco_slice_view,fast,$(FAST_LIBS))
+	touch $@
+
+eco-views: $(ECO)/crb_slice/views.done
+
+# Sign-off of both levels of revision 2. The top's levels check reads the slice's run in
+# build/signoff/crb_slice, so the ECO slice is signed off there.
+signoff-slice-eco: $(ECO)/crb_slice/final.done $(ECO)/crb_slice/synth/synth.v $(ECO_DESIGNS)
+	signoff run signoff/crb_slice_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_slice
+
+signoff-top-eco: $(ECO)/crb_top/final.done $(ECO)/crb_top/synth/synth.v $(ECO)/crb_slice/views.done $(ECO_DESIGNS)
+	signoff run signoff/crb_top_eco.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_top
+
+# The project's own checks on the revision 2 layouts, the base's own targets pointed at them. The
+# base's routed levels are taken as they are, not rebuilt.
+eco_check_make = $(MAKE) --no-print-directory -o $(SLICE)/route.done -o $(TOP)/route.done -o $(TOP)/place.done \
+	SLICE_RESULTS=$(ECO_SLICE_RESULTS) TOP_RESULTS=$(ECO_TOP_RESULTS) SLICE_REPORTS=$(ECO)/crb_slice \
+	TOP_REPORTS=$(ECO)/crb_top SLICE_TIMING_VIEWS=$(ECO)/crb_slice/views
+
+spare-report-eco: $(ECO)/crb_top/final.done
+	$(spare_report_slice) --final $(ECO_SLICE_RESULTS)/6_final.def --used-allowed
+	$(spare_report_top) --final $(ECO_TOP_RESULTS)/6_final.def --used-allowed --revision-value 2
+
+clock-report-slice-eco chain-map-slice-eco shift-slice-eco: %-slice-eco: $(ECO)/crb_slice/final.done
+	$(eco_check_make) $*-slice
+
+clock-report-top-eco shift-top-eco flat-timing-eco: %-eco: $(ECO)/crb_top/final.done $(ECO)/crb_slice/views.done
+	$(eco_check_make) $*
+
+SIGNOFF_ECO_STEPS = reseed-proof check-reseed-proof-case signoff-slice-eco clock-report-slice-eco \
+	chain-map-slice-eco shift-slice-eco spare-report-eco signoff-top-eco clock-report-top-eco flat-timing-eco \
+	shift-top-eco check-placement-digest-case check-eco-wiring-case
+
+signoff-eco:
+	@failed=; for step in $(SIGNOFF_ECO_STEPS); do \
+		echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
+	if [ -n "$$failed" ]; then echo "Steps that failed:$$failed"; exit 1; fi; echo "Every step passed"
