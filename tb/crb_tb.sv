@@ -899,6 +899,7 @@ module crb_tb;
   int  pace_claim_high[8][32] = '{default: '{default: 0}};
   int  pace_claimed[8][32] = '{default: '{default: -1}};
   bit  pace_on_steps[8][32] = '{default: '{default: 0}};
+  bit  pace_left[8][32] = '{default: '{default: 0}};
 
   initial pace_verbose = $test$plusargs("pace");
 
@@ -917,6 +918,7 @@ module crb_tb;
     pace_claim_from[lane][slot] = -1;
     pace_claimed[lane][slot] = -1;
     pace_on_steps[lane][slot] = 1'b0;
+    pace_left[lane][slot] = 1'b0;
   endfunction
 
   // Fewest and most symbols in a hold: the dwell's samples, the symbols that pass while each block is
@@ -946,17 +948,33 @@ module crb_tb;
   // a hold short.
   function automatic void pace_close(int lane, int slot, real next_delta);
     int step, next_step, length;
-    real quarter;
+    real half_bin;
+    bit in_order;
+    pace_left[lane][slot] = 1'b0;
     if (!pace_watch[lane][slot] || !pace_on_steps[lane][slot]) return;
     step = pace_step(lane, slot, watch_run_delta[lane][slot]);
     next_step = pace_step(lane, slot, next_delta);
     length = watch_run_length[lane][slot];
     if (step < 0) return;
+    in_order = next_step == (step + 1) % sweep_steps[lane];
 
-    // A reseed leaves the carrier within a quarter of a bin, which can also be the next step
-    quarter = (carrier_qpsk[lane][slot] ? 0.25 : 0.5) / fft_points + 0.001;
-    if (next_step != (step + 1) % sweep_steps[lane] || (next_delta < quarter && next_delta > -quarter)) begin
+    // A reseed lands on the bin nearest the carrier, so it turns within half a bin of zero and can
+    // match a step's rate only where that step is the carrier's own bin. A seed at the frequency the
+    // NCO already has shows nothing at the lane until the loop pulls, so a run at such a step that
+    // the next step does not end holds or follows the reseed, and its length is not timed.
+    half_bin = (carrier_qpsk[lane][slot] ? 0.125 : 0.25) / fft_points + 0.001;
+    if (!in_order && watch_run_delta[lane][slot] < half_bin && watch_run_delta[lane][slot] > -half_bin) begin
       pace_on_steps[lane][slot] = 1'b0;
+      if (pace_verbose)
+        $display("cycle %0d: pace lane %0d slot %0d step %0d run of %0d ends a reseed at its rate, not timed",
+                 cycle, lane, slot, step, length);
+      return;
+    end
+
+    // Any other seed that is not the next step leaves the steps, even at another step's rate
+    if (!in_order) begin
+      pace_on_steps[lane][slot] = 1'b0;
+      pace_left[lane][slot] = 1'b1;
       if (pace_aided[lane]) return;
     end
     pace_holds++;
@@ -994,9 +1012,11 @@ module crb_tb;
   endfunction
 
   function automatic void pace_follow(int lane, int slot, real delta, bit lock);
+    // Take the first step as a claim only where the carrier came from off the steps, because a
+    // reseed that leaves a step can land at the first step's rate
     if (lock)
       pace_on_steps[lane][slot] = 1'b0;
-    else if (pace_step(lane, slot, delta) == 0 && watch_run_length[lane][slot] >= 2)
+    else if (pace_step(lane, slot, delta) == 0 && watch_run_length[lane][slot] >= 2 && !pace_left[lane][slot])
       pace_on_steps[lane][slot] = 1'b1;
     if (pace_claim_from[lane][slot] < 0 || pace_claimed[lane][slot] >= 0) return;
     if (pace_step(lane, slot, delta) == 0 && watch_run_length[lane][slot] >= 2) begin
