@@ -1603,9 +1603,9 @@
     return (index < 13) ? index : 14 + index;
   endfunction
 
-  // Dwell of two blocks in slices 1, 3 and 7; lane 5 is left at one because of its slow slot
+  // Dwell of two blocks in slices 1, 2, 3 and 7; lane 5 is left at one because of its slow slot
   function automatic int sweep_dwell(int lane);
-    return (lane == 1 || lane == 3 || lane == 7) ? 2 : 1;
+    return (lane == 1 || lane == 2 || lane == 3 || lane == 7) ? 2 : 1;
   endfunction
 
   task automatic run_sweep();
