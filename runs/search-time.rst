@@ -180,3 +180,134 @@ The machine was busy here, and runs that did not change took 4 to 100% longer
 than in the release run. All runs of the sign-off's bench check took 11.4 s of
 CPU time together, against 8.1 s in the release run. The whole mutant check and
 the gate-level runs were not repeated.
+
+Reseeds at a step's rate
+------------------------
+
+The check used to tell a reseed from a step seed by the rate at which the
+carrier turned after the landing. In the ``sweep`` run every step lies on the
+bin grid of the others, and a reseed lands on the bin nearest the carrier, so
+a carrier within half a bin of a step is reseeded at exactly that step's
+frequency. A reseed posted from another step then looked like a landing at
+that step. Where it was the first step, the check took the landing for a
+claim and the loop's first pull for the end of a hold. A reseed posted at
+that step itself shows nothing at the lane, because the seed equals the
+frequency that the NCO already holds and the loop acts only from the next
+update, so the hold ran on into the tracked symbols and read too long. A
+landing at a rate near zero was also always taken for the reseed, even where
+it was the next step, which left the holds at such steps untimed.
+
+With a dwell of two blocks in slice 2 the old check failed on slot 1 of lane
+2, which is BPSK a quarter of a bin above the first step. Its reseed from
+step 2 landed at the first step's rate::
+
+    ERROR cycle 10325: lane 2 slot 1 held at sweep step 0 for 12 symbols, at least 37 with a dwell of 2
+
+The check now keeps a carrier on the steps only while each landing is at the
+next step's rate, and takes the first step for a claim only when the carrier
+came to it from off the steps. A run at a step within half a bin of the
+carrier that the next step does not end holds or follows the reseed, and it
+is not timed. With ``+pace`` such a run is printed as ``ends a reseed at its
+rate, not timed``. The rules that the check uses were already in *Chetwynd-CRB
+specification*, sections *Sweep searcher* (reseed frequency) and *Update
+rules at e7* (a landing seed sets the frequency and the loop is held while a
+position holds the carrier). The design was not changed.
+
+Slice 2 of ``sweep`` searches with a dwell of two blocks again. Its 107 holds
+last 38 to 50 symbols, within the bounds of 37 to 65. The holds timed by the
+bench, each run built with Verilator and run with ``+pace``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - old check, slice 2 at one block
+     - old check, slice 2 at two blocks
+     - new check, slice 2 at two blocks
+     - runs not timed, new check
+   * - ``sweep``
+     - 948
+     - 887, then the error above
+     - 1,227
+     - 10
+   * - ``handover``
+     - 1,448
+     - 1,448
+     - 1,448
+     - 0
+   * - ``acquire``
+     - 18
+     - 18
+     - 18
+     - 0
+
+Of the ten runs left untimed in ``sweep``, one lasted 64 symbols (slot 8 of
+lane 2 at step 2), longer than any timed hold of its slice, and two lasted 12
+and 27 symbols, shorter than the shortest hold of their slices.
+
+The sign-off's bench check passes at both levels at the 1.0-ns period, on
+commit 6657c39, which restores the dwell::
+
+    signoff run signoff/crb_top.toml --only bench --out build/so-bench-top -j 4
+    PASS  bench        16 of 16 items passed, 154 s
+    signoff run signoff/crb_slice.toml --only bench --out build/so-bench-slice -j 4
+    PASS  bench        14 of 14 items passed, 158 s
+
+The top's twelve runs took 11.8 s of CPU time together and the slice's eleven
+10.9 s. ``sweep`` took 0.92 s. The sign-off's design check passes at both
+levels (14 of 14 items each, ``--only design``), and ``make regfile-activity``
+passes all twelve runs. ``sweep``, ``handover`` and ``acquire`` also pass from
+three random start states (``+verilator+rand+reset+2``, seeds 1 to 3), with the
+same counts as in the table.
+
+Seen failing
+~~~~~~~~~~~~
+
+``tests/cases/sweep_dwell_short.patch`` changes only the bench. It writes a
+dwell of one block to slice 2 while the check still expects two, so every
+hold in that slice is about half as long as the bound allows. Apply it to a
+copy of ``tb``, build as in the bench guide with that copy on the include
+path, and run ``+test=sweep +period_ns=1 +pace``. The run ends in ``BENCH
+FAIL`` with 41 errors, the first being::
+
+    ERROR cycle 5144: lane 2 slot 0 held at sweep step 0 for 20 symbols, at least 37 with a dwell of 2
+
+The ``+pace`` lines show that the hold at slot 8's own-bin step is now
+timed as well, where the old check took that landing for the reseed::
+
+    cycle 6072: pace lane 2 slot 8 step 2 held 20 [37, 65]
+
+Mutants after the correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each mutant was run on the mutated netlist of the release 1.3 sign-off, built
+with the corrected bench as the sign-off builds it, from the sign-off's start
+state (``+verilator+seed+1 +verilator+rand+reset+1``) with
+``+signoff_mutant=N``.
+
+Top mutant 95 reads the bin accumulator's word again at the odd output of
+each pair in slice 2, on every block after the first of a dwell. It survives
+all twelve top runs with the dwell of two blocks in slice 2. The second read
+returns the same word as the first, because the word is written back only
+after the odd output has passed, so no value reaches a port. ``sweep`` prints
+the same lines with and without the mutant. The project's own register-file
+check, built into the same mutant bench with ``CRB_MACRO_CHECKS``, catches it
+again in ``sweep`` now that slice 2 accumulates (four errors, and none without
+the mutant)::
+
+    ERROR cycle 5422: register file crb_tb.dut.u_slice_2.u_bin_mem.u_macro: word 0 read again with no write since its last read
+
+The catches named above still hold on the release 1.3 netlists. Top 93 fails
+``sweep`` and ``handover`` at the same cycles as before, and the others fail
+as follows::
+
+    top 109, handover:  ERROR cycle 19431: lane 1 slot 31 not held at the first sweep step by cycle 19427
+    slice 100, acquire: ERROR cycle 12222: lane 0 slot 9 not held at the first sweep step by cycle 12213
+    slice 107, both march runs: ERROR cycle 23762: march: MBIST_CYCLES 1359 with a sample in flight, 1359 without, expected at least 2 more
+
+Every mutant that release 1.3 caught first in ``sweep`` (top 2, 5, 29, 90,
+91, 93, 100 and 107, slice 22, 24, 99, 101, 108 and 110) still fails the new
+``sweep``. No survivor of release 1.3 (top 11, 15, 30, 92, 95, 97 and 105,
+slice 2, 7, 12, 27 and 103) fails it. Mutants caught first by other runs
+were not run again beyond those named above, and the sign-off's whole mutant
+check was not repeated.
