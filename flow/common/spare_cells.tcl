@@ -4,7 +4,7 @@
 #   spare_grid     {columns rows} of the grid over the core, or {} for none
 #   spare_reach    largest distance in um from a standard cell to a group, or 0 for no such bound
 #   spare_targets  one list of instance name patterns for each group placed beside that logic
-#   spare_halo     keep-out in um around the macros
+#   spare_halo     keep-out in um around the macros, the floorplan's macro halo
 #   spare_cover    box in um whose standard cells the reach holds, or {} for the whole core
 #   spare_cover_patterns  instance name patterns held to the reach wherever they stand
 set ::spare_block [ord::get_db_block]
@@ -51,8 +51,8 @@ foreach inst [$::spare_block getInsts] {
 }
 lappend ::spare_obstacles {*}$macro_boxes
 
-# Collect the standard cells. One that global placement left over a macro is left out, since
-# legalization moves it into the free rows.
+# Collect the standard cells. One that global placement left over a macro is taken at the nearest
+# edge of the macro, where legalization moves it.
 set ::spare_standard_cells {}
 set ::spare_cover_cells {}
 foreach inst [$::spare_block getInsts] {
@@ -60,15 +60,15 @@ foreach inst [$::spare_block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set over_macro 0
     foreach macro $macro_boxes {
         lassign $macro mx0 my0 mx1 my1
         if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
-            set over_macro 1
+            set edges [list [list [expr {$x - $mx0}] $mx0 $y] [list [expr {$mx1 - $x}] $mx1 $y] \
+                           [list [expr {$y - $my0}] $x $my0] [list [expr {$my1 - $y}] $x $my1]]
+            lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
             break
         }
     }
-    if {$over_macro} continue
     lappend ::spare_standard_cells [list [$inst getName] $x $y]
     set covered [expr {$spare_cover eq ""}]
     if {!$covered} {
@@ -258,11 +258,7 @@ proc farthest_cell {} {
 
 set reach [expr {$spare_reach * $::spare_units}]
 lassign [farthest_cell] worst worst_cell
-set added 0
 while {$reach > 0 && $worst > $reach} {
-    if {[incr added] > 200} {
-        utl::error FLW 43 "Spare groups still leave a cell [expr {$worst / $::spare_units}] um from the nearest"
-    }
     # Aim at the middle of the uncovered cells around the farthest one
     lassign $worst_cell cell_name far_x far_y
     set sum_x 0.0
@@ -276,7 +272,13 @@ while {$reach > 0 && $worst > $reach} {
         incr count
     }
     place_group [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    set before $worst
     lassign [farthest_cell] worst worst_cell
+    # Stop where no free row near the cell can take a group; the spare report judges the reach
+    if {$worst >= $before} {
+        utl::warn FLW 43 "No group can reach [lindex $worst_cell 0], [expr {$worst / $::spare_units}] um from the nearest"
+        break
+    }
 }
 
 global_connect

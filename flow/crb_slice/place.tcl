@@ -28,7 +28,7 @@ puts "Buffered $chain_count scan outputs"
 # position state and the two context collars
 set spare_grid {4 4}
 set spare_reach 0
-set spare_halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set spare_halo 2.0
 set spare_targets {{u_cfg.*} {u_searcher.g_position*} {u_ctx_nco.*} {u_ctx_track.*}}
 set spare_cover {}
 set spare_cover_patterns {}

@@ -79,13 +79,18 @@ set spare_cover $spine_box
 set spare_cover_patterns {g_lane*.u_input_station.* g_lane*.u_output_station.*}
 set spare_grid {}
 set spare_reach 22.0
-set spare_halo [lindex $::env(MACRO_PLACE_HALO) 0]
+set spare_halo 1.0
 set spare_targets {{u_reg_core.* u_mbist_ctrl.*}}
 source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 
 # Place each revision pair side by side at the load of its bit
 for {set bit 0} {$bit < 8} {incr bit} {
-    set pair [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] "u_revision.g_bit\\\[$bit\\\].*"]
+    set pair {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^u_revision\.g_bit\\?\[(\d)\\?\]\.} [$inst getName] -> pair_bit] && $pair_bit == $bit} {
+            lappend pair [$inst getName]
+        }
+    }
     if {[llength $pair] != 2} {
         utl::error FLW 44 "Revision bit $bit has [llength $pair] cells, not a pair"
     }
