@@ -1,40 +1,4 @@
-diff --git a/doc/integration.rst b/doc/integration.rst
-index 02f540b..cf1d102 100644
---- a/doc/integration.rst
-+++ b/doc/integration.rst
-@@ -664,7 +664,7 @@ page*. Each resets to 0.
-    * - ``0x000``
-      - ``ID``
-      - RO
--     - reads 0x4352_0110 (revision 1, FFT_POINTS = 16)
-+     - reads 0x4352_0210 (revision 2, FFT_POINTS = 16)
-    * - ``0x002``
-      - ``STATUS``
-      - RO
-diff --git a/doc/interface.rst b/doc/interface.rst
-index 0ccba02..9be7aac 100644
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -270,7 +270,7 @@ Global page
-    * - ``0x000``
-      - ``ID``
-      - RO
--     - ``[31:16]`` 0x4352, ``[15:8]`` revision 1, ``[7:0]`` FFT_POINTS
-+     - ``[31:16]`` 0x4352, ``[15:8]`` revision 2, ``[7:0]`` FFT_POINTS
-    * - ``0x001``
-      - ``CONTROL``
-      - RW
-@@ -404,7 +404,7 @@ Offsets within page ``0x8`` + *k*.
-      - ``SEARCH_STATUS``
-      - RO
-      - ``[15:0]`` busy positions (bit per position that holds a carrier),
--       ``[31:16]`` reseeds since reset
-+       ``[31:16]`` reseeds since reset, saturating at 0xFFFF
- 
- Frequencies in registers and seeds are the upper 16 bits of the 24-bit NCO
- frequency, in units of 2\ :sup:`-16` cycle per symbol, two's complement.
 diff --git a/rtl/crb_revision.sv b/rtl/crb_revision.sv
-index 90cee8e..1225a93 100644
 --- a/rtl/crb_revision.sv
 +++ b/rtl/crb_revision.sv
 @@ -1,20 +1,30 @@
@@ -75,10 +39,9 @@ index 90cee8e..1225a93 100644
    end
  `else
 diff --git a/rtl/crb_searcher.sv b/rtl/crb_searcher.sv
-index 7dc93d0..fa4b5aa 100644
 --- a/rtl/crb_searcher.sv
 +++ b/rtl/crb_searcher.sv
-@@ -473,10 +473,11 @@ module crb_searcher
+@@ -473,10 +473,11 @@
      end
    end
  
@@ -92,10 +55,9 @@ index 7dc93d0..fa4b5aa 100644
    end
  
 diff --git a/tb/README.rst b/tb/README.rst
-index 0851f81..8925058 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -142,6 +142,12 @@ asserted or within 48 core cycles of the release of ``rst_n``, stays high until
+@@ -146,6 +146,12 @@
  ``reg_rst_n`` on, and ``reg_rdata`` holds still while ``reg_ack`` is high after a
  read. The same rules are written as assertions for simulators that run them.
  
@@ -109,10 +71,9 @@ index 0851f81..8925058 100644
  --------------
  
 diff --git a/tb/crb_tb.sv b/tb/crb_tb.sv
-index d171b25..40d83dd 100644
 --- a/tb/crb_tb.sv
 +++ b/tb/crb_tb.sv
-@@ -106,6 +106,7 @@ module crb_tb;
+@@ -106,6 +106,7 @@
    endfunction
  
    task automatic finish_run();
@@ -120,7 +81,7 @@ index d171b25..40d83dd 100644
      repeat (20) @(posedge clk);
      $display("summary: %0d outputs checked, %0d bit-exact, %0d errors", checked_outputs, checked_exact, errors);
      if (errors == 0) begin
-@@ -131,6 +132,9 @@ module crb_tb;
+@@ -131,6 +132,9 @@
    int  clear_at = -1;
    bit  clear_config = 1'b0;
  
@@ -130,7 +91,7 @@ index d171b25..40d83dd 100644
    // Lanes in use, paused, and checked bit-exactly against the loop model
    bit  lane_on[8] = '{default: 0};
    bit  lane_ready[8] = '{default: 0};
-@@ -149,6 +153,7 @@ module crb_tb;
+@@ -149,6 +153,7 @@
      quiet_to[0] = 32'h7FFF_FFFF;
      clear_at = cycle + 6;
      clear_config = 1'b1;
@@ -138,7 +99,7 @@ index d171b25..40d83dd 100644
      history_relax();
    endtask
  
-@@ -1297,7 +1302,7 @@ module crb_tb;
+@@ -1317,7 +1322,7 @@
        reg_write32(start_writes[index][43:32], start_writes[index][31:0]);
      start_writes = {};
      reg_read32(ADDR_ID, id);
@@ -148,7 +109,6 @@ index d171b25..40d83dd 100644
      if (id[7:0] == 16 || id[7:0] == 32 || id[7:0] == 64) begin
        fft_points = id[7:0];
 diff --git a/tb/crb_tb_runs.svh b/tb/crb_tb_runs.svh
-index 3a08755..61dc40f 100644
 --- a/tb/crb_tb_runs.svh
 +++ b/tb/crb_tb_runs.svh
 @@ -89,6 +89,21 @@
