@@ -96,6 +96,12 @@ foreach row [$::spare_block getRows] {
 }
 set ::spare_site_width [[[lindex [lindex $::spare_rows 0] 0] getSite] getWidth]
 
+# Offsets in sites at which a stretch is tried: every site near the point, then every fourth
+set ::spare_steps 0
+for {set step 1} {$step <= 512} {incr step [expr {$step < 48 ? 1 : 4}]} {
+    lappend ::spare_steps $step [expr {-$step}]
+}
+
 # Find a free stretch of one row, the nearest to a point, for cells of a given width
 proc free_spot {target_x target_y width} {
     set best {}
@@ -116,8 +122,8 @@ proc free_spot {target_x target_y width} {
         }
         set start [expr {round($target_x - $width / 2.0)}]
         set start [expr {$x0 + (($start - $x0) / $::spare_site_width) * $::spare_site_width}]
-        foreach step {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 12 -12 16 -16 24 -24 32 -32 48 -48 64 -64 96 -96 128 -128} {
-            set left [expr {$start + $step * $::spare_site_width * 4}]
+        foreach step $::spare_steps {
+            set left [expr {$start + $step * $::spare_site_width}]
             set right [expr {$left + $width}]
             if {$left < $x0 || $right > $x1} continue
             set clear 1
@@ -148,17 +154,32 @@ set ::spare_groups {}
 proc place_group {target_x target_y} {
     set index [llength $::spare_groups]
     set name [format g%02d $index]
+
+    # Take one stretch of a row for the group where the rows near the point are wide enough,
+    # else stack its cells in the nearest free sites, as in a narrow strip beside a macro
     lassign [free_spot $target_x $target_y $::spare_group_width] row x y
-    set orient [$row getOrient]
+    set height [[$row getSite] getHeight]
+    set stacked [expr {hypot($x + $::spare_group_width / 2.0 - $target_x, $y + $height / 2.0 - $target_y) > 3 * $::spare_units}]
+
     set tie_net [odb::dbNet_create $::spare_block spare_${name}_tie_low]
-    set flop_net ""
+    set sum_x 0.0
+    set sum_y 0.0
+    set cells 0
     foreach {kind master_name count} $::spare_kinds {
         for {set k 0} {$k < $count} {incr k} {
-            set inst [odb::dbInst_create $::spare_block $::spare_master($kind) spare_${name}_${kind}_${k}]
-            $inst setOrient $orient
+            set master $::spare_master($kind)
+            if {$stacked} {
+                lassign [free_spot $target_x $target_y [$master getWidth]] row x y
+            }
+            set inst [odb::dbInst_create $::spare_block $master spare_${name}_${kind}_${k}]
+            $inst setOrient [$row getOrient]
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
-            incr x [[$inst getMaster] getWidth]
+            lappend ::spare_obstacles [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + $height}]]
+            set sum_x [expr {$sum_x + $x + [$master getWidth] / 2.0}]
+            set sum_y [expr {$sum_y + $y + $height / 2.0}]
+            incr cells
+            incr x [$master getWidth]
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
                 if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -177,10 +198,7 @@ proc place_group {target_x target_y} {
         }
     }
     $tie_net setDoNotTouch 1
-    set left [expr {$x - $::spare_group_width}]
-    set height [[$row getSite] getHeight]
-    lappend ::spare_obstacles [list $left $y $x [expr {$y + $height}]]
-    lappend ::spare_groups [list $name [expr {($left + $x) / 2}] [expr {$y + $height / 2}]]
+    lappend ::spare_groups [list $name [expr {round($sum_x / $cells)}] [expr {round($sum_y / $cells)}]]
 }
 
 set ::spare_clock_net [[$::spare_block findBTerm clk] getNet]
