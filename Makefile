@@ -150,7 +150,7 @@ place-slice: $(SLICE)/place.done
 $(SLICE)/cts.inputs: FORCE $(SLICE)/place.done
 	@test -f $(SLICE_RESULTS)/4_cts.odb || rm -f $@
 	$(call stamp,$(SLICE_RESULTS)/3_3_place_gp.odb flow/crb_slice/config.mk \
-		flow/crb_slice/clock_sinks.tcl flow/crb_slice/cts.tcl flow/scan_reorder.tcl,)
+		flow/crb_slice/clock_sinks.tcl flow/crb_slice/cts.tcl flow/scan_reorder.tcl flow/common/spare_clocks.tcl,)
 
 $(SLICE)/cts.done: $(SLICE)/cts.inputs
 	@echo "Building the clock tree of crb_slice"
@@ -286,7 +286,7 @@ place-top: $(TOP)/place.done
 # Top clock tree: the trunk and column taps by script, the tree builder below them, then repair
 $(TOP)/cts.inputs: FORCE $(TOP)/place.done
 	$(call stamp,$(TOP_RESULTS)/3_3_place_gp.odb flow/crb_top/config.mk flow/crb_top/clock_tree.tcl \
-		flow/crb_top/cts_repair.tcl flow/crb_top/shift_hold.tcl $(TOP_SDC),)
+		flow/crb_top/cts_repair.tcl flow/crb_top/shift_hold.tcl $(TOP_SDC) flow/common/spare_clocks.tcl,)
 
 $(TOP)/cts.done: $(TOP)/cts.inputs $(TOP)/place.done
 	@echo "Building the clock tree of crb_top"

@@ -22,3 +22,7 @@ if {[llength $::register_file_gates] != 4} {
     exit 1
 }
 puts "Took [llength $::register_file_gates] register file clock gates off the clock for the tree"
+
+# Take the spare flops off the clock for the tree
+set spare_clock_step take
+source $::env(PROJECT_ROOT)/flow/common/spare_clocks.tcl

@@ -1,5 +1,10 @@
 # Slice clock tree completion
 
+# Hang the spare flops on the nearest leaves of the free-running clock
+set spare_clock_step hang
+set spare_leaf_pattern clkbuf_leaf_*_clk
+source $::env(PROJECT_ROOT)/flow/common/spare_clocks.tcl
+
 set block [ord::get_db_block]
 
 # Time the built tree, so that each register file's clock can be set against its launch registers

@@ -1,5 +1,9 @@
 # Top clock trunk and column taps
 
+# Take the spare flops off the clock for the tree
+set spare_clock_step take
+source $::env(PROJECT_ROOT)/flow/common/spare_clocks.tcl
+
 source $::env(FLOORPLAN_PLAN)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,5 +1,10 @@
 # Top repair after the clock tree
 
+# Hang the spare flops on the nearest leaves below the column taps
+set spare_clock_step hang
+set spare_leaf_pattern clkbuf_leaf_*_clock_tap_*
+source $::env(PROJECT_ROOT)/flow/common/spare_clocks.tcl
+
 # Read the constraints again with the tree built, so that the port delays count from the mean
 # arrival at the port registers
 set ::clock_tree_built 1
