@@ -674,18 +674,25 @@ A group takes about 1.2 um², so the slice's 20 groups take about 24 um². Every
 spare input is tied to its group's tie-low cell and every spare output is left
 open. The spare logic cells are ``dont_touch``, fixed once placed, and left out
 of sizing, buffering and hold repair. The spare flop carries no
-``dont_touch``, because the clock tree builder stops at one. It joins its
-level's functional clock net before the tree is built, so the builder
-clusters it with its neighbours and it is clocked by the nearest leaf. Its
-data input is tied low (see `Test`_).
+``dont_touch``, because the clock tree builder stops at one. It is taken off
+the clock while the tree is built and then hung on the nearest leaf of its
+level's functional tree (in the slice, the free-running clock). As a sink of
+the builder it would pull a branch of its own across the core: on the first
+build one such slice leaf reached 65.7 ps of slew at the slow corner. Its data
+input is tied low (see `Test`_).
 
 Utilization counts the spare cells, and the floorplan check measures it with
 the spares in place. The slice stays at 54%, so its outline may grow within its
 goal of 10,650 um². The release 1.3 slice holds 5,486 um² in its core at
 53.9%, and the spares bring that to about 5,510 um², which at 54% needs a core
-of about 10,204 um² and a die of about 10,645 um². The top grows with its
-slices and stays within 109,700 um². Cell count, utilization and power of each
-level are reported with and without the spares.
+of at least 10,204 um². The slice's core is therefore eight sites (0.432 um)
+wider than release 1.3's, 105.732 by 96.66 um, four of the sites taken from
+the east margin, which is 0.864 um where the other three are 1.08 um. The die
+is 107.676 by 98.82 um (10,640.5 um²). A core one row taller was tried first:
+it moved the north register files up by a row, and on that build the router
+left a short and five spacing faults at two pins of ``u_bin_mem``. The top grows with its slices and stays within 109,700 um². Cell
+count, utilization and power of each level are reported with and without the
+spares.
 
 Revision cells. The revision field of ``ID`` (bits 15:8) comes from eight pairs
 of tie cells, one TIEHIx1 and one TIELOx1 for each bit, behind the wrapper
