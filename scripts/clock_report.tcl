@@ -68,6 +68,7 @@ set worst_slew 0
 set worst_pin ""
 set delays {}
 set register_delays {}
+set spare_delays {}
 foreach name $tree_pins {
     set pin [get_pins $name]
     set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -78,7 +79,9 @@ foreach name $tree_pins {
     if {$name in $sinks} {
         set delay [get_property $pin arrival_max_rise]
         lappend delays $delay
-        if {$name ni $macro_pins} {
+        if {[string match spare_g*_dff_*/CLK $name]} {
+            lappend spare_delays $delay
+        } elseif {$name ni $macro_pins} {
             lappend register_delays $delay
         }
         puts $channel [format "%-70s %8.1f %8.1f" $name $slew $delay]
@@ -118,6 +121,8 @@ foreach net_name $tree_nets {
 set summary [list \
     [format "insertion delay %.1f to %.1f ps, mean %.1f ps, at %d sinks" $earliest $latest $mean [llength $delays]] \
     [format "skew %.1f ps at all sinks, %.1f ps at the registers" [expr {$latest - $earliest}] $register_skew] \
+    [expr {[llength $spare_delays] ? [format "spare flops %d, clocked at %.1f to %.1f ps, not in the skew" \
+        [llength $spare_delays] [tcl::mathfunc::min {*}$spare_delays] [tcl::mathfunc::max {*}$spare_delays]] : "no spare flops"}] \
     [format "worst slew %.1f ps at %s" $worst_slew $worst_pin] \
     "slew limit $limit ps and those of the Liberty" \
     "pins over the limit $violations"]

@@ -118,6 +118,31 @@ foreach entry $::register_file_gates {
     puts [format "Clocked %s from %s (arrival %.1f ps, wanted %.1f ps, %.1f um away); launch registers at %.1f ps" \
         $gate_name $name $arrival $wanted [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($units)}] $launch]
 }
+# Size up the tree buffer that drives the feeds. The feeds all aim near the root, whose net also
+# carries leaves across the slice, and with three feeds there its BUFx12 left 63 to 64 ps of slew at
+# the far pins at the slow corner.
+set feed_drivers {}
+foreach entry $::register_file_gates {
+    set gate [$block findInst [lindex $entry 0]]
+    set feed_net [[$gate findITerm CLK] getNet]
+    set repeater [$block findInst [string map {. _} [string range [lindex $entry 0] 0 end-[string length .u_gate_macro.u_cell]]]_macro_clock_repeater]
+    if {$repeater ne "NULL"} {
+        set feed_net [[$repeater findITerm A] getNet]
+    }
+    foreach iterm [$feed_net getITerms] {
+        if {[$iterm isOutputSignal] && [lsearch -exact $feed_drivers [[$iterm getInst] getName]] < 0} {
+            lappend feed_drivers [[$iterm getInst] getName]
+        }
+    }
+}
+foreach name $feed_drivers {
+    set driver [$block findInst $name]
+    if {[string match BUF* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne [$buffer_master getName]} {
+        puts "Sized [$driver getName] from [[$driver getMaster] getName] to [$buffer_master getName]"
+        $driver swapMaster $buffer_master
+    }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
