@@ -585,3 +585,5 @@ check-gate-activity-cases: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
 			echo "$$case passed, but should fail"; exit 1; fi; \
 		grep -E '^(MISS|FAIL)' $(BUILD)/gates/$$(basename $$case .patch).log; \
 	done
+
+include eco/eco_logic.mk
