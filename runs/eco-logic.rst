@@ -1,0 +1,250 @@
+Logic of the release 1.5 metal edits
+=====================================
+
+Release 1.5 (revision 2) changes metal only, on the release 1.4 database with its spare groups. In
+the slice, ``reseed_count`` must stop at 0xFFFF instead of wrapping. At the top, the ID register's
+revision field must read 2. Two scripts make the edits in a loaded database:
+``eco/crb_slice_edit.tcl`` and ``eco/crb_top_edit.tcl``. Neither adds, removes, resizes or moves a
+cell, and both find every cell and net by its function or its RTL name, so the names that the
+layout's repair gave in one run do not matter. Each stops with an ``eco:`` error where something it
+looks for is missing or ambiguous.
+
+You run them as follows (``ECO_SLICE_DB`` and ``ECO_TOP_DB`` default to each level's
+``6_final.odb``, and every output goes to ``build/eco``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it does
+   * - ``make eco-slice ECO_SLICE_DB=...``
+     - edits a copy of the slice and writes ``edited.odb``, ``edited.v``, the unedited netlist
+       ``edited.base.v`` and the cut of the count logic ``edited.cut``
+   * - ``make eco-proof``
+     - the three proofs below, after ``eco-slice``
+   * - ``make eco-top ECO_TOP_DB=...``
+     - edits a copy of the top
+   * - ``make check-eco-cases``
+     - runs each edit again on its own output, which must fail
+
+The count as synthesized
+------------------------
+
+The release 1.3 slice (routed netlist and database of the release build) holds the count in 16
+scan flops (SDFHx1, output QN only), so every count bit is at hand as its complement. The next
+value of each bit is an AO32 (AO331 for bit 1, AO33 and AO21 for bit 15) that reads two control
+nets:
+
+* hold = AND2(enable, run), where ``enable`` is high when no reseed is posted;
+* increment = AND2(not enable, run).
+
+Both AND2 gates take one polarity of the same net (an OR3, buffered to one AND2 and inverted to the
+other) and the same reset term ``run``. With both controls low the count clears. The carry is a
+ripple of 14 OR2 gates over QN0 to QN14, so one existing net already carries the complement of the
+carry into bit 15 (``_09047_`` in release 1.3). No net carries the complement of the full count.
+
+Release 1.4 comes from the same synthesis. In a placed database of the release 1.4 build (with its
+20 spare groups) the same structure was found under other buffer names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - release 1.3 (routed)
+     - release 1.4 candidate (placed)
+   * - hold and increment gates
+     - ``_34691_``, ``_34693_``
+     - ``_34691_``, ``_34693_``
+   * - enable pins' nets
+     - ``net1550``, ``net1248``
+     - ``_08990_``, ``net809``
+   * - complement of the carry into bit 15
+     - ``_09047_``
+     - ``_09047_``
+   * - complement of bit 15
+     - ``_00104_`` (QN of bit 15)
+     - ``_00104_``
+
+The patch
+---------
+
+The count must hold at 0xFFFF, so both AND2 inputs change: with the increment alone blocked, both
+controls would be low and the count would clear. The new hold enable is ``enable | full``, and the
+new increment enable is its complement. With the existing carry net this costs two spare cells:
+
+* an OAI22 gives ``eco_reseed_hold = !((not_carry | QN15) & not_enable)``, with A1 on the carry's
+  complement, A2 on QN of bit 15, B1 on the increment gate's old enable net and B2 left on its
+  group's tie-low net;
+* an inverter gives ``eco_reseed_increment`` from ``eco_reseed_hold``;
+* the hold gate's enable pin moves to ``eco_reseed_hold`` and the increment gate's to
+  ``eco_reseed_increment``.
+
+The script picks the free OAI22 nearest the centre of the two AND2 gates and the nearest pins of
+its three input nets (a metal edit can tap a net at any of its pins), then the free inverter
+nearest the middle of the OAI22 and the increment gate. A spare is free when all its inputs are on
+its group's tie-low net (the flop's clock excepted) and its output is open. The script lifts the
+dont-touch of the two spares and of the tie-low net for the edit, and sets it again afterwards on
+both spares and both new nets, so that no later repair step resizes or buffers them. Before the
+database is written, the edited logic is evaluated from the Liberty functions on 70 count values
+for reset, hold and increment.
+
+The edit on the release 1.4 candidate, as the script printed it::
+
+   eco: using spare_g02_oai22_0 in group g02, 1.57 um from its pins' centre
+   eco: using spare_g02_inv_1 in group g02, 2.48 um from its pins' centre
+   eco: created nets eco_reseed_hold and eco_reseed_increment
+   eco:   spare_g02_oai22_0/A1: spare_g02_tie_low -> _09047_
+   eco:   spare_g02_oai22_0/A2: spare_g02_tie_low -> _00104_
+   eco:   spare_g02_oai22_0/B1: spare_g02_tie_low -> net809
+   eco:   spare_g02_oai22_0/Y: open -> eco_reseed_hold
+   eco:   spare_g02_inv_1/A: spare_g02_tie_low -> eco_reseed_hold
+   eco:   spare_g02_inv_1/Y: open -> eco_reseed_increment
+   eco:   _34691_/A: _08990_ -> eco_reseed_hold
+   eco:   _34693_/A: net809 -> eco_reseed_increment
+   eco: edited count logic checked on 70 counts: saturates at 0xffff
+
+Group g02 stands beside the searcher's position state, so both cells sit within 2.5 um of the
+pins they join.
+
+The revision field
+------------------
+
+Each revision bit has a TIEHI and a TIELO under ``u_revision``, and only one of them drives a net
+with loads. The top script reads the field from whichever cell drives, expects it to differ from 2,
+and for each changed bit hands the loaded net to the other cell of the pair. The output that the
+net leaves becomes open, and a net that the open cell had alone is removed. It then reads the field
+again. No laid-out top holds these cells yet, so the script was run on a database linked from the
+top's synthesized netlist of commit 67a9ac2::
+
+   eco: revision field reads 1, to become 2
+   eco:   removed the empty net _14469_
+   eco: ID bit 8 (revision bit 0) net _10315_: u_revision.g_bit\[0\].g_one.u_high -> u_revision.g_bit\[0\].g_one.u_low, 2 loads
+   eco:   removed the empty net _14463_
+   eco: ID bit 9 (revision bit 1) net _10367_: u_revision.g_bit\[1\].g_zero.u_low -> u_revision.g_bit\[1\].g_zero.u_high, 1 loads
+   eco: revision field now reads 2, 2 bits changed
+
+Proof
+-----
+
+``make eco-proof`` runs three checks. The saturating RTL is the slice RTL with
+``eco/reseed_saturation.diff`` applied (the increment is blocked at 0xFFFF), and its synthesis
+gives the equivalence tool its hints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - netlist
+     - must
+     - release 1.3 copy
+     - release 1.4 candidate
+   * - count cone against ``eco/count_reference.v`` (Yosys SAT)
+     - edited
+     - pass
+     - pass, 66 cells
+     - pass, 66 cells
+   * - count cone against ``eco/count_reference.v`` (Yosys SAT)
+     - unedited
+     - fail on a model
+     - fails, 63 cells
+     - fails, 63 cells
+   * - whole slice against the saturating RTL (equivalence tool, reset mode)
+     - edited
+     - pass
+     - equivalent, 25 s
+     - equivalent, under 30 s
+
+The cone check (``eco/count_proof.sh``) cuts the netlist at the count flops' outputs, the two
+enable pins' nets and the reset term, as the edit script wrote them in ``edited.cut``
+(``eco/count_cone.py`` stops with an error where the cone reaches any other register or port). It
+then proves the cone equal to the reference for all 2^18 inputs. The unedited cone fails on the
+wrap, as the solver printed it::
+
+   count_proof:     \in_count             65535      ffff    1111111111111111
+   count_proof:     \in_enable                1         1                   1
+   count_proof:     \in_run                   1         1                   1
+   count_proof: fail, expected fail
+
+The whole-slice check covers what the cut assumes (that the enable pins carry one net in two
+polarities and that the reset term clears), because it compares the edited netlist with the RTL
+from the reset.
+
+The whole-slice check cannot show the unedited netlist's fault, because from reset the difference
+needs 65,536 reseeds. On the release 1.3 netlists it ended with no answer (exit 2) rather than a
+difference: after 816 s in reset mode with the hints of the saturating RTL (the copy with test
+groups), after 830 s with the hints of the release 1.3 synthesis (the release netlist), and after
+358 s in the mode where the golden may power up in any state. With registers paired by name, 7,663
+registers had no partner, so that mode could not be used. The cone check therefore carries the
+failing case.
+
+The hints matter for the passing case too. With those of the release 1.3 synthesis, the edited
+netlist ended with no answer after 13 min, and with those of the saturating RTL it was equivalent
+in 25 s (33 s in the power-up mode). The unedited release 1.3 netlist against the unchanged RTL was
+equivalent in 18 s, as a check of the set-up.
+
+Test bases and failing cases
+----------------------------
+
+The release 1.3 database has no spare cells, so the scripts were first run on a copy of its routed
+database with four groups placed by a throwaway script near the count's flops (g05, g06, g09, g17;
+in g17 the OAI22 and one inverter were joined to each other, so that they count as used). The edit
+took g05, 7.6 um from its pins' centre. The release 1.4 candidate is the placed database
+``3_5_place_dp.odb`` of the release 1.4 build written at 02:03 UTC, taken as a copy.
+
+Each script was seen to fail on a bad input:
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - message
+   * - release 1.3 database, no spares
+     - ``eco: the database has no spare cells``
+   * - the slice edit's own output (``make check-eco-cases``)
+     - ``eco: net eco_reseed_hold exists: the edit was made before``
+   * - the top edit's own output (``make check-eco-cases``)
+     - ``eco: the revision field already reads 2``
+   * - a test group whose OAI22 and one inverter are in use
+     - not picked: the edit took group g05
+   * - the unedited netlist in the cone check
+     - fails on the model above
+
+Timing
+------
+
+The router's timer read the count's D pins at the slow corner with placement parasitics, with no
+derate. This reading is not the sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - clocks
+     - worst count slack before (ps)
+     - after (ps)
+   * - release 1.3 copy, routed, test groups
+     - propagated
+     - 144.7
+     - 96.9
+   * - release 1.4 candidate, placed
+     - ideal
+     - 127.2
+     - 72.9
+
+The worst path is the reseed enable, which now runs through the OAI22 (47.5 ps) and the inverter
+(18.0 ps) into the increment gate, and through the carry ripple into bit 15.
+
+Open points
+-----------
+
+* The edit was not routed, and neither level's edited layout went through the sign-off. The timing
+  above is an estimate, and hold on the two new nets was not read.
+* The top edit was run on a linked synthesized netlist only, and no equivalence check was run on
+  the edited top. Its check is the script's own reading of the field before and after.
+* ``rtl/`` still holds the wrapping count and revision 1. The saturating RTL exists only as
+  ``eco/reseed_saturation.diff``, applied in the build.
+* Where no net of the count logic carries the complement of the carry into bit 15 (or of the full
+  count), the script stops. Building the 16-input AND from spare NAND2 and NOR2 cells is not
+  scripted.
+* The script identifies the control and carry nets by evaluating 70 count values. The proofs, not
+  this evaluation, show that the edit is right.
