@@ -554,13 +554,10 @@ proc nearest_spare {kind point} {
   return $best
 }
 
-# Nearest pin of a net to a point, leaving out the pins that the edit moves off it
-proc nearest_pin {net point skip} {
+# Nearest pin of a net to a point
+proc nearest_pin {net point} {
   set best {}
   foreach iterm [$net getITerms] {
-    if {$iterm in $skip} {
-      continue
-    }
     set place [center [$iterm getInst]]
     if {$best eq "" || [distance $place $point] < [distance $best $point]} {
       set best $place
@@ -570,17 +567,24 @@ proc nearest_pin {net point skip} {
 }
 
 # Pick the spares: the OAI22 nearest its sinks and the nearest taps of its inputs, then the inverter
-# nearest between it and its sink. An input net can be tapped at any of its pins in a metal edit.
+# nearest between it and its sink. An input net can be tapped at any pin that its wire reaches now,
+# the AND pins that move off it included, since their wire stays up to the tap.
 set points [list [center $gate(hold)] [center $gate(increment)]]
 puts "eco: AND gates at ([join [lmap value [center $gate(hold)] {um $value}] {, }]) and\
   ([join [lmap value [center $gate(increment)] {um $value}] {, }]) um"
 foreach net [list $oai_a1 $oai_a2 $increment_enable_net] {
   if {$net ne ""} {
-    lappend points [nearest_pin $net $anchor [list $hold_pin $increment_pin]]
+    lappend points [nearest_pin $net $anchor]
   }
 }
 lassign [nearest_spare oai22 [centroid $points]] oai_gap oai_group oai
 lassign [nearest_spare inv [centroid [list [center $oai] [center $gate(increment)]]]] inv_gap inv_group inv
+set taps {}
+foreach {pin net} [list A1 $oai_a1 A2 $oai_a2 B1 $increment_enable_net] {
+  if {$net ne ""} {
+    lappend taps $pin $net [distance [nearest_pin $net [center $oai]] [center $oai]]
+  }
+}
 puts "eco: using [$oai getName] in group $oai_group, [um $oai_gap] um from its pins' centre"
 puts "eco: using [$inv getName] in group $inv_group, [um $inv_gap] um from its pins' centre"
 
@@ -661,6 +665,26 @@ foreach {reset_active hold_value} {0 0 0 1 1 0 1 1} {
   }
 }
 puts "eco: edited count logic checked on [llength $test_counts] counts: saturates at 0xffff"
+
+# Report the wire that the edit adds: the new nets' half perimeters and the taps on existing nets
+proc half_perimeter {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+foreach net [list $hold_net $increment_net] {
+  puts "eco: [$net getName] spans [um [half_perimeter $net]] um (half perimeter)"
+}
+foreach {pin net gap} $taps {
+  puts "eco: [$oai getName]/$pin taps [$net getName] [um $gap] um away"
+}
 
 # Write the cut of the count logic for the cone proof, when asked
 if {[info exists ::env(ECO_CUT)]} {
