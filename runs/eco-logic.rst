@@ -43,21 +43,22 @@ other) and the same reset term ``run``. With both controls low the count clears.
 ripple of 14 OR2 gates over QN0 to QN14, so one existing net already carries the complement of the
 carry into bit 15 (``_09047_`` in release 1.3). No net carries the complement of the full count.
 
-Release 1.4 comes from the same synthesis. In a placed database of the release 1.4 build (with its
-20 spare groups) the same structure was found under other buffer names:
+Release 1.4 comes from the same synthesis. In the routed and placed databases of the release 1.4
+build written at 02:03 UTC (each with 20 spare groups of 14 cells) the same structure was found
+under other buffer names. There the enable's driver is a NAND2, where release 1.3 has an OR3.
 
 .. list-table::
    :header-rows: 1
 
    * - role
      - release 1.3 (routed)
-     - release 1.4 candidate (placed)
+     - release 1.4 candidate (routed)
    * - hold and increment gates
      - ``_34691_``, ``_34693_``
      - ``_34691_``, ``_34693_``
    * - enable pins' nets
      - ``net1550``, ``net1248``
-     - ``_08990_``, ``net809``
+     - ``net809``, ``_08991_``
    * - complement of the carry into bit 15
      - ``_09047_``
      - ``_09047_``
@@ -72,39 +73,45 @@ The count must hold at 0xFFFF, so both AND2 inputs change: with the increment al
 controls would be low and the count would clear. The new hold enable is ``enable | full``, and the
 new increment enable is its complement. With the existing carry net this costs two spare cells:
 
-* an OAI22 gives ``eco_reseed_hold = !((not_carry | QN15) & not_enable)``, with A1 on the carry's
+* An OAI22 gives ``eco_reseed_hold = !((not_carry | QN15) & not_enable)``, with A1 on the carry's
   complement, A2 on QN of bit 15, B1 on the increment gate's old enable net and B2 left on its
-  group's tie-low net;
-* an inverter gives ``eco_reseed_increment`` from ``eco_reseed_hold``;
-* the hold gate's enable pin moves to ``eco_reseed_hold`` and the increment gate's to
+  group's tie-low net.
+* An inverter gives ``eco_reseed_increment`` from ``eco_reseed_hold``.
+* The hold gate's enable pin moves to ``eco_reseed_hold`` and the increment gate's to
   ``eco_reseed_increment``.
 
 The script picks the free OAI22 nearest the centre of the two AND2 gates and the nearest pins of
-its three input nets (a metal edit can tap a net at any of its pins), then the free inverter
-nearest the middle of the OAI22 and the increment gate. A spare is free when all its inputs are on
-its group's tie-low net (the flop's clock excepted) and its output is open. The script lifts the
+its three input nets, then the free inverter nearest the middle of the OAI22 and the increment
+gate. An input net can be tapped at any pin that its wire reaches, the AND2 pin that leaves it
+included, because the wire up to that pin stays. A spare is free when all its inputs are on its
+group's tie-low net (the flop's clock excepted) and its output is open. The script lifts the
 dont-touch of the two spares and of the tie-low net for the edit, and sets it again afterwards on
 both spares and both new nets, so that no later repair step resizes or buffers them. Before the
 database is written, the edited logic is evaluated from the Liberty functions on 70 count values
 for reset, hold and increment.
 
-The edit on the release 1.4 candidate, as the script printed it::
+The edit on the routed release 1.4 candidate, as the script printed it::
 
-   eco: using spare_g02_oai22_0 in group g02, 1.57 um from its pins' centre
+   eco: using spare_g02_oai22_0 in group g02, 1.62 um from its pins' centre
    eco: using spare_g02_inv_1 in group g02, 2.48 um from its pins' centre
    eco: created nets eco_reseed_hold and eco_reseed_increment
    eco:   spare_g02_oai22_0/A1: spare_g02_tie_low -> _09047_
    eco:   spare_g02_oai22_0/A2: spare_g02_tie_low -> _00104_
-   eco:   spare_g02_oai22_0/B1: spare_g02_tie_low -> net809
+   eco:   spare_g02_oai22_0/B1: spare_g02_tie_low -> _08991_
    eco:   spare_g02_oai22_0/Y: open -> eco_reseed_hold
    eco:   spare_g02_inv_1/A: spare_g02_tie_low -> eco_reseed_hold
    eco:   spare_g02_inv_1/Y: open -> eco_reseed_increment
-   eco:   _34691_/A: _08990_ -> eco_reseed_hold
-   eco:   _34693_/A: net809 -> eco_reseed_increment
+   eco:   _34691_/A: net809 -> eco_reseed_hold
+   eco:   _34693_/A: _08991_ -> eco_reseed_increment
    eco: edited count logic checked on 70 counts: saturates at 0xffff
+   eco: eco_reseed_hold spans 2.24 um (half perimeter)
+   eco: eco_reseed_increment spans 3.27 um (half perimeter)
+   eco: spare_g02_oai22_0/A1 taps _09047_ 4.75 um away
+   eco: spare_g02_oai22_0/A2 taps _00104_ 5.40 um away
+   eco: spare_g02_oai22_0/B1 taps _08991_ 1.57 um away
 
-Group g02 stands beside the searcher's position state, so both cells sit within 2.5 um of the
-pins they join.
+Group g02 stands beside the searcher's position state, so the edit adds about 17 um of wire by
+these estimates. The placed candidate gave the same cells and distances.
 
 The revision field
 ------------------
@@ -112,9 +119,8 @@ The revision field
 Each revision bit has a TIEHI and a TIELO under ``u_revision``, and only one of them drives a net
 with loads. The top script reads the field from whichever cell drives, expects it to differ from 2,
 and for each changed bit hands the loaded net to the other cell of the pair. The output that the
-net leaves becomes open, and a net that the open cell had alone is removed. It then reads the field
-again. No laid-out top holds these cells yet, so the script was run on a database linked from the
-top's synthesized netlist of commit 67a9ac2::
+net leaves becomes open, and the net that the open cell had alone is removed. It then reads the
+field again. On the routed top of the release 1.4 build written at 02:10 UTC (a copy)::
 
    eco: revision field reads 1, to become 2
    eco:   removed the empty net _14469_
@@ -122,6 +128,11 @@ top's synthesized netlist of commit 67a9ac2::
    eco:   removed the empty net _14463_
    eco: ID bit 9 (revision bit 1) net _10367_: u_revision.g_bit\[1\].g_zero.u_low -> u_revision.g_bit\[1\].g_zero.u_high, 1 loads
    eco: revision field now reads 2, 2 bits changed
+
+The edit needs all 16 cells in the base, and in that database they are dont-touch. Note that the
+tie fanout repair of the floorplan step replaces tie cells that are not. Run by hand on a database
+linked from the top's synthesized netlist without dont-touch, it replaced all 16 with new tie cells
+beside their loads, and the script would then stop on the missing pairs.
 
 Proof
 -----
@@ -137,7 +148,7 @@ gives the equivalence tool its hints.
      - netlist
      - must
      - release 1.3 copy
-     - release 1.4 candidate
+     - release 1.4 candidates
    * - count cone against ``eco/count_reference.v`` (Yosys SAT)
      - edited
      - pass
@@ -152,7 +163,7 @@ gives the equivalence tool its hints.
      - edited
      - pass
      - equivalent, 25 s
-     - equivalent, under 30 s
+     - equivalent, under 30 s each
 
 The cone check (``eco/count_proof.sh``) cuts the netlist at the count flops' outputs, the two
 enable pins' nets and the reset term, as the edit script wrote them in ``edited.cut``
@@ -186,10 +197,12 @@ Test bases and failing cases
 ----------------------------
 
 The release 1.3 database has no spare cells, so the scripts were first run on a copy of its routed
-database with four groups placed by a throwaway script near the count's flops (g05, g06, g09, g17;
-in g17 the OAI22 and one inverter were joined to each other, so that they count as used). The edit
-took g05, 7.6 um from its pins' centre. The release 1.4 candidate is the placed database
-``3_5_place_dp.odb`` of the release 1.4 build written at 02:03 UTC, taken as a copy.
+database with four groups (g05, g06, g09 and g17) placed by a throwaway script near the count's
+flops. In g17 the OAI22 and one inverter were joined to each other, so that they count as used. The
+edit took g05, 8.0 um from its pins' centre. The release 1.4 candidates are copies of the slice's
+``3_5_place_dp.odb`` and ``6_final.odb`` and the top's ``6_final.odb`` of the release 1.4 build,
+written between 02:03 and 02:10 UTC. ``make eco-proof check-eco-cases`` took 31 s on each slice
+base.
 
 Each script was seen to fail on a bad input:
 
@@ -220,7 +233,7 @@ derate. This reading is not the sign-off's:
 
    * - base
      - clocks
-     - worst count slack before (ps)
+     - worst count setup slack before (ps)
      - after (ps)
    * - release 1.3 copy, routed, test groups
      - propagated
@@ -230,17 +243,23 @@ derate. This reading is not the sign-off's:
      - ideal
      - 127.2
      - 72.9
+   * - release 1.4 candidate, routed
+     - propagated
+     - 186.2
+     - 133.1
 
-The worst path is the reseed enable, which now runs through the OAI22 (47.5 ps) and the inverter
-(18.0 ps) into the increment gate, and through the carry ripple into bit 15.
+The worst path is the reseed enable, which now runs through the OAI22 (44.4 ps on the routed
+candidate) and the inverter (18.0 ps) into the increment gate. The worst hold slack at the count's
+D pins stayed 83.3 ps on the routed candidate, since no short path runs through the edit.
 
 Open points
 -----------
 
 * The edit was not routed, and neither level's edited layout went through the sign-off. The timing
-  above is an estimate, and hold on the two new nets was not read.
-* The top edit was run on a linked synthesized netlist only, and no equivalence check was run on
-  the edited top. Its check is the script's own reading of the field before and after.
+  above is an estimate. The router must reroute every net whose pins moved (the enable nets, the
+  tapped nets, the tie-low nets and the two revision nets).
+* No equivalence check was run on the edited top. Its check is the script's own reading of the
+  field before and after.
 * ``rtl/`` still holds the wrapping count and revision 1. The saturating RTL exists only as
   ``eco/reseed_saturation.diff``, applied in the build.
 * Where no net of the count logic carries the complement of the carry into bit 15 (or of the full
