@@ -43,16 +43,16 @@ other) and the same reset term ``run``. With both controls low the count clears.
 ripple of 14 OR2 gates over QN0 to QN14, so one existing net already carries the complement of the
 carry into bit 15 (``_09047_`` in release 1.3). No net carries the complement of the full count.
 
-Release 1.4 comes from the same synthesis. In the routed and placed databases of the release 1.4
-build written at 02:03 UTC (each with 20 spare groups of 14 cells) the same structure was found
-under other buffer names. There the enable's driver is a NAND2, where release 1.3 has an OR3.
+Release 1.4 comes from the same synthesis. In the routed slice of the release 1.4 build written at
+02:30 UTC (with 20 spare groups of 14 cells) the same structure was found under other buffer names.
+There the enable's driver is a NAND2, where release 1.3 has an OR3.
 
 .. list-table::
    :header-rows: 1
 
    * - role
      - release 1.3 (routed)
-     - release 1.4 candidate (routed)
+     - release 1.4 (routed)
    * - hold and increment gates
      - ``_34691_``, ``_34693_``
      - ``_34691_``, ``_34693_``
@@ -90,10 +90,11 @@ both spares and both new nets, so that no later repair step resizes or buffers t
 database is written, the edited logic is evaluated from the Liberty functions on 70 count values
 for reset, hold and increment.
 
-The edit on the routed release 1.4 candidate, as the script printed it::
+The edit on a copy of the routed release 1.4 slice, as the script printed it::
 
-   eco: using spare_g02_oai22_0 in group g02, 1.62 um from its pins' centre
-   eco: using spare_g02_inv_1 in group g02, 2.48 um from its pins' centre
+   eco: AND gates at (70.31, 15.26) and (71.12, 23.62) um
+   eco: using spare_g02_oai22_0 in group g02, 4.89 um from its pins' centre
+   eco: using spare_g02_inv_1 in group g02, 8.34 um from its pins' centre
    eco: created nets eco_reseed_hold and eco_reseed_increment
    eco:   spare_g02_oai22_0/A1: spare_g02_tie_low -> _09047_
    eco:   spare_g02_oai22_0/A2: spare_g02_tie_low -> _00104_
@@ -104,14 +105,16 @@ The edit on the routed release 1.4 candidate, as the script printed it::
    eco:   _34691_/A: net809 -> eco_reseed_hold
    eco:   _34693_/A: _08991_ -> eco_reseed_increment
    eco: edited count logic checked on 70 counts: saturates at 0xffff
-   eco: eco_reseed_hold spans 2.24 um (half perimeter)
-   eco: eco_reseed_increment spans 3.27 um (half perimeter)
+   eco: eco_reseed_hold spans 5.80 um (half perimeter)
+   eco: eco_reseed_increment spans 14.98 um (half perimeter)
    eco: spare_g02_oai22_0/A1 taps _09047_ 4.75 um away
    eco: spare_g02_oai22_0/A2 taps _00104_ 5.40 um away
-   eco: spare_g02_oai22_0/B1 taps _08991_ 1.57 um away
+   eco: spare_g02_oai22_0/B1 taps _08991_ 13.28 um away
 
-Group g02 stands beside the searcher's position state, so the edit adds about 17 um of wire by
-these estimates. The placed candidate gave the same cells and distances.
+Group g02 stands beside the searcher's position state. The edit adds about 44 um of wire by these
+estimates, most of it to the increment gate, which the routed layout placed 8.4 um above the hold
+gate. In the placed database of the same build (``3_5_place_dp.odb``, 02:29 UTC) the two gates
+stand side by side, and the same two cells add about 17 um.
 
 The revision field
 ------------------
@@ -148,7 +151,7 @@ gives the equivalence tool its hints.
      - netlist
      - must
      - release 1.3 copy
-     - release 1.4 candidates
+     - release 1.4, routed and placed
    * - count cone against ``eco/count_reference.v`` (Yosys SAT)
      - edited
      - pass
@@ -163,7 +166,7 @@ gives the equivalence tool its hints.
      - edited
      - pass
      - equivalent, 25 s
-     - equivalent, under 30 s each
+     - equivalent, under 35 s each
 
 The cone check (``eco/count_proof.sh``) cuts the netlist at the count flops' outputs, the two
 enable pins' nets and the reset term, as the edit script wrote them in ``edited.cut``
@@ -199,10 +202,10 @@ Test bases and failing cases
 The release 1.3 database has no spare cells, so the scripts were first run on a copy of its routed
 database with four groups (g05, g06, g09 and g17) placed by a throwaway script near the count's
 flops. In g17 the OAI22 and one inverter were joined to each other, so that they count as used. The
-edit took g05, 8.0 um from its pins' centre. The release 1.4 candidates are copies of the slice's
-``3_5_place_dp.odb`` and ``6_final.odb`` and the top's ``6_final.odb`` of the release 1.4 build,
-written between 02:03 and 02:10 UTC. ``make eco-proof check-eco-cases`` took 31 s on each slice
-base.
+edit took g05, 8.0 um from its pins' centre. The release 1.4 bases are copies of the slice's
+``6_final.odb`` (02:30 UTC) and ``3_5_place_dp.odb`` (02:29 UTC) of the release 1.4 build, and of
+the top's ``6_final.odb`` of 02:10 UTC. Earlier slice databases of the same build (02:03 UTC) gave
+the same cells. ``make eco-proof check-eco-cases`` took 31 s to 46 s on each slice base.
 
 Each script was seen to fail on a bad input:
 
@@ -239,25 +242,35 @@ derate. This reading is not the sign-off's:
      - propagated
      - 144.7
      - 96.9
-   * - release 1.4 candidate, placed
+   * - release 1.4 (02:03 UTC), placed
      - ideal
      - 127.2
      - 72.9
-   * - release 1.4 candidate, routed
+   * - release 1.4 (02:03 UTC), routed
      - propagated
      - 186.2
      - 133.1
+   * - release 1.4 (02:30 UTC), routed
+     - propagated
+     - 145.3
+     - 49.0
 
-The worst path is the reseed enable, which now runs through the OAI22 (44.4 ps on the routed
-candidate) and the inverter (18.0 ps) into the increment gate. The worst hold slack at the count's
-D pins stayed 83.3 ps on the routed candidate, since no short path runs through the edit.
+The worst path is the reseed enable, which now runs through the OAI22 (57.5 ps on the 02:30
+layout) and the inverter (35.7 ps, into the 15 um wire) to the increment gate. The worst hold slack
+at the count's D pins stayed 79.2 ps there, since no short path runs through the edit.
 
 Open points
 -----------
 
 * The edit was not routed, and neither level's edited layout went through the sign-off. The timing
-  above is an estimate. The router must reroute every net whose pins moved (the enable nets, the
-  tapped nets, the tie-low nets and the two revision nets).
+  above is an estimate without derate, and 49 ps at the count on the release 1.4 layout is a thin
+  margin. If the sign-off finds it short, a spare AOI22 beside the increment gate can give the
+  increment enable directly (``!(enable | carry & count15)``, from the enable and the existing
+  true-polarity carry and bit 15 nets, ``_09052_`` and ``_09051_`` in release 1.4), which takes the
+  inverter and the long wire out of the path.
+  That form is not scripted.
+* The router must reroute every net whose pins moved (the enable nets, the tapped nets, the tie-low
+  nets and the two revision nets).
 * No equivalence check was run on the edited top. Its check is the script's own reading of the
   field before and after.
 * ``rtl/`` still holds the wrapping count and revision 1. The saturating RTL exists only as
