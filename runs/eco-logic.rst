@@ -123,7 +123,8 @@ Each revision bit has a TIEHI and a TIELO under ``u_revision``, and only one of 
 with loads. The top script reads the field from whichever cell drives, expects it to differ from 2,
 and for each changed bit hands the loaded net to the other cell of the pair. The output that the
 net leaves becomes open, and the net that the open cell had alone is removed. It then reads the
-field again. On the routed top of the release 1.4 build written at 02:10 UTC (a copy)::
+field again. On a copy of the routed top of the release 1.4 build written at 02:37 UTC (one of
+02:10 UTC gave the same lines)::
 
    eco: revision field reads 1, to become 2
    eco:   removed the empty net _14469_
@@ -204,7 +205,7 @@ database with four groups (g05, g06, g09 and g17) placed by a throwaway script n
 flops. In g17 the OAI22 and one inverter were joined to each other, so that they count as used. The
 edit took g05, 8.0 um from its pins' centre. The release 1.4 bases are copies of the slice's
 ``6_final.odb`` (02:30 UTC) and ``3_5_place_dp.odb`` (02:29 UTC) of the release 1.4 build, and of
-the top's ``6_final.odb`` of 02:10 UTC. Earlier slice databases of the same build (02:03 UTC) gave
+the top's ``6_final.odb`` (02:37 UTC). Earlier slice databases of the same build (02:03 UTC) gave
 the same cells. ``make eco-proof check-eco-cases`` took 31 s to 46 s on each slice base.
 
 Each script was seen to fail on a bad input:
