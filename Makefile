@@ -633,4 +633,5 @@ check-gate-activity-cases: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
 
 # Metal-only ECO of a frozen base
 include eco/eco_layout.mk
+include eco/eco_logic.mk
 include eco/eco_signoff.mk
