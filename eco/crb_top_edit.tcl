@@ -112,23 +112,24 @@ for {set bit 0} {$bit < 8} {incr bit} {
     }
   }
 
-  # Free the open cell's output, dropping a net that is left with nothing on it
+  # Swap the two cells' outputs: the open cell takes the bit's net, and the cell that drove it
+  # takes the open cell's net, which keeps every net of the base
   set open_net [$to_pin getNet]
   if {$open_net ne "NULL"} {
-    if {[$open_net isDoNotTouch]} {
-      $open_net setDoNotTouch 0
-    }
-    $to_pin disconnect
-    if {[llength [$open_net getITerms]] == 0 && [llength [$open_net getBTerms]] == 0} {
-      puts "eco:   removed the empty net [$open_net getName]"
-      odb::dbNet_destroy $open_net
-    } else {
+    if {[llength [$open_net getITerms]] != 1 || [llength [$open_net getBTerms]] != 0} {
       fail "the open output of [$to getName] is on [$open_net getName], which has other pins"
     }
+    if {[$open_net isDoNotTouch]} {
+      $open_net setDoNotTouch 0
+      lappend locked $open_net
+    }
+    $to_pin disconnect
   }
-
   $from_pin disconnect
   $to_pin connect $net
+  if {$open_net ne "NULL"} {
+    $from_pin connect $open_net
+  }
   foreach item $locked {
     $item setDoNotTouch 1
   }

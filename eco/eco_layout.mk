@@ -47,7 +47,7 @@ $(ECO)/$(1)/base.checked: $(ECO)/$(1)/base.inputs scripts/placement_digest.py
 # Apply the edit and take up the wiring of the nets that it changed
 $(ECO)/$(1)/patched.def: $(ECO)/$(1)/base.checked eco/eco_stage.tcl
 	@echo "Editing $(1)"
-	ECO_BASE_DB=$$(ECO_BASE_$(1))/6_final.odb ECO_EDIT=$$(ECO_EDIT_$(1)) ECO_PATCHED_DEF=$$@ \
+	ECO_LIBS='$$(SLOW_LIBS)' ECO_BASE_DB=$$(ECO_BASE_$(1))/6_final.odb ECO_EDIT=$$(ECO_EDIT_$(1)) ECO_PATCHED_DEF=$$@ \
 		ECO_NETS=$(ECO)/$(1)/eco_nets.txt ECO_KEEP=$(ECO)/$(1)/dont_touch.txt \
 		$$(call layout_script,eco/eco_stage.tcl,$(ECO)/$(1)/stage.log)
 	grep '^ECO stage' $(ECO)/$(1)/stage.log

@@ -5,23 +5,11 @@
 ECO = $(BUILD)/eco
 ECO_SLICE_DB ?= $(SLICE_RESULTS)/6_final.odb
 ECO_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
-ECO_RTL = $(addprefix $(ECO)/rtl/,$(SLICE_RTL))
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(SLICE_RTL))
 
 # Edit session on a base database: $(call eco_session,EDIT,DB,OUT)
 eco_session = ECO_LIBS='$(SLOW_LIBS)' ECO_DB=$(2) ECO_EDIT=$(1) ECO_OUT=$(3) ECO_CUT=$(3).cut \
 	$(call layout_script,eco/edit_session.tcl,$(3).log)
-
-# Slice RTL with the saturating count, and its synthesis for the proof's hints
-$(ECO)/rtl.done: $(SLICE_RTL) eco/reseed_saturation.diff
-	rm -rf $(ECO)/rtl && mkdir -p $(ECO)/rtl
-	tar cf - $(SLICE_RTL) | tar xf - -C $(ECO)/rtl
-	patch --forward --batch -d $(ECO)/rtl -p0 < eco/reseed_saturation.diff
-	touch $@
-
-$(ECO)/synth/synth.v: $(ECO)/rtl.done
-	@echo "Synthesizing crb_slice with the saturating count"
-	rm -rf $(ECO)/synth && mkdir -p $(ECO)/synth
-	$(call synthesize,crb_slice,$(ECO)/synth,constraints/crb_slice.func.sdc,$(ECO_RTL) reset=rst_n)
 
 # Slice edit on the base database
 $(ECO)/crb_slice/edited.v: $(ECO_SLICE_DB) eco/edit_session.tcl eco/crb_slice_edit.tcl
@@ -36,14 +24,14 @@ eco-slice: $(ECO)/crb_slice/edited.v
 # and the whole edited slice must equal the saturating RTL
 ECO_CELL_LIBS = $(call corner_libs,SS)
 
-eco-proof: $(ECO)/crb_slice/edited.v $(ECO)/synth/synth.v
+eco-proof: $(ECO)/crb_slice/edited.v $(ECO)/crb_slice/synth/synth.v
 	eco/count_proof.sh pass $(ECO)/crb_slice/edited.v $(ECO)/crb_slice/edited.cut $(ECO)/proof/cone_edited \
 		$(ECO_CELL_LIBS)
 	eco/count_proof.sh fail $(ECO)/crb_slice/edited.base.v $(ECO)/crb_slice/edited.cut $(ECO)/proof/cone_base \
 		$(ECO_CELL_LIBS)
 	@echo "Proving the edited slice equal to the saturating RTL"
 	$(equivalence) --remove-port scan_out --constant scan_en=0 --constant test_mode=0 crb_slice rst_n \
-		$(ECO)/crb_slice/edited.v $(ECO)/synth/stages $(ECO)/proof/slice $(ECO_RTL)
+		$(ECO)/crb_slice/edited.v $(ECO)/crb_slice/synth/stages $(ECO)/proof/slice $(ECO_RTL)
 
 # Top edit on the base database
 eco-top: $(ECO_TOP_DB) eco/edit_session.tcl eco/crb_top_edit.tcl

@@ -22,6 +22,12 @@ proc cell_places {block} {
     return $places
 }
 
+# Read the cells' Liberty, from which the edit learns their functions
+if {[info exists ::env(ECO_LIBS)]} {
+    foreach lib $::env(ECO_LIBS) {
+        read_liberty $lib
+    }
+}
 read_db $::env(ECO_BASE_DB)
 set block [ord::get_db_block]
 
