@@ -367,7 +367,7 @@ SLICE_FINAL = $(SLICE_RESULTS)/6_final
 TOP_FINAL = $(TOP_RESULTS)/6_final
 FLAT_AGREEMENT_PS ?= 5
 SLICE_PATH_COUNT ?= 20
-signoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
+signoff_spef = $(BUILD)/signoff/$(1)$(SIGNOFF_RUN_SUFFIX)/parasitics/$(if $(filter slow,$(2)),SS,FF).spef
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS='$(3)' FLAT_OUT=$(TOP_REPORTS)/flat \
 	TOP_NETLIST=$(TOP_FINAL).v TOP_SPEF=$(call signoff_spef,crb_top,$(2)) \
 	REFERENCE_LIBS='$(3) $(SLICE_TIMING_VIEWS)/crb_slice_$(2).lib' REFERENCE_OUT=$(TOP_REPORTS)/flat/reference_$(1)_$(2).tcl \

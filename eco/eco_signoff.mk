@@ -76,9 +76,33 @@ clock-report-slice-eco chain-map-slice-eco shift-slice-eco: %-slice-eco: $(ECO)/
 clock-report-top-eco shift-top-eco flat-timing-eco: %-eco: $(ECO)/crb_top/final.done $(ECO)/crb_slice/views.done
 	$(eco_check_make) $*
 
-SIGNOFF_ECO_STEPS = reseed-proof check-reseed-proof-case signoff-slice-eco clock-report-slice-eco \
+# Timing of the base, before the change: the sign-off's timing checks of each level in folders of their
+# own, the clock reports and flat timing on their parasitics
+.PHONY: base-timing-slice base-timing-top flat-timing-base eco-timing-table
+base-timing-slice: $(SLICE)/route.done
+	signoff run signoff/crb_slice.toml --only timing -j 8 --out $(BUILD)/signoff/crb_slice_base
+
+base-timing-top: $(TOP)/route.done $(SLICE)/views.done
+	signoff run signoff/crb_top.toml --only timing -j 8 --out $(BUILD)/signoff/crb_top_base
+
+flat-timing-base: $(TOP)/route.done
+	$(MAKE) --no-print-directory flat-timing SIGNOFF_RUN_SUFFIX=_base
+
+# Setup, hold and clock slew of both levels and flat timing, before and after the change
+eco-timing-table:
+	$(PYTHON) scripts/eco_timing_table.py \
+		--slice $(BUILD)/signoff/crb_slice_base/report.json $(BUILD)/signoff/crb_slice/report.json \
+		--top $(BUILD)/signoff/crb_top_base/report.json $(BUILD)/signoff/crb_top/report.json \
+		--slice-clock $(SLICE)/clock $(ECO)/crb_slice/clock --top-clock $(TOP)/clock $(ECO)/crb_top/clock \
+		--flat $(TOP)/flat $(ECO)/crb_top/flat --slew-limit $(call clock_slew_target,crb_slice) \
+		> $(ECO)/timing_table.rst
+	cat $(ECO)/timing_table.rst
+
+SIGNOFF_ECO_STEPS = reseed-proof check-reseed-proof-case eco-proof base-timing-slice base-timing-top \
+	clock-report-slice clock-report-top flat-timing-base signoff-slice-eco clock-report-slice-eco \
 	chain-map-slice-eco shift-slice-eco spare-report-eco signoff-top-eco clock-report-top-eco flat-timing-eco \
-	shift-top-eco check-placement-digest-case check-eco-wiring-case
+	shift-top-eco eco-timing-table check-placement-digest-case check-eco-wiring-case \
+	check-gds-vias-case-crb_slice check-gds-vias-case-crb_top
 
 signoff-eco:
 	@failed=; for step in $(SIGNOFF_ECO_STEPS); do \
