@@ -12,7 +12,7 @@ def redirect(value, root, prefix):
         return {key: redirect(item, root, prefix) for key, item in value.items()}
     if isinstance(value, list):
         return [redirect(item, root, prefix) for item in value]
-    if isinstance(value, str) and "/" in value and os.path.exists(os.path.join(root, value)):
+    if isinstance(value, str) and value and not value.startswith("+") and os.path.exists(os.path.join(root, value)):
         return os.path.join(prefix, value)
     return value
 
