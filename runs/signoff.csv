@@ -4,18 +4,18 @@ crb_slice,bench_march_cycles,1367
 crb_slice,bench_port_latency_cycles,11
 crb_slice,bench_traffic_end_ns,5437
 crb_slice,bench_traffic_start_ns,2436
-crb_slice,cell_area_um2,4836.16
-crb_slice,core_area_um2,10178.3
-crb_slice,die_area_um2,10619.2
+crb_slice,cell_area_um2,4881.91
+crb_slice,core_area_um2,10220.1
+crb_slice,die_area_um2,10640.5
 crb_slice,excepted_endpoints,0
 crb_slice,exceptions,6
-crb_slice,hold_slack_ns,0.008105
+crb_slice,hold_slack_ns,0.008691
 crb_slice,period_ns,1
-crb_slice,power_mw,18.994
-crb_slice,setup_slack_ns,0.060936
+crb_slice,power_mw,18.9593
+crb_slice,setup_slack_ns,0.037099
 crb_slice,synth_cells,29352
 crb_slice,timed_endpoints,41938
-crb_slice,wire_length_um,155203
+crb_slice,wire_length_um,155377
 crb_top,bench_bank_msps,8000
 crb_top,bench_march_cycles,1367
 crb_top,bench_port_latency_cycles,11

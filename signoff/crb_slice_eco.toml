@@ -28,8 +28,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO's own nets, listed in its record, and no other
+# The ECO's own nets and no other: the enable and the two count nets that the spares tap, the two new enables, the group's tie-low net and the old hold enable, which keeps its driver alone
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 7
+max = 7

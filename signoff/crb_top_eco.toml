@@ -35,8 +35,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO's own nets, listed in its record, and no other
+# The ECO's own nets and no other: the nets of ID bits 8 and 9 and the two nets that the open tie cells take
 [[goal]]
 figure = "nets_rerouted"
-min = 0
-max = 0
+min = 4
+max = 4
