@@ -6,6 +6,7 @@ VIEWS ?= $(BUILD)/views
 SLICE_VIEWS = $(VIEWS)/crb_slice
 TOP_VIEWS = $(VIEWS)/crb_top
 VIEW_LOGS = $(VIEWS)/logs
+VIEW_REVISION ?=
 VIEW_CORNERS = slow typical fast
 VIEW_MODES = func mbist shift
 VIEW_STAMPS = $(SLICE)/gds.done $(SLICE)/views.done $(TOP_RESULTS)/6_final.gds
@@ -57,7 +58,7 @@ $(SLICE_VIEWS)/crb_slice.lef: $(SLICE)/views.done
 SLICE_LIBERTY_VIEWS = $(foreach corner,$(VIEW_CORNERS),$(SLICE_VIEWS)/crb_slice_$(corner).lib)
 $(SLICE_LIBERTY_VIEWS): $(SLICE_VIEWS)/%.lib: $(SLICE)/views.done
 	@mkdir -p $(@D)
-	cp $(SLICE)/views/$*.lib $@
+	cp $(SLICE_TIMING_VIEWS)/$*.lib $@
 	$(call mark_liberty,$@)
 
 # Slice constraints of each mode
@@ -83,7 +84,7 @@ $(TOP_SPEF_VIEWS): $(TOP_RESULTS)/6_final.gds
 	$(call spef_view,$(TOP_RESULTS)/6_final.spef)
 
 # Top constraints of each mode, timed with the slice views of every corner
-SLICE_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(SLICE)/views/crb_slice_$(corner).lib)
+SLICE_LIBERTY = $(foreach corner,$(VIEW_CORNERS),$(SLICE_TIMING_VIEWS)/crb_slice_$(corner).lib)
 TOP_SDC_VIEWS = $(foreach mode,$(VIEW_MODES),$(TOP_VIEWS)/crb_top.$(mode).sdc)
 $(TOP_SDC_VIEWS): $(TOP_VIEWS)/crb_top.%.sdc: constraints/crb_top.%.sdc constraints/crb_top.common.sdc \
 		constraints/crb_top.crossing.sdc flow/common/resolve_sdc.tcl $(TOP_RESULTS)/6_final.gds $(SLICE)/views.done
@@ -97,7 +98,7 @@ $(VIEW_LOGS)/crb_top.view.sdc: $(TOP_VIEWS)/crb_top.func.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # Top abstract and timing views, one corner a session: $(call top_view,CORNER,LIBS)
-top_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2) $(SLICE)/views/crb_slice_$(1).lib' VIEW_DESIGN=crb_top \
+top_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2) $(SLICE_TIMING_VIEWS)/crb_slice_$(1).lib' VIEW_DESIGN=crb_top \
 	VIEW_OUT=$(TOP_VIEWS) VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
 	VIEW_CLOCK_TREE=1 VIEW_SDC=$(VIEW_LOGS)/crb_top.view.sdc \
 	$(call layout_script,flow/common/write_views.tcl,$(VIEW_LOGS)/crb_top_$(1).log)
@@ -136,7 +137,7 @@ $(VIEWS)/README.txt: $(VIEW_FILES)
 	echo "==========================="; \
 	echo; \
 	echo "This folder holds the views of the slice partition (crb_slice/) and of the top level (crb_top/),"; \
-	echo "written from the routed databases of both levels. The GDS of each level is routed and filled with"; \
+	echo "written from the routed databases of both levels. $(VIEW_REVISION)The GDS of each level is routed and filled with"; \
 	echo "filler cells, and the top's holds the eight slices merged. The netlists are the routed ones, with"; \
 	echo "the scan chains, and the top's instantiates the slices. The top's Liberty views are timed in the"; \
 	echo "functional mode without port drivers, one corner a session, with the slice views of that corner."; \

@@ -76,6 +76,12 @@ clock-report-slice-eco chain-map-slice-eco shift-slice-eco: %-slice-eco: $(ECO)/
 clock-report-top-eco shift-top-eco flat-timing-eco: %-eco: $(ECO)/crb_top/final.done $(ECO)/crb_slice/views.done
 	$(eco_check_make) $*
 
+# Hand-off views of revision 2: the base's abstract, the ECO's layouts, netlists, parasitics and timing
+.PHONY: views-eco
+views-eco: $(ECO)/crb_top/final.done $(ECO)/crb_slice/views.done
+	$(eco_check_make) -o $(SLICE)/gds.done -o $(SLICE)/views.done views VIEWS=$(ECO)/views \
+		VIEW_REVISION='They are revision 2, the release 1.4 base layers with a metal change. '
+
 # Timing of the base, before the change: the sign-off's timing checks of each level in folders of their
 # own, the clock reports and flat timing on their parasitics
 .PHONY: base-timing-slice base-timing-top flat-timing-base eco-timing-table
@@ -101,7 +107,7 @@ eco-timing-table:
 SIGNOFF_ECO_STEPS = reseed-proof check-reseed-proof-case eco-proof base-timing-slice base-timing-top \
 	clock-report-slice clock-report-top flat-timing-base signoff-slice-eco clock-report-slice-eco \
 	chain-map-slice-eco shift-slice-eco spare-report-eco signoff-top-eco clock-report-top-eco flat-timing-eco \
-	shift-top-eco eco-timing-table check-placement-digest-case check-eco-wiring-case \
+	shift-top-eco eco-timing-table views-eco check-placement-digest-case check-eco-wiring-case \
 	check-gds-vias-case-crb_slice check-gds-vias-case-crb_top
 
 signoff-eco:
