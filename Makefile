@@ -423,7 +423,7 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
-	check-floorplan spare-report check-spare-report-case views
+	check-floorplan spare-report check-spare-report-case check-base-digest views
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
@@ -499,6 +499,10 @@ check-drc-stand-in-case: $(SLICE)/route.done
 	@echo "Expecting the stand-in to fail with an M2 wire 10 nm wide"
 	@if $(drc_stand_in) --work $(SLICE)/drc_stand_in_case --add-shape $(DRC_BAD_WIRE); then \
 		echo "the bad wire passed, but should fail"; exit 1; fi
+
+# Each level's routed base against its committed placement digest, the start of the metal-only ECO
+.PHONY: check-base-digest
+check-base-digest: $(BUILD)/eco/crb_slice/base.checked $(BUILD)/eco/crb_top/base.checked
 
 # Spare cells of each level, at placement and in the final layout: groups, reach, ties, open outputs,
 # chains and, at the top, the revision pairs
