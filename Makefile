@@ -425,7 +425,8 @@ SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-sl
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
 	check-floorplan spare-report check-spare-report-case check-base-digest views
 
-signoff:
+# The release 1.4 base alone; make signoff signs off revision 2 on it (eco/eco_signoff.mk)
+signoff-base:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "Steps that failed:$$failed"; exit 1; fi; echo "Every step passed"

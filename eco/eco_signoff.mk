@@ -1,15 +1,19 @@
 # Revision 2 sign-off: synthesis and design descriptions of the patched copy, the ECO slice's views
 # and the sign-off of both levels with their ECO configurations
 
-.PHONY: eco-designs eco-synth eco-views signoff-slice-eco signoff-top-eco spare-report-eco \
+.PHONY: signoff eco-designs eco-synth eco-views signoff-slice-eco signoff-top-eco spare-report-eco \
 	clock-report-slice-eco clock-report-top-eco flat-timing-eco chain-map-slice-eco shift-slice-eco \
 	shift-top-eco eco-nets-goal signoff-eco
 
 ECO_SLICE_RESULTS = $(ECO)/crb_slice/orfs/results/asap7/crb_slice/eco
 ECO_TOP_RESULTS = $(ECO)/crb_top/orfs/results/asap7/crb_top/eco
 
-# The top's stream step needs the ECO slice's GDS first
+# The top's stream step needs the ECO slice's GDS first, and each level's ECO its routed base
 $(ECO)/crb_top/final.done: $(ECO)/crb_slice/final.done
+$(ECO)/crb_slice/base.inputs: $(SLICE)/gds.done
+$(ECO)/crb_top/base.inputs: $(TOP_RESULTS)/6_final.gds
+$(ECO)/crb_slice/edited.v: $(SLICE)/route.done
+eco-top: $(TOP)/route.done
 
 # Design descriptions with every source in the patched copy
 ECO_DESIGNS = $(ECO)/designs/crb_slice.json $(ECO)/designs/crb_top.json
@@ -73,8 +77,14 @@ spare-report-eco: $(ECO)/crb_top/final.done
 clock-report-slice-eco chain-map-slice-eco shift-slice-eco: %-slice-eco: $(ECO)/crb_slice/final.done
 	$(eco_check_make) $*-slice
 
-clock-report-top-eco shift-top-eco flat-timing-eco: %-eco: $(ECO)/crb_top/final.done $(ECO)/crb_slice/views.done
+clock-report-top-eco chain-map-top-eco shift-top-eco flat-timing-eco: %-eco: $(ECO)/crb_top/final.done \
+		$(ECO)/crb_slice/views.done
 	$(eco_check_make) $*
+
+# Four-state simulation of the patched RTL
+.PHONY: four-state-eco
+four-state-eco: $(ECO)/src.done
+	$(PYTHON) scripts/four_state_check.py --rtl-dir $(ECO_SRC)/rtl --out $(ECO)/four_state
 
 # Hand-off views of revision 2: the base's abstract, the ECO's layouts, netlists, parasitics and timing
 .PHONY: views-eco
@@ -107,10 +117,10 @@ eco-timing-table:
 SIGNOFF_ECO_STEPS = reseed-proof check-reseed-proof-case eco-proof base-timing-slice base-timing-top \
 	clock-report-slice clock-report-top flat-timing-base signoff-slice-eco clock-report-slice-eco \
 	chain-map-slice-eco shift-slice-eco spare-report-eco signoff-top-eco clock-report-top-eco flat-timing-eco \
-	shift-top-eco eco-timing-table views-eco check-placement-digest-case check-eco-wiring-case \
+	chain-map-top-eco shift-top-eco four-state-eco eco-timing-table views-eco check-placement-digest-case check-eco-wiring-case \
 	check-gds-vias-case-crb_slice check-gds-vias-case-crb_top
 
-signoff-eco:
+signoff signoff-eco:
 	@failed=; for step in $(SIGNOFF_ECO_STEPS); do \
 		echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "Steps that failed:$$failed"; exit 1; fi; echo "Every step passed"
