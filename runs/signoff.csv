@@ -16,6 +16,23 @@ crb_slice,setup_slack_ns,0.037099
 crb_slice,synth_cells,29352
 crb_slice,timed_endpoints,41938
 crb_slice,wire_length_um,155377
+crb_slice_eco,bench_bank_msps,8000
+crb_slice_eco,bench_march_cycles,1367
+crb_slice_eco,bench_port_latency_cycles,11
+crb_slice_eco,bench_traffic_end_ns,5437
+crb_slice_eco,bench_traffic_start_ns,2436
+crb_slice_eco,cell_area_um2,4881.91
+crb_slice_eco,core_area_um2,10220.1
+crb_slice_eco,die_area_um2,10640.5
+crb_slice_eco,excepted_endpoints,0
+crb_slice_eco,exceptions,6
+crb_slice_eco,hold_slack_ns,0.008691
+crb_slice_eco,period_ns,1
+crb_slice_eco,power_mw,18.9593
+crb_slice_eco,setup_slack_ns,0.037099
+crb_slice_eco,synth_cells,29057
+crb_slice_eco,timed_endpoints,41938
+crb_slice_eco,wire_length_um,155391
 crb_top,bench_bank_msps,8000
 crb_top,bench_march_cycles,1367
 crb_top,bench_port_latency_cycles,11
@@ -34,3 +51,21 @@ crb_top,setup_slack_ns,0.099988
 crb_top,synth_cells,14017
 crb_top,timed_endpoints,26251
 crb_top,wire_length_um,350753
+crb_top_eco,bench_bank_msps,8000
+crb_top_eco,bench_march_cycles,1367
+crb_top_eco,bench_port_latency_cycles,11
+crb_top_eco,bench_traffic_end_ns,5437
+crb_top_eco,bench_traffic_start_ns,2436
+crb_top_eco,cell_area_um2,2715.2
+crb_top_eco,core_area_um2,105896
+crb_top_eco,die_area_um2,109593
+crb_top_eco,excepted_endpoints,372
+crb_top_eco,exceptions,12
+crb_top_eco,hold_slack_ns,0.00129
+crb_top_eco,max_delays_ns,1
+crb_top_eco,period_ns,1
+crb_top_eco,power_mw,159.698
+crb_top_eco,setup_slack_ns,0.099988
+crb_top_eco,synth_cells,14188
+crb_top_eco,timed_endpoints,26251
+crb_top_eco,wire_length_um,350753

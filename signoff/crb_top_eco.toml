@@ -35,8 +35,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The ECO's own nets and no other: the nets of ID bits 8 and 9 and the two nets that the open tie cells take
+# The ECO's own nets and no other: the nets of ID bits 8 and 9. The other two nets of the ECO, each on
+# the output of a tie cell that no longer drives a bit, carry no wire before or after it.
 [[goal]]
 figure = "nets_rerouted"
-min = 4
-max = 4
+min = 2
+max = 2
