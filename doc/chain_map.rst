@@ -487,4 +487,4 @@ Checks
      - 0 flops reset from inside
      - yes
 
-This page is generated from the stitched layouts by ``python3 scripts/chain_map.py build/crb_top/placed/placed.def --block crb_slice=build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def --out doc/chain_map.rst``. After a change to the stitching you run it again rather than editing the page.
+This page is generated from the stitched layouts by ``python3 scripts/chain_map.py build/crb_top/placed/placed.def --block crb_slice=build/eco/crb_slice/orfs/results/asap7/crb_slice/eco/6_final.def --out doc/chain_map.rst``. After a change to the stitching you run it again rather than editing the page.
