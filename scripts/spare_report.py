@@ -194,7 +194,7 @@ def check_level(args):
         total = spare_power = 0.0
         rows = 0
         with open(args.power) as table:
-            header = table.readline().split("\t")
+            header = table.readline().rstrip("\n").split("\t")
             column = header.index("total_w")
             for line in table:
                 fields = line.rstrip("\n").split("\t")
@@ -203,8 +203,8 @@ def check_level(args):
                 rows += 1
                 if SPARE.match(fields[0]):
                     spare_power += watts
-        item(rows > 0, f"power {1000 * total:.3f} mW with the spares, {1000 * (total - spare_power):.3f} mW without "
-                       f"({1000 * spare_power:.4f} mW in the spares, {args.power})")
+        item(rows > 0, f"the spares take {1000 * spare_power:.4f} mW of the {1000 * total:.3f} mW that the "
+                       f"instance report sums, {1000 * (total - spare_power):.3f} mW without them ({args.power})")
 
     # Check the revision pairs
     if args.revision:
