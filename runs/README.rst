@@ -802,3 +802,102 @@ fill, taps or macros.
      - n/a
      - 96e9b97
      - mutants-control
+   * - s14/slice-tall
+     - slice
+     - layout with a core one row taller for the spares: routing left a short and five spacing faults at two u_bin_mem pins (RCX-0577 at the final report)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 6
+     - n/a
+     - e5a66c5
+     - release-1.4
+   * - s14/slice-sinks
+     - slice
+     - layout with the spare flops as sinks of the tree builder: make clock-report-slice 65.7 ps of slew at the slow corner, 2 pins over 60 ps
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - e2d209c
+     - release-1.4
+   * - s14/slice-hung
+     - slice
+     - spare flops hung on the nearest leaf after the tree: root net with the four register-file feeds and two leaves at 63 to 64 ps (slow)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 4e18cf9
+     - release-1.4
+   * - s14/slice-record
+     - slice
+     - whole sign-off --record of the release 1.4 slice: SIGNOFF PASS, 28 checks; mutants 26/30 and 19/20
+     - +37.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,882
+     - 352b8c6
+     - release-1.4
+   * - s14/top-record
+     - top
+     - whole sign-off --record of the release 1.4 top: failed crossings only (scan_lockup_1_1 to u_slice_0.scan_in unlisted); --only crossings passed after the entry was widened
+     - +100.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 2,715
+     - e8630e4
+     - release-1.4
+   * - s15/slice-eco-dev
+     - slice
+     - first sign-off of the ECO slice: frozen and rtl passed, nets_rerouted 7; the bench did not build from the patched copy (include folder not redirected)
+     - +37.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,882
+     - fbbc4f9
+     - release-1.5
+   * - s15/slice-eco-record
+     - slice
+     - whole sign-off --record of the ECO slice: SIGNOFF PASS, 29 checks, frozen 6 of 6, 0 cells added, removed, resized or moved, 7 nets rerouted
+     - +37.1
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 4,882
+     - eb9c3e7
+     - release-1.5
+   * - s15/top-eco-record
+     - top
+     - --record of the ECO top with the bench, size, layout, power, timing, frozen, levels and goals checks: nets_rerouted 2 against the goal of 4, which counted the two wireless nets; goal set to 2
+     - +100.0
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 2,715
+     - 77e7cf8
+     - release-1.5
+   * - s14/release
+     - both
+     - release sign-off from a clean clone of aa1dd57: SIGNOFF PASS at both levels (slice 29, top 30 checks), record passed, DEFs equal to the development build's and to the digests; every own check passed; 74 min 23 s
+     - +37.1 / +100.0
+     - 0
+     - +8.7 / +1.3
+     - n/a
+     - 0
+     - 4,882 / 2,715
+     - aa1dd57
+     - release-1.4

@@ -5,6 +5,25 @@ Each release of Chetwynd-CRB is listed here, newest first, with its commit,
 its sign-off state and what it changed. Each section names the record of its
 release run.
 
+Release 1.5
+-----------
+
+Release 1.5 is revision 2, commit bae5669, tag ``release-1.5``
+(runs/release-1.5.rst). It is release 1.4's base layers with a metal change:
+the reseed count of ``SEARCH_STATUS`` saturates at 0xFFFF, proved by
+``make reseed-proof``, and ``ID`` reads revision 2. Two spare cells of the
+slice's group ``g02`` and the revision pairs of ID bits 8 and 9 were
+reconnected, and only the change's own nets were routed again (7 in the slice,
+2 at the top). STATUS_15
+
+Release 1.4
+-----------
+
+Release 1.4 is commit aa1dd57, tag ``release-1.4`` (runs/release-1.4.rst), the
+frozen base of revision 2. It adds spare cells to both levels (20 groups in the
+slice, 37 at the top) and the metal-programmable revision field of ``ID``, and
+changes no function. STATUS_14
+
 Release 1.3
 -----------
 
