@@ -901,3 +901,14 @@ fill, taps or macros.
      - 4,882 / 2,715
      - aa1dd57
      - release-1.4
+   * - s15/ci
+     - both
+     - .ci/run from a fresh clone of 30ed50c, empty environment, while both release runs used the machine: passed in 19 min 55 s; bench, coverage and mutants of revision 2: slice 26/30 and 19/20 (468 s), top 27/30 and 16/20 (715 s), side by side
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30ed50c
+     - release-1.5
