@@ -12,8 +12,8 @@ ECO_TOP_RESULTS = $(ECO)/crb_top/orfs/results/asap7/crb_top/eco
 $(ECO)/crb_top/final.done: $(ECO)/crb_slice/final.done
 $(ECO)/crb_slice/base.inputs: $(SLICE)/gds.done
 $(ECO)/crb_top/base.inputs: $(TOP_RESULTS)/6_final.gds
-$(ECO)/crb_slice/edited.v: $(SLICE)/route.done
-eco-top: $(TOP)/route.done
+$(SLICE_RESULTS)/6_final.odb: $(SLICE)/route.done
+$(TOP_RESULTS)/6_final.odb: $(TOP)/route.done
 
 # Design descriptions with every source in the patched copy
 ECO_DESIGNS = $(ECO)/designs/crb_slice.json $(ECO)/designs/crb_top.json
