@@ -912,3 +912,14 @@ fill, taps or macros.
      - n/a
      - 30ed50c
      - release-1.5
+   * - s15/release
+     - both
+     - release sign-off of revision 2 from a clean clone of bae5669: SIGNOFF PASS at both ECO levels (slice 30, top 31 checks), frozen 0 changes, 0 cells added, removed, resized or moved, nets rerouted 7 and 2; every own step passed but eco-proof (no make rule for the base database), which passed in the same clone after cd95171; 91 min 57 s
+     - +37.1 / +100.0
+     - 0
+     - +8.7 / +1.3
+     - n/a
+     - 0
+     - 4,882 / 2,715
+     - bae5669
+     - release-1.5

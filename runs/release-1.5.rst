@@ -3,7 +3,11 @@ Release 1.5
 
 Release 1.5 is revision 2 of Chetwynd-CRB, built from commit bae5669 (tag ``release-1.5``). It is
 release 1.4's base layers with a metal change: every cell of both levels, fill included, stands
-where release 1.4 put it, and only the change's own nets were routed again. RELEASE_VERDICT
+where release 1.4 put it, and only the change's own nets were routed again. Both levels of revision 2 end
+with SIGNOFF PASS under the release bars. The release run's own checks all passed but one: the
+edit's cone proof (``make eco-proof``) could not start in the clean build, because its make target
+named the routed slice database without the rule that makes it. cd95171 adds that rule, and the
+proof then passed in the same clone on the release run's build. No release run of cd95171 was made.
 
 The change
 ----------
@@ -91,12 +95,62 @@ shared with the release 1.4 run::
     ln -s <empty folder> build
     make signoff SIGNOFF_ARGS=--release
 
-RELEASE_RUN
+It took 91 min 57 s (04:32 to 06:04 UTC) and ended with ``Steps that failed: eco-proof``::
+
+    == eco-proof
+    make[1]: *** No rule to make target '.../build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.odb',
+      needed by '.../build/eco/crb_slice/edited.v'.  Stop.
+
+Every other step passed: the reseed count proof and its failing case on the frozen RTL, the base's
+timing runs, clock reports and flat timing, the digest checks of both rebuilt bases (``placement
+digest: PASS``), both ECO stages (wiring checks, digests, GDS vias and rule checks: 0 violations in
+the base and 0 after), both ECO sign-offs, the clock reports, chain maps and shift simulations of
+revision 2, the spare reports (revision 2 read from the top's cells), the four-state check of the
+patched RTL, the timing table, the hand-off views and the failing cases of the digest, wiring and
+via checks. Both ECO DEFs are MD5-identical to the development build's. After cd95171, ``make
+eco-proof`` in the same clone took 1 min 8 s::
+
+    count_proof: proving edited.v against the saturating count
+    count_proof: pass, expected pass
+    count_proof: proving edited.base.v against the saturating count
+    count_proof: fail, expected fail
+    eqcheck: crb_slice is equivalent
 
 Sign-off verdicts
 -----------------
 
-RELEASE_VERDICTS
+Lines of the run's log, with the mutant items from each level's report.json.
+
+Slice (``signoff run signoff/crb_slice_eco.toml -j 8 --release``)::
+
+    PASS  frozen       6 of 6 items passed, 162 s
+    PASS  drc          3 of 3 items passed, 1102 s
+    PASS  mutants      2 of 2 items passed, 1390 s
+            all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+            control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS crb_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Top (``signoff run signoff/crb_top_eco.toml -j 8 --release``)::
+
+    PASS  frozen       6 of 6 items passed, 146 s
+    PASS  mutants      2 of 2 items passed, 2290 s
+            all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+            control: 80 % (at least 70), 16 of 20 caught (0 others proved equivalent)
+    PASS  drc          3 of 3 items passed, 2788 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS crb_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen items ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and
+``outline`` each found 0 changes at both levels. The figures were ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` 0 at both levels and ``nets_rerouted`` 7
+(slice) and 2 (top), the goals' counts. The equivalence check proved each netlist against the
+synthesized patched RTL, and the RTL check compared it with the patched RTL by proof, with 532 of
+the slice's 17,855 compare points resting on 20,000 random cycles, as the release 1.4 run notes too. The survivors are those of release 1.4 at both levels. Static IR drop: slice
+0.46%, top 0.83% (VDD) and 0.89% (VSS); power 18.96 mW and 159.70 mW on the workload.
 
 Timing of the change
 --------------------
@@ -104,7 +158,36 @@ Timing of the change
 ``make eco-timing-table`` compares the sign-off's worst slack of each level (the base's timing
 checks in runs of their own), the clock reports and flat timing, before and after the change:
 
-RELEASE_TIMING
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - base
+     - revision 2
+   * - slice setup, func / shift / mbist (SS)
+     - +37.1 / +4037.1 / +37.1
+     - as the base
+   * - slice hold, every mode (FF)
+     - +8.7
+     - as the base
+   * - slice clock slew, worst pin, every mode
+     - 55.7
+     - as the base
+   * - top setup, func / shift / mbist (SS)
+     - +100.0 / +2164.3 / +100.0
+     - as the base
+   * - top hold, func / shift / mbist (FF)
+     - +4.4 / +1.3 / +4.4
+     - as the base
+   * - top clock slew, worst pin, every mode
+     - 49.2
+     - as the base
+   * - flat setup, func / shift / mbist (slow)
+     - +37.0 / +949.5 / +37.0
+     - as the base
+   * - flat hold, func / shift / mbist (fast)
+     - +4.6 / +1.2 / +4.6
+     - as the base
 
 The change moves no worst path. The count's own path was estimated by the router's timer on the
 edited, unrouted slice at 49.0 ps of setup against 145.3 ps before (runs/eco-logic.rst); it is not
@@ -113,4 +196,9 @@ among the worst paths in either sign-off.
 Not run
 -------
 
-RELEASE_NOT_RUN
+No release run of cd95171 was made; the one step that failed was run again in the release run's
+clone after the fix, on that run's build. The acquisition power on the ``sweep`` run was not measured
+on revision 2. The top's edit is checked by its script, which reads the field back as 2, and by the
+sign-off's RTL and equivalence checks of the whole top; the cone proof covers the slice's edit only.
+A mutant of the new compare at 0xFFFF would survive the bench, which never reaches that count; the
+proof covers it (runs/reseed-proof.rst).

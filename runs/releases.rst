@@ -14,7 +14,12 @@ the reseed count of ``SEARCH_STATUS`` saturates at 0xFFFF, proved by
 ``make reseed-proof``, and ``ID`` reads revision 2. Two spare cells of the
 slice's group ``g02`` and the revision pairs of ID bits 8 and 9 were
 reconnected, and only the change's own nets were routed again (7 in the slice,
-2 at the top). STATUS_15
+2 at the top). Both levels of revision 2 end with SIGNOFF PASS under the
+release bars from a clean clone, with [frozen] keeping the base layers,
+placement, clock tree, ports, pins and outline, and no cell added, removed,
+resized or moved. One own check of that run, the edit's cone proof, could
+not start for a missing make rule; cd95171 adds the rule, and the proof then
+passed on the run's build. No release run of cd95171 was made.
 
 Release 1.4
 -----------
@@ -22,7 +27,11 @@ Release 1.4
 Release 1.4 is commit aa1dd57, tag ``release-1.4`` (runs/release-1.4.rst), the
 frozen base of revision 2. It adds spare cells to both levels (20 groups in the
 slice, 37 at the top) and the metal-programmable revision field of ``ID``, and
-changes no function. STATUS_14
+changes no function. It is signed off: from a clean clone, ``make signoff
+SIGNOFF_ARGS=--release`` gave SIGNOFF PASS for ``crb_slice`` (29 checks) and
+``crb_top`` (30 checks), and every check of the project's own passed, in
+74 min 23 s. Release 1.4's ``make signoff`` is ``make signoff-base`` from
+release 1.5 on.
 
 Release 1.3
 -----------

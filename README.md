@@ -15,8 +15,14 @@ north, 4 to 7 mirrored south. The routed slice is in
 
 ## Status
 
-**Release 1.5** (revision 2) is commit bae5669 and is being signed off from a
-clean clone; its record is [runs/release-1.5.rst](runs/release-1.5.rst).
+**Release 1.5** is revision 2, commit bae5669, tag `release-1.5`: release
+1.4's base layers with a metal change, in which the reseed count saturates at
+0xFFFF and `ID` reads revision 2. From a clean clone, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS for `crb_slice_eco` (30 checks) and
+`crb_top_eco` (31 checks), frozen base layers and no cell added or moved. One
+own check of that run, the edit's cone proof, could not start for a missing
+make rule; cd95171 adds it, and the proof passed on the run's build. No
+release run of cd95171 was made ([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 **Release 1.4** is commit aa1dd57, tag `release-1.4`, and is **signed off**:
 from a clean clone, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
@@ -42,14 +48,14 @@ release run ([runs/release-1.5.rst](runs/release-1.5.rst)). Slack has 5% OCV.
 | power, workload | reported | slice 18.96 mW, block 159.7 mW | as 1.4 |
 | outline | slice 10,650 um², top 109,700 um² | 10,640.5 and 109,592.6 um² | as 1.4 |
 | slice utilization, spares counted | 54% | 53.9% (53.7% without) | as 1.4 |
-| spare cells | slice 20 groups, about 18 um; top within 25 um | 20 groups, 18.3 um; 37 groups, 21.5 um | 2 cells of group g02 used |
+| spare cells | slice 20 groups, about 18 um; top within 25 um | 20 groups, 18.3 um; 37 groups, 21.5 um | 2 cells of slice group g02 used |
 | revision cells | 8 pairs | 8 pairs, revision 1 | revision 2 |
-| ECO targets | 0 cells added, removed, resized or moved | not an ECO | 0 cells; 7 slice nets and 2 top nets rerouted, no clock net |
+| ECO targets | 0 cells added, removed, resized or moved | not an ECO | 0 cells; 7 slice nets and 2 top nets rerouted, none a clock net |
 | reseed count | saturates at 0xFFFF (revision 2) | wraps (revision 1) | proved (`make reseed-proof`) |
 | SLVT share | at most 32% a level | slice 11.6%, top 0.3% | as 1.4 |
 | scan chains | 24, at most 2,400 flops, within 10% | 2,049 to 2,052 flops | as 1.4 |
 | hold buffers | slice 900, top 1,100 | 1,088 and 1,753 (missed) | as 1.4 |
-| mutants | 85% of 30, 70% of 20 | slice 26/30, 19/20; top 27/30, 16/20 | slice 26/30, 19/20 (development run) |
+| mutants | 85% of 30, 70% of 20 | slice 26/30, 19/20; top 27/30, 16/20 | as 1.4 |
 | bench | held vector cases bit-exact | passes | passes |
 
 ## Open
@@ -68,7 +74,9 @@ release run ([runs/release-1.5.rst](runs/release-1.5.rst)). Slack has 5% OCV.
 - The register files have an abstract, typical-only model, so figures that
   include them are estimates, and their layout is not in the GDS.
 - Thin hold margins: the top's +1.3 ps and flat shift +1.2 ps.
-- Revision 2 is not signed off until its release run ends.
+- Release 1.5's run missed the edit's cone proof for a make rule, fixed in
+  cd95171 and run again on that build; no release run of cd95171 was made.
+- The `sweep` run's power and IR were not measured on release 1.4 or 1.5.
 
 ## Building and signing off
 
