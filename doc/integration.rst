@@ -798,9 +798,11 @@ release 1.4 and later from the abstract that is handed off with the layout.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels into ``build/views/``, one
-folder for each level, with a ``README.txt`` that lists every file with its
-size and marks the estimates.
+``make views-eco`` writes the views of revision 2, the hand-off of release 1.5,
+into ``build/eco/views/``, and ``make views`` those of the release 1.4 base into
+``build/views/``. Each has one folder for each level and a ``README.txt`` that
+lists every file with its size and marks the estimates. The slice's abstract of
+revision 2 is release 1.4's.
 
 .. list-table::
    :header-rows: 1
