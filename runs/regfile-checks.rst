@@ -218,6 +218,11 @@ search-time check (a reseed at a step's own rate is taken for that step, unless 
 zero) rather than of the design, by this reading; it was not run further, and the sweep keeps
 slice 2 at one block. Without that trial the own check no longer catches mutant 95.
 
+Release 1.4 corrected that reading of the search-time check and gave slice 2 of ``sweep`` its dwell
+of two blocks again (runs/search-time.rst). With it the register-file check catches mutant 95 once
+more (``word 0 read again with no write since its last read`` at cycle 5,422), while the sign-off's
+bench still does not.
+
 On the merged bench the checker found a fault of the bench itself. The ``handover`` run's phase
 that frees every position by disabling slots started a new lane pattern at once, so slots 0 to 3
 of slices 1 and 3 were driven again 4 cycles after their last symbols, inside the 9-cycle return of
