@@ -411,3 +411,15 @@ Top survivors of release 1.2:
        reachable and the proof does not finish
 
 None of these survivors was taken out of the draw. ``signoff/pending`` holds no mutant row.
+
+Releases 1.4 and 1.5
+--------------------
+
+The release 1.4 run (aa1dd57) and the release 1.5 run of revision 2 (bae5669, with the patched RTL
+and bench) drew the same mutants and left the same survivors at both levels: slice 2, 7, 12, 27 and
+103 (26 of 30, 19 of 20), top 11, 15, 30, 92, 95, 97 and 105 (27 of 30, 16 of 20). CI of revision 2
+(s15/ci) gave the same. The corrected search-time check and the dwell of two blocks in slice 2 of
+``sweep`` catch no further survivor of the sign-off's draw; top 95 stays a survivor of the
+sign-off's bench (runs/search-time.rst). The new compare of the count at 0xFFFF was not drawn in
+these runs; a mutant of it would survive the bench, which never reaches that count, and the
+reseed count proof covers it (runs/reseed-proof.rst).
