@@ -177,7 +177,14 @@ aa1dd57 with the fix.
 Not run
 -------
 
-Acquisition power (``make acquisition-power``, the ``sweep`` run's activity) was not run on release
-1.4, so its IR on the ``sweep`` run is not measured; release 1.3's figures (0.61% and 1.17% against
-0.8% and 2.2%) are of the release 1.3 layouts. The sign-off's DRC draws of the release 1.4 slice
+Acquisition power on the ``sweep`` run's activity was measured for the slice only, after the
+release, on the development build of the same layout: ``signoff run signoff/crb_slice.toml --only
+power,ir -D activity=test=sweep`` gave 25.39 mW (18.96 mW on the workload) and a static IR drop of
+0.61% (VDD) and 0.50% (VSS) against the slice's 0.8%. ``make acquisition-power`` itself stopped,
+because its table reads the slice's whole run in ``build/signoff/crb_slice``, which then held the
+revision 2 run. The top's sign-off counts each slice with that whole run's workload power, so its
+``sweep`` run (160.08 mW, IR 0.83% and 0.89%) does not measure the top while the searchers are busy,
+and no whole slice run on the ``sweep`` activity was made for it. The top's IR on the ``sweep`` run
+is therefore not measured for release 1.4; release 1.3's (1.13% and 1.17% against 2.2%) is of the
+release 1.3 layouts. The sign-off's DRC draws of the release 1.4 slice
 were not repeated beyond the default draw (``signoff/pending``, ``crb_slice-drc-windows``).
