@@ -923,3 +923,14 @@ fill, taps or macros.
      - 4,882 / 2,715
      - bae5669
      - release-1.5
+   * - s14/slice-acquisition
+     - slice
+     - --only power,ir on the sweep run of the release 1.4 layout (development build): 25.39 mW (workload 18.96), IR 0.61% VDD, 0.50% VSS (share 0.8%); make acquisition-power stopped at its table, build/signoff/crb_slice then holding the revision 2 run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b141605
+     - release-1.4
