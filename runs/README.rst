@@ -934,3 +934,14 @@ fill, taps or macros.
      - n/a
      - b141605
      - release-1.4
+   * - s15/release-b
+     - both
+     - release run of revision 2 from a clean clone of b141605: every step passed up to the top's sign-off (reseed proof and case, eco-proof, base timing, SIGNOFF PASS crb_slice_eco with 30 checks, slice clock, chain, shift and spare reports); stopped at 07:03 UTC during the top's sign-off, for time
+     - +37.1 / n/a
+     - 0
+     - +8.7 / n/a
+     - n/a
+     - n/a
+     - 4,882 / n/a
+     - b141605
+     - release-1.5

@@ -196,8 +196,13 @@ among the worst paths in either sign-off.
 Not run
 -------
 
-No release run of cd95171 was made; the one step that failed was run again in the release run's
-clone after the fix, on that run's build. The acquisition power on the ``sweep`` run was not measured
+A release run of b141605 (cd95171 with documents only after it) from a clean clone was started at
+06:13 UTC and stopped at 07:03, before its top sign-off could end, so that the work could land
+within its time. Up to then every step passed: the reseed count proof and its failing case, the
+edit's cone proof (``count_proof: pass``, ``fail, expected fail``, ``crb_slice is equivalent``), the
+base's timing runs, clock reports and flat timing, ``SIGNOFF PASS crb_slice_eco: 30 passed``, and the
+slice's clock reports, chain map, shift simulation and spare reports of revision 2. The top's
+revision 2 sign-off, its own checks and the views of that run were not reached. The acquisition power on the ``sweep`` run was not measured
 on revision 2. The top's edit is checked by its script, which reads the field back as 2, and by the
 sign-off's RTL and equivalence checks of the whole top; the cone proof covers the slice's edit only.
 A mutant of the new compare at 0xFFFF would survive the bench, which never reaches that count; the

@@ -19,7 +19,8 @@ release bars from a clean clone, with [frozen] keeping the base layers,
 placement, clock tree, ports, pins and outline, and no cell added, removed,
 resized or moved. One own check of that run, the edit's cone proof, could
 not start for a missing make rule; cd95171 adds the rule, and the proof then
-passed on the run's build. No release run of cd95171 was made.
+passed on the run's build. A release run of b141605 passed every step up to
+the top's revision 2 sign-off, where it was stopped for time.
 
 Release 1.4
 -----------

@@ -21,8 +21,9 @@ north, 4 to 7 mirrored south. The routed slice is in
 SIGNOFF_ARGS=--release` gave SIGNOFF PASS for `crb_slice_eco` (30 checks) and
 `crb_top_eco` (31 checks), frozen base layers and no cell added or moved. One
 own check of that run, the edit's cone proof, could not start for a missing
-make rule; cd95171 adds it, and the proof passed on the run's build. No
-release run of cd95171 was made ([runs/release-1.5.rst](runs/release-1.5.rst)).
+make rule; cd95171 adds it, and the proof passed on the run's build. A
+release run of b141605 passed every step up to the top's sign-off, where it
+was stopped for time ([runs/release-1.5.rst](runs/release-1.5.rst)).
 
 **Release 1.4** is commit aa1dd57, tag `release-1.4`, and is **signed off**:
 from a clean clone, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
@@ -75,7 +76,7 @@ release run ([runs/release-1.5.rst](runs/release-1.5.rst)). Slack has 5% OCV.
   include them are estimates, and their layout is not in the GDS.
 - Thin hold margins: the top's +1.3 ps and flat shift +1.2 ps.
 - Release 1.5's run missed the edit's cone proof for a make rule, fixed in
-  cd95171 and run again on that build; no release run of cd95171 was made.
+  cd95171; the release run of b141605 was stopped before its top sign-off.
 - The `sweep` run: slice 25.39 mW and IR 0.61% on the release 1.4 layout; the
   top's IR on it was not measured for release 1.4 or 1.5.
 
