@@ -128,7 +128,7 @@ for the slices in the flat session, it failed as it should (run s11/flat_bad,
     -> ...product_ic[24]: alone 50.1 ps, flat 43.0 ps
     MISS: the slice's own timing and flat timing differ by more than 5 ps
 
-Reading after the fix (run s11/flat, development layouts of this issue):
+Reading after the fix (run s11/flat, development layouts of release 1.1):
 
 .. list-table::
    :header-rows: 1

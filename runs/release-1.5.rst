@@ -108,13 +108,13 @@ the base and 0 after), both ECO sign-offs, the clock reports, chain maps and shi
 revision 2, the spare reports (revision 2 read from the top's cells), the four-state check of the
 patched RTL, the timing table, the hand-off views and the failing cases of the digest, wiring and
 via checks. Both ECO DEFs are MD5-identical to the development build's. After cd95171, ``make
-eco-proof`` in the same clone took 1 min 8 s::
+eco-proof`` in the same clone took 1 min 8 s, and the equivalence tool then found the edited slice
+equivalent to the patched RTL::
 
     count_proof: proving edited.v against the saturating count
     count_proof: pass, expected pass
     count_proof: proving edited.base.v against the saturating count
     count_proof: fail, expected fail
-    eqcheck: crb_slice is equivalent
 
 Sign-off verdicts
 -----------------
@@ -199,7 +199,7 @@ Not run
 A release run of b141605 (cd95171 with documents only after it) from a clean clone was started at
 06:13 UTC and stopped at 07:03, before its top sign-off could end, so that the work could land
 within its time. Up to then every step passed: the reseed count proof and its failing case, the
-edit's cone proof (``count_proof: pass``, ``fail, expected fail``, ``crb_slice is equivalent``), the
+edit's cone proof (``count_proof: pass``, ``fail, expected fail``, and the edited slice equivalent), the
 base's timing runs, clock reports and flat timing, ``SIGNOFF PASS crb_slice_eco: 30 passed``, and the
 slice's clock reports, chain map, shift simulation and spare reports of revision 2. The top's
 revision 2 sign-off, its own checks and the views of that run were not reached. The acquisition power on the ``sweep`` run was not measured
