@@ -473,10 +473,11 @@ module crb_searcher
     end
   end
 
+  // Count reseeds, saturating at 0xFFFF
   always_ff @(posedge clk) begin
     if (rst)
       reseed_count <= '0;
-    else if (reseed_post)
+    else if (reseed_post && reseed_count != 16'hFFFF)
       reseed_count <= reseed_count + 1'b1;
   end
 

@@ -106,6 +106,7 @@ module crb_tb;
   endfunction
 
   task automatic finish_run();
+    expect_reseeds_kept();
     repeat (20) @(posedge clk);
     $display("summary: %0d outputs checked, %0d bit-exact, %0d errors", checked_outputs, checked_exact, errors);
     if (errors == 0) begin
@@ -131,6 +132,9 @@ module crb_tb;
   int  clear_at = -1;
   bit  clear_config = 1'b0;
 
+  // Reseed count of each slice at its last read, -1 where none was read since the core reset
+  int  reseeds_read[8] = '{default: -1};
+
   // Lanes in use, paused, and checked bit-exactly against the loop model
   bit  lane_on[8] = '{default: 0};
   bit  lane_ready[8] = '{default: 0};
@@ -149,6 +153,7 @@ module crb_tb;
     quiet_to[0] = 32'h7FFF_FFFF;
     clear_at = cycle + 6;
     clear_config = 1'b1;
+    reseeds_read = '{default: -1};
     history_relax();
   endtask
 
@@ -1317,7 +1322,7 @@ module crb_tb;
       reg_write32(start_writes[index][43:32], start_writes[index][31:0]);
     start_writes = {};
     reg_read32(ADDR_ID, id);
-    if (id[31:16] != 16'h4352 || id[15:8] != 8'd1)
+    if (id[31:16] != 16'h4352 || id[15:8] != 8'd2)
       fail($sformatf("ID reads 0x%08h", id));
     if (id[7:0] == 16 || id[7:0] == 32 || id[7:0] == 64) begin
       fft_points = id[7:0];

@@ -89,6 +89,21 @@
       fail($sformatf("%s: slice %0d counted %0d reseeds, expected %0d to %0d", what, slice, data[31:16], low, high));
     if (data[15:0] != 0)
       fail($sformatf("%s: slice %0d still has busy positions 0x%04h", what, slice, data[15:0]));
+    reseeds_read[slice] = data[31:16];
+  endtask
+
+  // Read again at the end of a run every count read since the core reset: none may have fallen
+  task automatic expect_reseeds_kept();
+    logic [31:0] data;
+    for (int slice = 0; slice < 8; slice++) begin
+      if (reseeds_read[slice] < 0) continue;
+      reg_read32(slice_addr(slice, SEARCH_STATUS), data);
+      $display("cycle %0d: end of run: slice %0d counted %0d reseeds, %0d at the last read", cycle, slice,
+               data[31:16], reseeds_read[slice]);
+      if (data[31:16] < reseeds_read[slice])
+        fail($sformatf("end of run: slice %0d counted %0d reseeds, fewer than the %0d read before", slice,
+                       data[31:16], reseeds_read[slice]));
+    end
   endtask
 
   // LOCK_STATUS of one slice
@@ -2013,7 +2028,7 @@
 
     // Reset values of every register
     $display("cycle %0d: registers: reset values", cycle);
-    reg_expect(ADDR_ID, {16'h4352, 8'd1, 8'(fft_points)}, "ID");
+    reg_expect(ADDR_ID, {16'h4352, 8'd2, 8'(fft_points)}, "ID");
     reg_expect(ADDR_CONTROL, 32'h0, "CONTROL");
     reg_expect(ADDR_STATUS, 32'h1, "STATUS");
     reg_expect(ADDR_MBIST_CTRL, 32'h0, "MBIST_CTRL");
