@@ -1,7 +1,7 @@
 # Slice timing, functional mode
 
-# Core clock
-create_clock -name core_clk -period 1000 [get_ports clk]
+# Core clock: 0.908 ns, the 1.1 GHz speed grade
+create_clock -name core_clk -period 908 [get_ports clk]
 set port_clock core_clk
 
 # Test controls

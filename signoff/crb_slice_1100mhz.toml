@@ -1,0 +1,8 @@
+# Chetwynd-CRB slice partition, 1.1 GHz speed grade (core clock 0.908 ns)
+include = ["signoff/crb_slice_1100mhz.limits.toml", "signoff/crb_slice.common.toml"]
+design = "designs/crb_slice_1100mhz.json"
+
+[files]
+synth = "build/crb_slice/synth/synth.v"
+def = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def"
+gds = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"

@@ -1,0 +1,15 @@
+# Chetwynd-CRB top level, 1.1 GHz speed grade (core clock 0.908 ns)
+include = ["signoff/crb_top_1100mhz.limits.toml", "signoff/crb_top.common.toml"]
+design = "designs/crb_top_1100mhz.json"
+
+[files]
+synth = "build/crb_top/synth/synth.v"
+def = "build/crb_top/orfs/results/asap7/crb_top/base/6_final.def"
+gds = "build/crb_top/orfs/results/asap7/crb_top/base/6_final.gds"
+
+# The slice partition of the grade, hardened apart and placed eight times, with the views of its own flow
+[[macro]]
+name = "crb_slice"
+lef = "build/crb_slice/views/crb_slice.lef"
+gds = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"
+lib = { slow = "build/crb_slice/views/crb_slice_slow.lib", typical = "build/crb_slice/views/crb_slice_typical.lib", fast = "build/crb_slice/views/crb_slice_fast.lib" }
