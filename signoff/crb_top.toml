@@ -1,4 +1,4 @@
-# Chetwynd-CRB top level
+# Chetwynd-CRB top level, 1.0 GHz part: the bench at the 1.0 ns core clock (its layouts are release 1.5's)
 include = ["signoff/crb_top.limits.toml", "signoff/crb_top.common.toml"]
 design = "designs/crb_top.json"
 
