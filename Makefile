@@ -229,12 +229,29 @@ $(SLICE)/views.done: $(SLICE)/views.inputs
 
 views-slice: $(SLICE)/views.done
 
+# Worst setup path of each unit at the slow corner, at placement with ideal clocks or, with
+# UNIT_STAGE=4_cts or 6_final, on the built tree (the routed stage with its parasitics)
+UNIT_STAGE ?= 3_3_place_gp
+unit_paths = UNIT_LIBS='$(SLOW_LIBS) $(2)' UNIT_DB=$(call orfs_results,$(1))/$(UNIT_STAGE).odb \
+	UNIT_SDC=constraints/$(1).func.sdc UNIT_OUT=$(BUILD)/$(1)/units_$(UNIT_STAGE).rpt \
+	$(if $(filter 3_%,$(UNIT_STAGE)),,UNIT_CLOCK_TREE=1) \
+	$(if $(filter 6_final,$(UNIT_STAGE)),UNIT_SPEF=$(call orfs_results,$(1))/6_final.spef) \
+	$(call layout_script,scripts/unit_paths.tcl,$(BUILD)/$(1)/units_$(UNIT_STAGE).log) && \
+	head -25 $(BUILD)/$(1)/units_$(UNIT_STAGE).rpt
+
+.PHONY: unit-paths-slice unit-paths-top
+unit-paths-slice:
+	$(call unit_paths,crb_slice)
+
+unit-paths-top:
+	$(call unit_paths,crb_top,$(SLICE_TIMING_VIEWS)/crb_slice_slow.lib)
+
 # Whole sign-off of the routed slice
 # Extra arguments of the whole runs, such as --release or --record
 SIGNOFF_ARGS ?=
 
 signoff-slice: $(SLICE)/gds.done
-	signoff run signoff/crb_slice.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_slice
+	signoff run signoff/crb_slice_1100mhz.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_slice
 
 # Picture of the routed slice for the documents, drawn by OpenROAD from the DEF
 doc/images/crb_slice.png: $(SLICE)/route.done flow/common/layout_picture.tcl
@@ -413,23 +430,38 @@ picture-top: doc/images/crb_top.png
 
 # Top sign-off, timing and layout first; drc at the top is most of a whole run
 signoff-top-timing: $(TOP)/route.done
-	signoff run signoff/crb_top.toml --only timing,layout -j 8 --out build/signoff/crb_top_tl
+	signoff run signoff/crb_top_1100mhz.toml --only timing,layout -j 8 --out build/signoff/crb_top_tl
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/crb_top.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_top
+	signoff run signoff/crb_top_1100mhz.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_top
 
 # Every level from the sources to GDS, the sign-off of each, the project's own checks and the
 # hand-off views. The slice goes first, since the top's levels check reads the slice's run. Every
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
-	check-floorplan spare-report check-spare-report-case check-base-digest views
+	check-floorplan spare-report check-spare-report-case acquisition-power bench-1000 reseed-proof \
+	check-reseed-proof-case unit-paths hold-buffers views
 
-# The release 1.4 base alone; make signoff signs off revision 2 on it (eco/eco_signoff.mk)
-signoff-base:
+signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "Steps that failed:$$failed"; exit 1; fi; echo "Every step passed"
+
+# The bench at the 1.0 ns core clock of the 1.0 GHz part, whose handover check runs only there. The
+# 1.0 GHz configurations serve only this step: that part's layouts are release 1.5's.
+.PHONY: bench-1000
+bench-1000:
+	@mkdir -p $(BUILD)/signoff/bench_1000
+	@status=0; for level in crb_slice crb_top; do \
+		signoff run signoff/$$level.toml --only design,bench -j 4 --out $(BUILD)/signoff/bench_1000/$$level \
+			> $(BUILD)/signoff/bench_1000/$$level.log 2>&1 || status=1; \
+		tail -3 $(BUILD)/signoff/bench_1000/$$level.log; done; exit $$status
+
+# Worst setup path of each unit of both routed levels
+.PHONY: unit-paths
+unit-paths: $(SLICE)/route.done $(TOP)/route.done
+	$(MAKE) --no-print-directory unit-paths-slice unit-paths-top UNIT_STAGE=6_final
 
 # Four-state simulation of both levels from an unknown state: no control output unknown after reset
 four-state:
@@ -501,10 +533,6 @@ check-drc-stand-in-case: $(SLICE)/route.done
 	@if $(drc_stand_in) --work $(SLICE)/drc_stand_in_case --add-shape $(DRC_BAD_WIRE); then \
 		echo "the bad wire passed, but should fail"; exit 1; fi
 
-# Each level's routed base against its committed placement digest, the start of the metal-only ECO
-.PHONY: check-base-digest
-check-base-digest: $(BUILD)/eco/crb_slice/base.checked $(BUILD)/eco/crb_top/base.checked
-
 # Spare cells of each level, at placement and in the final layout: groups, reach, ties, open outputs,
 # chains and, at the top, the revision pairs
 .PHONY: spare-report check-spare-report-case
@@ -517,7 +545,7 @@ spare_report_top = $(PYTHON) scripts/spare_report.py crb_top --placed $(TOP)/pla
 
 spare-report: $(SLICE)/route.done $(TOP)/route.done
 	$(spare_report_slice) --final $(SLICE_RESULTS)/6_final.def --power $(BUILD)/signoff/crb_slice/power/instances.tsv
-	$(spare_report_top) --final $(TOP_RESULTS)/6_final.def --revision-value 1 \
+	$(spare_report_top) --final $(TOP_RESULTS)/6_final.def --revision-value 2 \
 		--power $(BUILD)/signoff/crb_top/power/instances.tsv
 
 # The report must fail on a slice whose group g07 was taken out
@@ -530,10 +558,10 @@ check-spare-report-case: $(SLICE)/route.done
 
 # Early sign-off: the slice on its placed DEF, the top on its synthesized netlist
 early-slice: $(SLICE)/place.done
-	signoff run signoff/crb_slice.toml --early $(SLICE)/placed/placed.def -j 4
+	signoff run signoff/crb_slice_1100mhz.toml --early $(SLICE)/placed/placed.def -j 4
 
 early-top: $(TOP)/synth/synth.v $(SLICE)/views.done
-	signoff run signoff/crb_top.toml --early build/crb_top/synth/synth.v -j 4
+	signoff run signoff/crb_top_1100mhz.toml --early build/crb_top/synth/synth.v -j 4
 
 early: early-slice early-top
 
@@ -597,10 +625,10 @@ ACQUISITION = $(BUILD)/acquisition
 acquisition-power: $(ACQUISITION)/crb_slice/power_table.rst $(ACQUISITION)/crb_top/power_table.rst
 
 $(ACQUISITION)/crb_slice/report.json: $(SLICE)/gds.done
-	signoff run signoff/crb_slice.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
+	signoff run signoff/crb_slice_1100mhz.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
 
 $(ACQUISITION)/crb_top/report.json: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/crb_top.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
+	signoff run signoff/crb_top_1100mhz.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
 
 $(ACQUISITION)/%/power_table.rst: $(ACQUISITION)/%/report.json $(ACQUISITION)/crb_slice/report.json \
 		scripts/power_table.py
@@ -638,5 +666,3 @@ check-gate-activity-cases: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
 
 # Metal-only ECO of a frozen base
 include eco/eco_layout.mk
-include eco/eco_logic.mk
-include eco/eco_signoff.mk
