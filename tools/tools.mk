@@ -40,5 +40,8 @@ GATE_SIM_HOOK = $(CURDIR)/tools/gate_sim.sh
 # Simulation of the bench with the register-file checks bound into the macros
 BENCH_SIM_HOOK = $(CURDIR)/tools/bench_sim.sh
 
+# Simulation of every bench run and sameness case with the port trace bound into the top
+SAMENESS_SIM_HOOK = $(CURDIR)/tools/sameness_sim.sh
+
 # Router options of the ECO's scratch route
 ECO_ROUTE_HOOK = ECO_ROUTE_HOOK=$(CURDIR)/tools/eco_route.tcl
