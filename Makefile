@@ -544,6 +544,7 @@ ci-flow: equivalence-slice check-floorplan check-floorplan-cases check-cell-repo
 clean:
 	rm -rf $(SLICE) $(TOP)
 include views.mk
+include sameness.mk
 include eco/eco.mk
 
 # Hold buffers of each routed level, classed by the endpoints that they pad, and their table
