@@ -15,6 +15,8 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 REFERENCE = "1a6b28f"
 TRACE_MODULE = os.path.join(REPO, "tests", "sameness", "crb_port_trace.sv")
 KNOWN_FAILURES = os.path.join(REPO, "tests", "sameness", "bench_failures.txt")
+# Exit status of a comparison that found a difference, apart from the 1 of a crash
+DIFFERED = 3
 LANE_PORTS = ("lane_in_valid", "lane_in_i", "lane_in_q", "lane_in_slot", "lane_out_valid", "lane_out_i",
               "lane_out_q", "lane_out_slot", "lane_out_lock")
 
@@ -24,8 +26,9 @@ def extract_reference(work):
     found = subprocess.run(["git", "-C", REPO, "rev-parse", "--verify", "--quiet", REFERENCE + "^{commit}"],
                            capture_output=True, text=True)
     if found.returncode != 0:
-        sys.exit("sameness: commit %s (revision 2) is not reachable in %s; fetch the full history"
-                 % (REFERENCE, REPO))
+        print("sameness: commit %s (revision 2) is not reachable in %s; fetch the full history"
+              % (REFERENCE, REPO), flush=True)
+        sys.exit(2)
     root = os.path.join(work, "revision2")
     shutil.rmtree(root, ignore_errors=True)
     os.makedirs(root)
@@ -217,7 +220,8 @@ def main():
     known = read_known_failures()
     runs = list_runs(args.period, args.only)
     if not runs:
-        sys.exit("sameness: no run selected")
+        print("sameness: no run selected")
+        sys.exit(2)
     print("sameness: %d runs at %s ns on both RTLs, %d at a time" % (len(runs), args.period, args.jobs), flush=True)
 
     # Simulate every run on both sides
@@ -262,7 +266,7 @@ def main():
     bad = len(set(failed) | set(differed))
     print("sameness: %d passed, %d failed in %.0f s" % (len(runs) - bad, bad, time.time() - start))
     if differed:
-        sys.exit(1)
+        sys.exit(DIFFERED)
     if failed:
         sys.exit(2)
 
