@@ -58,7 +58,10 @@ export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/crb_top/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/crb_top/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 10
+# The register port's read from the core's address register to its read data register came out
+# 33 ps worse on the routes than on the tree's placement estimates, with the hold buffers of the
+# global route stage, so the repair on the tree keeps 40 ps of setup in hand.
+export SETUP_SLACK_MARGIN = 40
 
 # Global route, with its own repairs (hold alone) and routed again in full after them
 export SKIP_INCREMENTAL_REPAIR = 1
