@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from a list of cases worked through
-the plan by hand. Each row gives the failing case, its severity, the fix now in
+These are the faults found in the plan, first before design work and later
+at each change of the plan. Each row gives the failing case, its severity, the fix now in
 *Chetwynd-CRB specification* (or the reason for none) and the bench run or flow
 run that covers it. Bench runs are named by their ``+test=`` argument.
 
@@ -341,3 +340,77 @@ the base layers, and the metal-only revision 2 of release 1.5.
        takes the ECO slice's GDS, netlist, parasitics and timing views.
      - ``make spare-report`` (cells by type); the top's LVS, timing and flat
        timing in the release 1.5 sign-off
+
+1.1 GHz speed grade
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R21
+     - A stage on the derotator's products moves the lane latency. The
+       products (e4), sums (e5) and output register (e6) are on the symbol
+       path, so a stage there puts the output register at e7, the slice
+       latency at 8 cycles and port to port at 12, which a drop-in part cannot
+       have.
+     - serious
+     - The symbol path e0 to e6 takes no stage. Only loop work that no other
+       unit reads may use the spare edge. The grade needed no stage.
+     - the testbench's lane latency check at 0.908 ns and at 1.0 ns; the port
+       comparison with revision 2's RTL (``make sameness``)
+   * - R22
+     - Moving the loop's write-back moves what other units see. The aid lock
+       reports, the searcher's reports and ``LOCK_STATUS`` change at the
+       write-back. Delayed with the write, an aid seed for slot *s* arrives at
+       *k* + 17 + *s* instead of *k* + 16 + *s* and lands a carrier period
+       later, and a seed that meets an unlocking update one edge later is
+       dropped. The vector cases run with the aid and the searcher off, so
+       they pass.
+     - serious
+     - The lock decision, the new frequency and every report stay final at
+       e7. Only the NCO's phase sum may move into the spare edge.
+     - ``make sameness``, with the case ``sameness_aid_edge`` (seeds from
+       three cycles before to three after the write-back of 14 carriers that
+       lose lock)
+   * - R23
+     - A later write removes the margin after the context clear. The clear
+       after reset and after MBIST shares the write path. With one more
+       register on it, word 31 is written at the same edge as the read of the
+       first symbol taken after the lane opens, and the macro returns the old
+       word: an unknown context after power-up, or the context from before a
+       reset.
+     - serious
+     - The clear keeps its edge, so the first read comes one edge after its
+       last write.
+     - ``make sameness``, with the case ``sameness_resets`` (slot 31 in the
+       first cycle after six kinds of reset and after two marches)
+   * - R24
+     - A stage in the searcher moves a reseed by a whole carrier period. A
+       decision is posted 63 cycles after the last sample passes e6, and the
+       seed lands with the carrier's symbol at +64. One more stage lands it at
+       +96, and every later block and output of that carrier moves. No vector
+       case runs the searcher, and the searcher runs check ranges.
+     - serious
+     - A stage on the fourth-power path stands only with its cycle taken back
+       on the same path.
+     - ``make sameness``, with the case ``sameness_round_robin`` (32 carriers
+       a lane in round robin, 1,945 reseeds); ``make check-sameness-case``,
+       which must find a difference when each reseed is posted one cycle late
+   * - R25
+     - The testbench skips a check and does not measure its clock. Its MBIST
+       handover check returns at once for a core clock other than 1.0 ns, and
+       its throughput figure comes from the period argument: at 1 ps
+       resolution a 0.909 ns period runs as 0.910 ns (8,791 MS/s) while the
+       figure reads 8,801.
+     - minor
+     - The grade's core clock is 0.908 ns, whose half period is a whole
+       picosecond (8,811 MS/s). The testbench runs at 0.908 ns and at 1.0 ns,
+       and the handover at 0.908 ns is a case of the grade's own.
+     - the testbench in the grade's sign-off and in ``make bench-1000``; the
+       case ``sameness_mbist_handover``

@@ -799,6 +799,9 @@ about 200 ps from its station to a slice pin, and about 130 ps from a slice pin 
 * Outputs. The slice keeps 1,000 − 450 − 30 = 520 ps for its register's clock-to-output, the
   output buffer and the wire to the pin, about 140 ps. The top gets 450 ps against the 130 ps
   that it needs.
+* At 0.908 ns (the 1.1 GHz grade) the budgets stay the same in ps. The slice then keeps
+  908 − 400 − 30 = 478 ps for its inputs and 908 − 450 − 30 = 428 ps for its outputs, still
+  three times what they take.
 * Hold. The minimum delays are 0 ps, so the slice alone covers the hold time of its port
   registers and the 8 ps hold uncertainty. The real earliest change is later: at the fast
   corner a station switches about 40 ps after its clock, and a slice register as fast.
@@ -835,6 +838,11 @@ The revision field of ``ID`` (bits 15:8) gives the metal revision of a part.
      - 1.5
      - those of release 1.4
      - metal only. The reseed count saturates and ``ID`` reads 2.
+   * - 2
+     - 1.6
+     - its own
+     - none to the function. The 1.1 GHz speed grade of revision 2 (see
+       "Speed grades").
 
 Revision 2 carries one change request in two parts:
 
@@ -844,10 +852,11 @@ Revision 2 carries one change request in two parts:
 * ``ID`` reads revision 2. Bit 8 moves from the tie-high cell of its pair to
   the tie-low cell, and bit 9 from the tie-low cell to the tie-high cell.
 
-Frozen base. Release 1.4 is the frozen design. Its RTL, testbench and flow
-scripts stay as they are, so that ``make`` rebuilds its database. The RTL and
-testbench changes of revision 2 are a patch in ``eco/``, which ``make``
-applies to a copy of the sources.
+Release 1.5. Revision 2 was made as a metal-only change of the release 1.4
+layout. The RTL and testbench changes were kept as a patch,
+``eco/revision2.patch``, which is the record of that release, and the
+sources of release 1.4 stayed as they were. Since then the patch is part of
+the sources, so the RTL and the testbench are those of revision 2.
 
 Proof. The count reaches 0xFFFF after 65,535 reseeds. Each reseed follows at
 least one block of *N* = 16 samples of its carrier, and a slice takes at most
@@ -856,32 +865,118 @@ cycles from reset, which is beyond any testbench run. A formal proof on ``crb_se
 the module that holds the count, therefore shows three properties: the count
 holds at 0xFFFF, reset clears it from any value, and below 0xFFFF each reseed
 adds exactly one. ``make signoff`` runs the proof, and it must fail on the
-release 1.4 RTL.
+searcher of revision 1, which the build takes from the sources by reversing
+the patch.
 
-ECO stage. ``make`` rebuilds the release 1.4 database of each level and
-compares it with a committed digest of its placement, which lists every
-cell's name, master, place and orientation, fill included. The ECO stage stops
-on any difference. Otherwise it reconnects spare cells in the slice and revision
-cells at the top, routes only the nets of the change with every other wire
-held, and writes the new database, GDS, parasitics, netlist and views. No cell
-is added, removed, resized or moved, fill included. Other wires must stay,
-because incremental detailed routing also reroutes neighbouring nets and clock
-trunks, fixed ones included, and no cell may be added to repair the timing
-that this moves.
+ECO stage. A metal change of a routed release starts from that release's
+database, compared first with a committed digest of its placement, which lists
+every cell's name, master, place and orientation, fill included. The ECO stage
+stops on any difference. Otherwise it reconnects spare cells and revision
+cells, routes only the nets of the change with every other wire held, and
+writes the new database, GDS, parasitics, netlist and views. No cell is added,
+removed, resized or moved, fill included. Other wires must stay, because
+incremental detailed routing also reroutes neighbouring nets and clock trunks,
+fixed ones included, and no cell may be added to repair the timing that this
+moves. For release 1.5 the top kept its base layers and took the revision 2
+slice's GDS, netlist, parasitics and timing views, and each level had a
+sign-off configuration of its own whose frozen table kept the base layers,
+placement, clock tree, ports, pins and outline of release 1.4, with two goals:
+no cell added, removed, resized or moved, and the rerouted nets exactly those
+of the change, none of them a clock net. Those configurations and edits stay
+at the commit of release 1.5.
 
-The slice's pins, obstructions and abstract stay those of release 1.4, so the
-top keeps its base layers. For its LVS, timing and flat timing the top takes
-the revision 2 slice's GDS, netlist, parasitics and timing views.
+Speed grades
+------------
 
-Sign-off. Each level has a sign-off configuration for revision 2 with the
-limits of release 1.4. Its frozen table starts from that level's release 1.4
-database and keeps the base layers, placement, clock tree, ports, pins and
-outline. The netlist is proved against the patched RTL. The change adds two
-goals of its own:
+Revision 2 comes in two speed grades, with the same function, ports and
+``ID``. A chip can take the 1.1 GHz part where the 1.0 GHz part sits.
 
-* no cell added, removed, resized or moved
-* the rerouted nets are exactly the nets of the change, and none of them is a
-  clock net
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core clock
+     - release
+     - base layers
+     - sign-off configurations
+   * - 1.0 GHz
+     - 1.000 ns
+     - 1.5
+     - those of release 1.4, with the metal change
+     - ``crb_slice_eco``, ``crb_top_eco`` at the commit of release 1.5
+   * - 1.1 GHz
+     - 0.908 ns
+     - 1.6
+     - its own
+     - ``crb_slice_1100mhz``, ``crb_top_1100mhz``
+
+The 1.1 GHz grade runs ``core_clk`` at 0.908 ns in the functional and MBIST
+modes. 1.1 GHz is 0.9091 ns, and 0.908 ns is the nearest shorter period whose
+half period is a whole picosecond. The testbench makes its clock in steps of
+1 ps, so at 0.909 ns it would run at 0.910 ns (8,791 MS/s) while its figure
+read 8,801 MS/s. At 0.908 ns eight lanes carry 8 × 1,101 = 8,811 MS/s, against
+the grade's floor of 8,800 MS/s.
+
+Everything else in this specification holds for both grades: the corners, the
+OCV derate and the uncertainties, the register port at 100 MHz and scan shift
+at 200 MHz, the port budgets in ns, the utilization, the SLVT share, the clock
+slew, the floorplan, the scan chains, the spare and revision cells and the IR
+budgets. Three limits follow the clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - 1.0 GHz
+     - 1.1 GHz
+   * - register-file power, 32x46 / 128x64
+     - 1.2 / 2.5 mW
+     - 1.33 / 2.76 mW (scaled by 1.1013, rounded up)
+   * - throughput
+     - 8,000 MS/s
+     - 8,800 MS/s
+   * - outline, slice / top
+     - 10,650 / 109,700 um²
+     - 11,180 / 115,180 um²
+
+The outline may grow by 5% for sizing and register stages at a fixed 54%, and
+the slices stay near-square (aspect 1.0 to 1.3) with channels of at most
+12 um.
+
+Register stages. A stage may be added inside a unit only where no port and no
+other unit sees a cycle move:
+
+* The symbol path, from the context read at e0 through the table, the four
+  products of e4 and the sums of e5 to the output register at e6, sets the
+  lane latency of 11 cycles. It takes no stage.
+* The loop has one spare edge, since a carrier's next symbol is captured at e9
+  at the earliest and read at e10. Only the NCO's phase sum, which reads the
+  old frequency, may move into it. The lock decision, the new frequency and
+  every report that leaves the loop at the write-back (lock status, aid lock
+  reports, searcher reports) stay final at e7, because the landing cycle of an
+  aid seed, and whether a seed that meets an unlocking update is taken, follow
+  them.
+* If the context write moves to e9, the context clear after reset and after
+  MBIST keeps its edge. It shares the write path, and the first symbol taken
+  after the lane opens is read one edge after the clear's last write. A read
+  of a word written at the same edge returns the old word.
+* A stage on the searcher's fourth-power path delays its decision by one cycle,
+  and with 32 carriers in round robin the seed then lands a whole carrier
+  period later. Such a stage stands only with that cycle taken back on the same
+  path.
+
+The 1.1 GHz grade needed no stage: the placed slice met 0.908 ns with the RTL
+of revision 2 (see the record of its first run), so its RTL is that of
+revision 2, file for file.
+
+Sameness. The grade's RTL is compared with revision 2's RTL (commit 1a6b28f,
+the sources of release 1.5 with the patch applied) on the same inputs, and
+every port is compared at every clock edge. The comparison covers every run of
+the testbench and four cases of the grade's own: slot 31 in the first cycle
+after each reset ends and after MBIST, a full lane of 32 carriers in round
+robin with the searchers reseeding, aid seeds arriving at the edge of an
+unlocking update, and the MBIST handover with samples in flight. It must find
+a difference in a copy of the RTL that posts each reseed one cycle late.
 
 RTL freeze
 ----------
