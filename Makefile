@@ -619,8 +619,7 @@ $(POWER_TABLES): $(BUILD)/%/power_table.rst: $(BUILD)/signoff/%/report.json $(BU
 	cat $@
 
 # Power and static IR drop while the searchers are busy: the sign-off's power and ir checks on the
-# sweep run's activity. The top's sign-off takes a slice's power from the whole slice run in
-# build/signoff, whatever its activity, so the table counts the slices with their sweep run instead.
+# sweep run's activity, the top's with each slice at the power of the slice's own sweep run
 ACQUISITION = $(BUILD)/acquisition
 .PHONY: acquisition-power
 acquisition-power: $(ACQUISITION)/crb_slice/power_table.rst $(ACQUISITION)/crb_top/power_table.rst
@@ -628,8 +627,9 @@ acquisition-power: $(ACQUISITION)/crb_slice/power_table.rst $(ACQUISITION)/crb_t
 $(ACQUISITION)/crb_slice/report.json: $(SLICE)/gds.done
 	signoff run signoff/crb_slice_1100mhz.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
 
-$(ACQUISITION)/crb_top/report.json: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/crb_top_1100mhz.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
+$(ACQUISITION)/crb_top/report.json: $(TOP_RESULTS)/6_final.gds $(ACQUISITION)/crb_slice/report.json
+	signoff run signoff/crb_top_1100mhz.toml --only power,ir -D activity=test=sweep \
+		-D slice_run=$(ACQUISITION)/crb_slice -j 4 --out $(dir $@)
 
 $(ACQUISITION)/%/power_table.rst: $(ACQUISITION)/%/report.json $(ACQUISITION)/crb_slice/report.json \
 		scripts/power_table.py

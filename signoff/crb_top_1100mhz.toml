@@ -13,3 +13,8 @@ name = "crb_slice"
 lef = "build/crb_slice/views/crb_slice.lef"
 gds = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"
 lib = { slow = "build/crb_slice/views/crb_slice_slow.lib", typical = "build/crb_slice/views/crb_slice_typical.lib", fast = "build/crb_slice/views/crb_slice_fast.lib" }
+# The slice's run whose power each copy takes: its whole sign-off, or its sweep run with -D slice_run=...
+report = "$slice_run/report.json"
+
+[vars]
+slice_run = "build/signoff/crb_slice"
