@@ -441,7 +441,7 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
 	check-floorplan spare-report check-spare-report-case acquisition-power bench-1000 reseed-proof \
-	check-reseed-proof-case unit-paths hold-buffers views
+	check-reseed-proof-case sameness check-sameness-case unit-paths hold-buffers views
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
