@@ -2,7 +2,8 @@ Chetwynd-CRB integration guide
 ==============================
 
 ``crb_top`` is a hard block that recovers 256 carriers on eight lanes of
-symbols at 1.0 GHz. It holds eight copies of the slice partition ``crb_slice``
+symbols at 1.1 GHz (release 1.6, whose 1.0 GHz part is release 1.5). It
+holds eight copies of the slice partition ``crb_slice``
 in two rows of four, a spine of logic between the rows, 32 register-file macros
 inside the slices, a register port on its own clock, a memory BIST controller
 and 24 scan chains. You place it as one macro, connect its supplies on M9 and
@@ -294,7 +295,7 @@ Clocks
      - clocks
    * - ``core_clk``
      - ``clk``
-     - 1.0 ns (1 GHz)
+     - 0.908 ns (1.1 GHz grade); 1.0 ns in the 1.0 GHz part
      - functional, MBIST
      - everything but the register port's interface
    * - ``reg_clk``
@@ -486,7 +487,7 @@ step with that arrival. Inputs are driven by a BUFx4 and outputs load 10 fF.
      - a fifth of the period: 200 ps (1 ns in shift) / 0 ps
    * - ``rst_n``, ``reg_rst_n``
      - none
-     - asynchronous, no budget (the paths inside are bounded to 1,000 ps)
+     - asynchronous, no budget (the paths inside are bounded to one core cycle)
      -
    * - ``test_mode``
      - none
@@ -639,13 +640,13 @@ edge of ``clk``. A flush test (a pattern shifted through with ``scan_en`` held
 at 1) sees each bit at ``scan_out[c]`` *N* cycles after it was applied,
 inverted where the chain map says so. The sign-off times the shift only. The
 capture cycle with ``test_mode`` at 1 is not a sign-off mode, and it uses the
-functional paths, which are timed at 1 GHz, at a fifth of that rate.
+functional paths, which are timed at the core clock, at a fifth of its rate.
 
 Memory BIST
 ~~~~~~~~~~~
 
 The MBIST controller runs March C- over all 32 register files at once, through
-the register port. You need ``clk`` at 1 GHz and ``reg_clk`` running,
+the register port. You need ``clk`` at the core clock and ``reg_clk`` running,
 ``test_mode`` and ``scan_en`` at 0, and both resets released. The lanes may
 carry traffic, but their outputs are not valid during the march, and the
 slices restart from cleared contexts, searchers and pending seeds after it.
@@ -773,16 +774,20 @@ revisions.
      - 0x4352_0110
      - wraps to 0 after 0xFFFF
    * - 2
-     - 1.5
+     - 1.5 and 1.6
      - 0x4352_0210
      - saturates at 0xFFFF
 
-Revision 2 is release 1.4's base layers with a metal change. Its outline,
-pins, abstract, supplies, placement and clock tree are those of release 1.4,
-and only some of its wires differ. The hand-off views of release 1.5 are those
-of revision 2. Use its GDS, netlists, parasitics and timing views together, and
-do not mix them with the views of release 1.4, because the slice's netlist and
-parasitics change with its wires although its abstract does not.
+Revision 2 comes in two speed grades. Release 1.5, the 1.0 GHz part, is
+release 1.4's base layers with a metal change: its outline, pins, abstract,
+supplies, placement and clock tree are those of release 1.4, and only some of
+its wires differ. Release 1.6, the 1.1 GHz part, has base layers of its own,
+built from the same RTL at a core clock of 0.908 ns, with the same ports,
+function and ``ID`` in every cycle and the same outline. You can put it where
+the 1.0 GHz part sits, and clock it at up to 1.1 GHz. Use each release's GDS,
+netlists, parasitics and timing views together, and do not mix views of two
+releases, because their netlists, parasitics and timing differ although the
+outline does not.
 
 From release 1.4 every level carries groups of spare cells for later metal
 changes, and the top carries the sixteen tie cells of the revision field beside
@@ -798,11 +803,10 @@ release 1.4 and later from the abstract that is handed off with the layout.
 Hand-off views
 --------------
 
-``make views-eco`` writes the views of revision 2, the hand-off of release 1.5,
-into ``build/eco/views/``, and ``make views`` those of the release 1.4 base into
-``build/views/``. Each has one folder for each level and a ``README.txt`` that
-lists every file with its size and marks the estimates. The slice's abstract of
-revision 2 is release 1.4's.
+``make views`` writes the views of the 1.1 GHz grade (release 1.6) into
+``build/views/``, with one folder for each level and a ``README.txt`` that
+lists every file with its size and marks the estimates. The views of release
+1.5 come from ``make views-eco`` at that release's commit.
 
 .. list-table::
    :header-rows: 1

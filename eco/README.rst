@@ -1,14 +1,18 @@
-Revision 2 ECO
+Metal-only ECO
 ==============
 
-Release 1.5 is revision 2 of Chetwynd-CRB, made as a metal-only change of the
-release 1.4 layout. The release 1.4 sources stay as they are. Every change of
-revision 2 to the RTL, the bench and the documents is kept in one patch,
-``revision2.patch``, which the build applies to a copy of the frozen tree in
-``build/eco/src``.
+This folder holds the block's flow for a metal-only change of a routed
+release, the proof of the saturating reseed count, and the record of
+release 1.5.
 
-Changes
--------
+Release 1.5
+-----------
+
+Release 1.5 (commit bae5669) is revision 2 of Chetwynd-CRB, made as a
+metal-only change of the release 1.4 layout. Every change of revision 2 to the
+RTL, the testbench and the documents was kept in one patch,
+``revision2.patch``, which stays here as the record of that release. The
+sources now include it, so the RTL and the testbench are revision 2's.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +24,7 @@ Changes
        ``MBIST_CYCLES`` does, where revision 1 wraps to 0
    * - ``rtl/crb_revision.sv``
      - ``REVISION`` is 2. Each tie cell pair keeps the block name that its bit
-       has in revision 1 (``g_bit[0].g_one``, ``g_bit[1]`` to ``g_bit[7]``
-       ``g_zero``), and only the connection to ``revision`` follows
+       has in revision 1, and only the connection to ``revision`` follows
        ``REVISION``
    * - ``tb/crb_tb.sv``, ``tb/crb_tb_runs.svh``
      - ID revision 2 is expected, and each reseed count that a run checks is
@@ -29,36 +32,42 @@ Changes
    * - ``tb/README.rst``, ``doc/interface.rst``, ``doc/integration.rst``
      - the same in the documents
 
-The tie cells keep their names because the metal change rewires the cells that
-the release 1.4 layout already holds. With ``REVISION`` at 2, the open cell of
-bits 0 and 1 is the one that drives, and the other cell of each pair is left
-open.
+The edits of that change (two spare cells of the slice's group ``g02``, and
+the revision pairs of ``ID`` bits 8 and 9 at the top), the placement digests of
+the release 1.4 base and the sign-off configurations of revision 2 stay at the
+commit of release 1.5, whose ``make signoff`` runs them (runs/releases.rst).
 
-Targets
--------
+ECO flow
+--------
+
+``eco_layout.mk`` takes a level's routed database as the base of a change.
 
 .. list-table::
    :header-rows: 1
 
    * - target
      - result
-   * - ``make eco-src``
-     - copies ``rtl``, ``tb``, ``designs``, ``constraints``, ``macros``,
-       ``model``, ``signoff``, ``doc``, ``tests`` and ``flow`` to
-       ``build/eco/src`` and applies the patch with no fuzz. The copy is made
-       again whenever the content of the patch or of a copied file changes
-   * - ``make reseed-proof``
-     - proves the reseed count of the patched searcher
-   * - ``make check-reseed-proof-case``
-     - runs the same proof on the frozen searcher and passes only if the proof
-       fails there, at the top of the count
-   * - ``make eco-bench``
-     - the sign-off's design and bench checks of both levels, run from inside
-       the copy with their results in ``build/eco/bench``
+   * - ``make eco-digest-LEVEL``
+     - writes ``eco/LEVEL.placement``, the digest of the base's placement:
+       every component's name, master, place and orientation, fill included.
+       Commit it with the release that the change starts from
+   * - ``make eco-LEVEL``
+     - checks the base against the digest and stops on any difference, applies
+       ``eco/LEVEL_edit.tcl``, routes only the nets of the change with every
+       other wire held, splices them into the base, compares every other net's
+       wiring with the base, and writes the database, DEF, netlist, parasitics
+       and GDS by the flow's own report and stream steps
+   * - ``make check-placement-digest-case``
+     - the digest must refuse a DEF with a moved tie cell and a resized fill
+       cell
+
+An edit finds its cells and nets by query and reconnects spare or revision
+cells only. No cell may be added, removed, resized or moved.
 
 Reseed count proof
 ------------------
 
+``make reseed-proof`` proves the reseed count of the searcher in ``rtl/``.
 The checker ``reseed_count_check.sv`` is bound to ``crb_searcher``. In every
 cycle it asserts, from what it saw in the cycle before:
 
@@ -75,10 +84,6 @@ Yices, depth 4). A result other than a pass, a time-out after 600 s or a solver
 that cannot run fails ``reseed-proof``. The solver's log is
 ``build/eco/reseed_proof/sby.log``.
 
-Changing the patch
-------------------
-
-You can apply the patch to a clean tree of release 1.4 with ``git apply
-eco/revision2.patch``, make the change, and write the patch again with ``git
-diff -- rtl tb doc > eco/revision2.patch``. Then restore the frozen files with
-``git checkout -- rtl tb doc`` before you commit.
+``make check-reseed-proof-case`` takes the patch back from a copy of ``rtl/``
+and runs the same proof on revision 1's searcher. It passes only if the proof
+fails there, at the top of the count (``held_at_top``).

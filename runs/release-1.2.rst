@@ -1,7 +1,7 @@
 Release 1.2
 ===========
 
-Release 1.2 is built from commit ada050f (tag ``release-1.2``). It is **not signed off**:
+Release 1.2 is built from commit ada050f. It is **not signed off**:
 ``crb_slice`` failed its mutant check by one mutant, and the top's control mutants are one of its
 open items. Both are listed in ``tb/pending``.
 

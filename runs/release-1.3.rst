@@ -1,7 +1,7 @@
 Release 1.3
 ===========
 
-Release 1.3 is built from commit a971214 (tag ``release-1.3``). It is **signed off**: both levels
+Release 1.3 is built from commit a971214. It is **signed off**: both levels
 end with SIGNOFF PASS under the release bars, and every check of the project's own passed. The RTL,
 constraints and layout scripts are those of release 1.2, and both DEFs are identical to the
 development build's, which equal release 1.2's. The bench is that of release 1.3.
@@ -94,4 +94,4 @@ Not run
 The bench guide of a971214 held two placeholders for run times, which f493510 fills in; no file that
 a check reads changed after the release commit. The acquisition power (``make acquisition-power``)
 is not part of ``make signoff``; its figures come from the runs in runs/acquisition-power.rst on the
-same layouts. Releases 1.1 and 1.2 were not rebuilt from their tags in this work.
+same layouts. Releases 1.1 and 1.2 were not rebuilt from their commits in this work.

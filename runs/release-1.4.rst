@@ -1,7 +1,7 @@
 Release 1.4
 ===========
 
-Release 1.4 is built from commit aa1dd57 (tag ``release-1.4``). It puts spare cells and a
+Release 1.4 is built from commit aa1dd57. It puts spare cells and a
 metal-programmable revision field into the base layers of both levels and changes no function: the
 ID register still reads revision 1. It is **signed off**: both levels end with SIGNOFF PASS under the
 release bars, and every check of the project's own passed.

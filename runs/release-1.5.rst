@@ -1,7 +1,7 @@
 Release 1.5
 ===========
 
-Release 1.5 is revision 2 of Chetwynd-CRB, built from commit bae5669 (tag ``release-1.5``). It is
+Release 1.5 is revision 2 of Chetwynd-CRB, built from commit bae5669. It is
 release 1.4's base layers with a metal change: every cell of both levels, fill included, stands
 where release 1.4 put it, and only the change's own nets were routed again. Both levels of revision 2 end
 with SIGNOFF PASS under the release bars. The release run's own checks all passed but one: the

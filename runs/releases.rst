@@ -3,13 +3,17 @@ Releases
 
 Each release of Chetwynd-CRB is listed here, newest first, with its commit,
 its sign-off state and what it changed. Each section names the record of its
-release run.
+release run. A release is named by its commit. To build one, check out that
+commit in a clean clone, link ``build/`` to an empty folder and run its own
+``make signoff`` (with ``SIGNOFF_ARGS=--release`` for the release bars). At
+the commit of release 1.5 that target builds the release 1.4 base, checks it
+against its placement digest and signs off revision 2 on it; ``make
+signoff-base`` there signs off release 1.4 alone.
 
 Release 1.5
 -----------
 
-Release 1.5 is revision 2, commit bae5669, tag ``release-1.5``
-(runs/release-1.5.rst). It is release 1.4's base layers with a metal change:
+Release 1.5 is revision 2, commit bae5669 (runs/release-1.5.rst). It is release 1.4's base layers with a metal change:
 the reseed count of ``SEARCH_STATUS`` saturates at 0xFFFF, proved by
 ``make reseed-proof``, and ``ID`` reads revision 2. Two spare cells of the
 slice's group ``g02`` and the revision pairs of ID bits 8 and 9 were
@@ -20,25 +24,26 @@ placement, clock tree, ports, pins and outline, and no cell added, removed,
 resized or moved. One own check of that run, the edit's cone proof, could
 not start for a missing make rule; cd95171 adds the rule, and the proof then
 passed on the run's build. A release run of b141605 passed every step up to
-the top's revision 2 sign-off, where it was stopped for time.
+the top's revision 2 sign-off, where it was stopped for time. To build
+release 1.5 with its cone proof, run its ``make signoff`` at b141605, which is
+bae5669 with that rule and documents.
 
 Release 1.4
 -----------
 
-Release 1.4 is commit aa1dd57, tag ``release-1.4`` (runs/release-1.4.rst), the
+Release 1.4 is commit aa1dd57 (runs/release-1.4.rst), the
 frozen base of revision 2. It adds spare cells to both levels (20 groups in the
 slice, 37 at the top) and the metal-programmable revision field of ``ID``, and
 changes no function. It is signed off: from a clean clone, ``make signoff
 SIGNOFF_ARGS=--release`` gave SIGNOFF PASS for ``crb_slice`` (29 checks) and
 ``crb_top`` (30 checks), and every check of the project's own passed, in
-74 min 23 s. Release 1.4's ``make signoff`` is ``make signoff-base`` from
-release 1.5 on.
+74 min 23 s. Release 1.4's ``make signoff`` is ``make signoff-base`` at the
+commit of release 1.5.
 
 Release 1.3
 -----------
 
-Release 1.3 (verification closure of the gated design) is commit a971214, tag
-``release-1.3`` (runs/release-1.3.rst). It is signed off: from a clean clone,
+Release 1.3 (verification closure of the gated design) is commit a971214 (runs/release-1.3.rst). It is signed off: from a clean clone,
 ``make signoff SIGNOFF_ARGS=--release`` gave SIGNOFF PASS for ``crb_slice``
 (29 checks) and ``crb_top`` (30 checks), and every check of the project's own
 passed, in 67 min 9 s.
@@ -88,7 +93,7 @@ Release 1.1
 -----------
 
 Release 1.1 (08a34c0) was signed off at both levels (runs/release-1.1.rst)
-and stays buildable from its tag.
+and stays buildable from its commit.
 
 Targets by release
 ------------------
