@@ -76,8 +76,8 @@ def read_run(text, level, instances):
     if not label or not (folder / "report.json").is_file():
         fail(f"--run {text!r} must be LABEL=DIR, with DIR/report.json")
     report = json.loads((folder / "report.json").read_text())
-    if report.get("name") != level:
-        fail(f"{folder} holds the sign-off of {report.get('name')}, not {level}")
+    if report.get("name") not in (level, f"{level}_1100mhz"):
+        fail(f"{folder} holds the sign-off of {report.get('name')}, not of {level} or its 1.1 GHz grade")
     names = ["power_mw", "macro_power_mw", "sequential_power_mw", "clock_power_mw", "combinational_power_mw", "leakage_power_mw"]
     figures = {name: report.get("figures", {}).get(name) for name in names}
     if missing := [name for name, mw in figures.items() if not isinstance(mw, (int, float))]:
@@ -93,7 +93,7 @@ def read_run(text, level, instances):
 
     # Add what the sign-off adds to each macro copy (a block's own run or the settings' macro_mw), so that
     # the units reach its total
-    limits = REPO / "signoff" / f"{level}.limits.toml"
+    limits = REPO / "signoff" / f"{report['name']}.limits.toml"
     if not limits.is_file():
         fail(f"{limits} is missing")
     cells = {cell for _, cell, _ in rows}
