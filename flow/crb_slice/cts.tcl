@@ -120,7 +120,8 @@ foreach entry $::register_file_gates {
 }
 # Size up the tree buffer that drives the feeds. The feeds all aim near the root, whose net also
 # carries leaves across the slice, and with three feeds there its BUFx12 left 63 to 64 ps of slew at
-# the far pins at the slow corner.
+# the far pins at the slow corner. At 0.908 ns all four feeds hang there, and a BUFx16f left 63.5 ps.
+set feed_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 set feed_drivers {}
 foreach entry $::register_file_gates {
     set gate [$block findInst [lindex $entry 0]]
@@ -137,9 +138,9 @@ foreach entry $::register_file_gates {
 }
 foreach name $feed_drivers {
     set driver [$block findInst $name]
-    if {[string match BUF* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne [$buffer_master getName]} {
-        puts "Sized [$driver getName] from [[$driver getMaster] getName] to [$buffer_master getName]"
-        $driver swapMaster $buffer_master
+    if {[string match BUF* [[$driver getMaster] getName]] && [[$driver getMaster] getName] ne [$feed_master getName]} {
+        puts "Sized [$driver getName] from [[$driver getMaster] getName] to [$feed_master getName]"
+        $driver swapMaster $feed_master
     }
 }
 
