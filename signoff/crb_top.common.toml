@@ -65,7 +65,7 @@ reason = "a core reset clears the acknowledge synchronizer of the register port 
 
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_0_1", "scan_lockup_1_1", "scan_lockup_12_1"]
+from = ["scan_lockup_0_1", "scan_lockup_12_1"]
 to = ["u_slice_0.scan_in", "u_slice_4.scan_in"]
 reason = "scan only: these lockup latches end top segments whose last flops are the register port's, and feed a slice's scan input, which no flop takes while scan_en is 0. In shift every chain runs on the shift clock"
 
