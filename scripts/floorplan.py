@@ -14,8 +14,9 @@ ROW_HEIGHT = 0.270
 SLICE_UTILIZATION = 0.54
 # Eight sites more than release 1.3's 105.30 um hold the spare cells' 24 um2 at 54%. Four of them
 # come out of the east margin, so the die stays within its goal, and the height stays, so the north
-# register files keep their place against the rows.
-SLICE_CORE = (105.732, 96.66)
+# register files keep their place against the rows. The 1.1 GHz grade's sizing placed 54.5% of
+# that core, so it is 24 sites wider again, within the grade's outline goal.
+SLICE_CORE = (107.028, 96.66)
 SLICE_CORE_MARGIN = 1.08
 SLICE_EAST_MARGIN = 0.864
 
