@@ -16,6 +16,23 @@ crb_slice,setup_slack_ns,0.037099
 crb_slice,synth_cells,29352
 crb_slice,timed_endpoints,41938
 crb_slice,wire_length_um,155377
+crb_slice_1100mhz,bench_bank_msps,8811
+crb_slice_1100mhz,bench_march_cycles,1367
+crb_slice_1100mhz,bench_port_latency_cycles,11
+crb_slice_1100mhz,bench_traffic_end_ns,5161
+crb_slice_1100mhz,bench_traffic_start_ns,2436
+crb_slice_1100mhz,cell_area_um2,4920.87
+crb_slice_1100mhz,core_area_um2,10345.3
+crb_slice_1100mhz,die_area_um2,10768.6
+crb_slice_1100mhz,excepted_endpoints,0
+crb_slice_1100mhz,exceptions,6
+crb_slice_1100mhz,hold_slack_ns,0.010272
+crb_slice_1100mhz,period_ns,0.908
+crb_slice_1100mhz,power_mw,20.6785
+crb_slice_1100mhz,setup_slack_ns,0.036296
+crb_slice_1100mhz,synth_cells,29826
+crb_slice_1100mhz,timed_endpoints,41938
+crb_slice_1100mhz,wire_length_um,157774
 crb_slice_eco,bench_bank_msps,8000
 crb_slice_eco,bench_march_cycles,1367
 crb_slice_eco,bench_port_latency_cycles,11
@@ -51,6 +68,24 @@ crb_top,setup_slack_ns,0.099988
 crb_top,synth_cells,14017
 crb_top,timed_endpoints,26251
 crb_top,wire_length_um,350753
+crb_top_1100mhz,bench_bank_msps,8811
+crb_top_1100mhz,bench_march_cycles,1367
+crb_top_1100mhz,bench_port_latency_cycles,11
+crb_top_1100mhz,bench_traffic_end_ns,5161
+crb_top_1100mhz,bench_traffic_start_ns,2436
+crb_top_1100mhz,cell_area_um2,2757.66
+crb_top_1100mhz,core_area_um2,107001
+crb_top_1100mhz,die_area_um2,110724
+crb_top_1100mhz,excepted_endpoints,364
+crb_top_1100mhz,exceptions,12
+crb_top_1100mhz,hold_slack_ns,0.011767
+crb_top_1100mhz,max_delays_ns,0.908
+crb_top_1100mhz,period_ns,0.908
+crb_top_1100mhz,power_mw,174.308
+crb_top_1100mhz,setup_slack_ns,0.058232
+crb_top_1100mhz,synth_cells,14115
+crb_top_1100mhz,timed_endpoints,26248
+crb_top_1100mhz,wire_length_um,348547
 crb_top_eco,bench_bank_msps,8000
 crb_top_eco,bench_march_cycles,1367
 crb_top_eco,bench_port_latency_cycles,11
