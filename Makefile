@@ -438,7 +438,7 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # Every level from the sources to GDS, the sign-off of each, the project's own checks and the
 # hand-off views. The slice goes first, since the top's levels check reads the slice's run. Every
 # step runs, and the target fails at the end if any step failed.
-SIGNOFF_STEPS = signoff-slice drc-stand-in-slice clock-report-slice chain-map-slice shift-slice four-state \
+SIGNOFF_STEPS = signoff-slice drc-stand-in-slice check-drc-stand-in-latchup-case clock-report-slice chain-map-slice shift-slice four-state \
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
 	check-floorplan spare-report check-spare-report-case acquisition-power bench-1000 reseed-proof \
 	check-reseed-proof-case sameness check-sameness-case unit-paths hold-buffers views
@@ -532,6 +532,18 @@ drc_stand_in = $(PYTHON) scripts/drc_stand_in.py --gds $(SLICE_RESULTS)/6_final.
 
 drc-stand-in-slice: $(SLICE)/route.done
 	$(drc_stand_in) --work $(SLICE)/drc_stand_in --out $(SLICE)/drc_stand_in/report.txt
+
+# The stand-in's latch-up rule must fail on the slice with its tap cells taken out, on the first window
+check-drc-stand-in-latchup-case: $(SLICE)/route.done
+	@mkdir -p $(SLICE)/drc_stand_in_latchup
+	sed -n '/^never drawn: /{p;n;p;q}' runs/drc-windows/crb_slice.txt | sed '1s/: [0-9]*$$/: 1/' \
+		> $(SLICE)/drc_stand_in_latchup/window.txt
+	@echo "Expecting the stand-in to fail ACTIVE.LUP.1 on the slice without its tap cells"
+	@if $(PYTHON) scripts/drc_stand_in.py --gds $(SLICE_RESULTS)/6_final.gds --lef $(MACRO_LEFS) --deck $(DRC_DECK) \
+		--windows $(SLICE)/drc_stand_in_latchup/window.txt --unjudged $(BUILD)/signoff/crb_slice/drc/violations.txt \
+		--work $(SLICE)/drc_stand_in_latchup --drop-cells 'TAPCELL.*' > $(SLICE)/drc_stand_in_latchup/report.txt; then \
+		echo "the slice without taps passed, but should fail"; exit 1; fi
+	grep -E 'FAIL ACTIVE.LUP.1|^FAIL' $(SLICE)/drc_stand_in_latchup/report.txt
 
 # The stand-in must fail on an M2 wire 10 nm wide (rule M2.W.1) drawn inside a window that it checks
 DRC_BAD_WIRE = M2 103.0 85.0 103.5 85.010

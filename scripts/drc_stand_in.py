@@ -8,15 +8,21 @@ each register file drawn from its LEF as metal (the GDS holds the register files
 their obstructions are not drawn). It runs the deck on the clip and reads the markers that lie in
 the window itself. It runs the deck again on the register files' pins alone, cut to the same box: a
 marker found there too, at the same place and by the same rule, lies between two pins of one
-register file's abstract and is counted apart as the abstract's own. A marker of a rule that the sign-off reported and left unjudged in its own draws
+register file's abstract and is counted apart as the abstract's own. The latch-up rule
+(ACTIVE.LUP.1) reaches 30 um, further than any clip, so its markers in the clip are set aside, and
+each device of the window is held to it directly: an n device (active under a gate and NSELECT) needs
+the substrate tap active (PSELECT outside NWELL) within 30 um, and a p device the well tap active
+(NSELECT in NWELL). That is stricter than the deck, which merges devices within 60 um and asks a
+tap of the group only. A marker of a rule that the sign-off reported and left unjudged in its own draws
 of the same layout (the rule names in their violations.txt) is counted apart; any other marker
 fails the check. A window list without the "never drawn" section, a deck that does not run, a
 report that does not parse, or a marker outside the report's known forms fails too.
 
 Usage: drc_stand_in.py --gds GDS --lef LEF... --deck DECK --windows LIST --unjudged VIOLATIONS...
                        --work DIR [--out FILE] [--add-shape LAYER X0 Y0 X1 Y1]...
---add-shape draws an extra rectangle (um) into every clip: it makes the bad input of the check's
-own test.
+--add-shape draws an extra rectangle (um) into every clip, and --drop-cells PATTERN takes every
+instance of the matching cells out of the layout first (the tap cells, for the latch-up rule): each
+makes a bad input of the check's own tests.
 """
 import argparse
 import collections
@@ -31,6 +37,8 @@ import klayout.db as db
 LAYERS = {"M1": 19, "M2": 20, "M3": 30, "M4": 40, "M5": 50, "M6": 60, "M7": 70, "M8": 80, "M9": 90}
 OUTLINE_LAYER = 235
 MARGIN_UM = 1.0
+LATCHUP_RULE = "ACTIVE.LUP.1"
+LATCHUP_UM = 30.0
 WINDOW_LINE = re.compile(r"^  column (\d+) row (\d+): \(([\d.]+), ([\d.]+)\) to \(([\d.]+), ([\d.]+)\)$")
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?")
 
@@ -119,6 +127,31 @@ def cut_clip(layout, top, box, pins, extra, path, pins_only=False):
     return shapes, drawn_pins
 
 
+def latchup_markers(layout, top, box):
+    """Devices of the window with no tap of their kind within 30 um: {(rule, x0, y0, x1, y1): 1}."""
+    reach = int(round(LATCHUP_UM / layout.dbu))
+    wide = box.enlarged(LATCHUP_UM + 1.0, LATCHUP_UM + 1.0).to_itype(layout.dbu)
+    window = db.Region(box.to_itype(layout.dbu))
+
+    def layer(number):
+        index = layout.find_layer(number, 0)
+        if index is None:
+            fail(f"the layout has no layer {number}/0 for {LATCHUP_RULE}")
+        return db.Region(top.begin_shapes_rec_touching(index, wide)).merged()
+
+    nwell, gate, active, nselect, pselect = (layer(n) for n in (1, 7, 11, 12, 13))
+    devices = active.interacting(gate) & window
+    found = collections.Counter()
+    for kind, device_select, taps in (("n", nselect, (active & pselect) - nwell),
+                                      ("p", pselect, active & nselect & nwell)):
+        reached = devices.__and__(device_select).not_interacting(taps.sized(reach))
+        for polygon in reached.each():
+            marker = polygon.bbox().to_dtype(layout.dbu)
+            found[(LATCHUP_RULE,) + tuple(round(v, 4) for v in (marker.left, marker.bottom, marker.right,
+                                                                  marker.top))] += 1
+    return found
+
+
 def rule_names(root, report):
     """Rule of each category: its name; a blank name takes the text before ' : ' in the description,
     and a name that holds its description ('M.S.1M.S.1 : text') the first half before ' : '."""
@@ -183,6 +216,7 @@ def main():
     parser.add_argument("--unjudged", nargs="+", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--drop-cells")
     parser.add_argument("--add-shape", nargs=5, action="append", default=[],
                         metavar=("LAYER", "X0", "Y0", "X1", "Y1"))
     args = parser.parse_args()
@@ -200,6 +234,13 @@ def main():
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
+    if args.drop_cells:
+        dropped = [inst for inst in top.each_inst() if re.fullmatch(args.drop_cells, inst.cell.name)]
+        if not dropped:
+            fail(f"no instance of a cell matching {args.drop_cells}")
+        for inst in dropped:
+            inst.delete()
+        print(f"drc_stand_in: {len(dropped)} instances of {args.drop_cells} taken out")
     os.makedirs(args.work, exist_ok=True)
 
     lines = [f"windows never drawn by the sign-off: {len(windows)}",
@@ -225,6 +266,8 @@ def main():
                 fail(f"the deck ended with {run.returncode} on {clip} (log {log})")
             found[kind] = markers(report, box)
         inside, outside = found["clip"]
+        inside = collections.Counter({key: n for key, n in inside.items() if key[0] != LATCHUP_RULE})
+        inside.update(latchup_markers(layout, top, box))
         own = collections.Counter()
         judged = collections.Counter()
         left = collections.Counter()
