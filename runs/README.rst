@@ -945,3 +945,102 @@ fill, taps or macros.
      - 4,882 / n/a
      - b141605
      - release-1.5
+   * - g16/placed
+     - both
+     - first run of the 1.1 GHz grade: synthesis and placement of revision 2's RTL at 0.908 ns (runs/grade-first-run.rst); slice placed +7.4 ps at ideal clocks, top +66.5 ps but for scan-only paths timed on ideal clocks
+     - +7.4 / +66.5
+     - 0
+     - -11.6 / n/a
+     - n/a
+     - n/a
+     - n/a
+     - 009fe07
+     - grade-first-run
+   * - g16/top-route-1
+     - top
+     - first routed top at 0.908 ns, --only timing,electrical: setup -27.9 ps on 2 endpoints, the register port's read with six hold buffers from the repairs on estimates; the repair on the routes timed them without wires
+     - -27.9
+     - -36.0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 009fe07
+     - grade-first-run
+   * - g16/top-route-3
+     - top
+     - routes timed with their extraction in the repair on the routes, setup margin 40 ps on the tree: --only timing passed, setup +17.5 ps, hold +13.5 ps
+     - +17.5
+     - 0
+     - +13.5
+     - 0
+     - n/a
+     - n/a
+     - 0a8ae10
+     - grade-first-run
+   * - g16/slice-dev
+     - slice
+     - first whole sign-off of the grade's slice (development): SIGNOFF OPEN, 24 passed, the bench's aid run at 0.908 ns open with coverage, mutants and gatesim; the project's clock report failed at 63.5 ps (all four register-file feeds on the root's BUFx16f, since sized to a BUFx24) and the floorplan check at 54.5% (core since 24 sites wider)
+     - +31.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 4,921
+     - 7796189
+     - release-1.6
+   * - g16/record
+     - both
+     - --record runs of the final layouts with the bench, size, placement, routing, power, slack, constrained, exceptions (and drc at the slice, levels at the top) checks, for the record rows of the grade's configurations
+     - +36.3 / +58.2
+     - 0
+     - +10.3 / +11.8
+     - 0
+     - 0
+     - 4,921 / 2,758
+     - 2e435dc
+     - release-1.6
+   * - g16/slice-drc-draws
+     - slice
+     - --only drc --seed 1 to 4 of the final slice (DEF equal to the release's): all passed; with the default draw 85 of the 110 windows drawn, 25 never (runs/drc-windows/crb_slice.txt); 1,059 to 1,123 s a draw at -j 2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 2e435dc
+     - release-1.6
+   * - g16/release
+     - both
+     - release sign-off from a clean clone of 510ad9f: SIGNOFF FAIL at both levels, 25 checks passed at each, record passed; failed only the held bench's aid run at 0.908 ns with coverage, mutants, gatesim and the top's levels; own steps failed: the DRC stand-in (latch-up markers of too small clips, mended in b5fb164) and the top's spare reach (27.7 um); bench-1000, proofs, sameness and the rest passed; DEFs equal to the development build's; 135 min 12 s
+     - +36.3 / +58.2
+     - 0
+     - +10.3 / +11.8
+     - n/a
+     - 0
+     - 4,921 / 2,758
+     - 510ad9f
+     - release-1.6
+   * - g16/sweep
+     - both
+     - development build (DEFs equal to the release's): whole slice sign-off on the sweep run (power 27.39 mW, IR 0.65%), then the top's power and ir with each slice at that run's power: 228.47 mW, IR 1.20% VDD and 1.29% VSS (share 2.2%)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 510ad9f
+     - release-1.6
+   * - g16/ci
+     - both
+     - .ci/run from a fresh clone of f877089, empty environment, beside the release run and the sweep runs: passed in 25 min 46 s (over the 20-minute target); mutants at 1.0 ns slice 804 s, top 1,083 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - f877089
+     - release-1.6

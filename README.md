@@ -16,44 +16,59 @@ south. The routed slice is in [doc/images/crb_slice.png](doc/images/crb_slice.pn
 
 ## Status
 
-**Release 1.6**, the 1.1 GHz grade of revision 2, is this commit's target.
-The RTL is revision 2's, file for file, and both levels have new base
-layers closed at 0.908 ns. The figures below come from the development runs
-of the final layouts (records in `runs/signoff.csv`, commit a0ef350); the
-release run's verdicts go into [runs/release-1.6.rst](runs/release-1.6.rst).
-Release 1.6 cannot end with SIGNOFF PASS: the held bench of revision 2 fails
-its own stimulus check in its `aid` run at 0.908 ns (it passes at 1.0 ns),
-which also stops the sign-off's coverage and mutant checks there. Those items
-are listed in `signoff/pending`, and the same checks run at 1.0 ns on the
-same RTL and netlists stand in (`make bench-1000`).
+**Release 1.6** is the 1.1 GHz grade of revision 2, commit 510ad9f
+([runs/release-1.6.rst](runs/release-1.6.rst)). Its RTL is revision 2's, file
+for file, and both levels have new base layers closed at 0.908 ns. It is
+**not signed off**. From a clean clone, `make signoff SIGNOFF_ARGS=--release`
+gave SIGNOFF FAIL at both levels, with 25 checks passed at each. What failed
+is the held bench of revision 2: its `aid` run fails its own stimulus check at
+0.908 ns (it restarts a schedule 7 cycles after a symbol where it needs 9),
+which fails the bench, coverage, mutant and gate-level checks, and the top's
+levels check with them. The same checks at 1.0 ns on the same RTL and netlists
+passed (`make bench-1000`; mutants slice 26/30 and 19/20, top 27/30 and
+16/20), and the grade's RTL gives revision 2's ports in every cycle of every
+run (`make sameness`). Two own steps of that run failed,
+as listed below.
 
 **Release 1.5** (commit bae5669) is the 1.0 GHz part of revision 2: release
-1.4's base layers with a metal change, signed off with SIGNOFF PASS for both
-levels ([runs/release-1.5.rst](runs/release-1.5.rst)). **Release 1.4**
-(commit aa1dd57) is signed off. Each release is built from its own commit, as
-[runs/releases.rst](runs/releases.rst) says.
+1.4's base layers with a metal change, signed off with SIGNOFF PASS at both
+levels. **Release 1.4** (commit aa1dd57) is signed off. Each release is built
+from its own commit, as [runs/releases.rst](runs/releases.rst) says.
 
 ## Targets and results of the 1.1 GHz grade
 
-| target | specification | 1.1 GHz grade (development runs) |
+Figures of the release run of 510ad9f (slack with 5% OCV):
+
+| target | specification | release 1.6 |
 |---|---|---|
-| setup, slow corner | 0.908 ns | slice +36.3 ps, top +58.2 ps |
-| hold, fast corner | 8 ps uncertainty | slice +10.3 ps, top +11.8 ps |
-| clock slew, every mode and corner | 60 ps | slice 51.7 ps, top 45.0 ps |
-| power, workload | reported | slice 20.68 mW, block 174.3 mW |
-| outline | slice 11,180 um², top 115,180 um² | 10,768.6 and 110,724 um² |
+| setup, slow corner | 0.908 ns | slice +36.3 ps, top +58.2 ps, flat +36.3 ps |
+| hold, fast corner | 8 ps uncertainty | slice +10.3 ps, top +11.8 ps, flat +10.3 ps |
+| clock slew, every mode and corner | 60 ps | slice 51.7 ps, top 56.5 ps |
+| static IR drop, workload | 0.8% slice, 2.2% top | 0.49%, 0.97% |
+| static IR drop, sweep | 0.8% slice, 2.2% top | 0.65%, 1.20% (development build, each slice at its sweep power) |
+| power, workload and sweep | reported | slice 20.68 and 27.39 mW, block 174.3 and 228.5 mW |
+| outline | slice 11,180 um², top 115,180 um² | 10,768.6 and 110,723.7 um² |
 | slice utilization, spares counted | 54% | 53.8% after placement |
+| SLVT share | at most 32% a level | slice 23.1%, top 11.9% |
 | throughput | 8,800 MS/s | 8,811 MS/s |
 | scan chains | 24, at most 2,400 flops, within 10% | 2,049 to 2,052 flops |
+| spare cells | slice within 19 um, top within 25 um | 18.2 um; 27.7 um (missed) |
 | hold buffers | slice 900, top 1,100 | 981 and 2,199 (missed) |
 
 ## Open
 
-- The held bench's `aid` run at 0.908 ns, and the coverage, mutant and
+- The held bench's `aid` run at 0.908 ns and the coverage, mutant and
   gate-level items that it stops (rows in `signoff/pending`).
+- The DRC stand-in of the release run failed on clips too small for the 30 um
+  latch-up rule; b5fb164 mends the stand-in, which then passed on the same
+  layout. The sign-off's draws reach 85 of the slice's 110 windows (a `tool:`
+  row).
+- One station cell of the top lies 27.7 um from its nearest spare group.
 - Hold buffers at both levels.
-- The slice's DRC windows that the sign-off's draws do not reach (a `tool:`
-  row), with `make drc-stand-in-slice` in their place.
+- `make acquisition-power` runs the slice's sweep with `--only`, which the top
+  does not take as the slices' power: the top's sweep IR above comes from a
+  whole slice sweep run on the development build.
+- CI passed in 25 min 46 s on a shared machine, over its 20-minute target.
 - Top mutant 95 and the survivors with reasons but no proof; the top and the
   slice's loop are not clock-gated; the register files' figures are estimates.
 
