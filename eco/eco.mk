@@ -23,12 +23,16 @@ reseed-proof: eco/reseed_count.sby eco/reseed_count_check.sv
 		echo "The reseed count is not proved"; exit 1; fi
 	@echo "The reseed count is proved"
 
-# Revision 1's RTL, the revision 2 patch taken back from a copy of the sources
+# Revision 1's RTL, the revision 2 patch taken back from a copy of the sources. The ceiling keeps the
+# patch tool from finding the project's repository above a build folder inside it, where it would skip
+# every file outside that folder and change nothing.
 $(ECO)/revision1.done: eco/revision2.patch $(SEARCHER_RTL) rtl/crb_revision.sv
 	rm -rf $(ECO)/revision1
 	mkdir -p $(ECO)/revision1
 	cp -r rtl $(ECO)/revision1
-	cd $(ECO)/revision1 && git apply -R --include='rtl/*' $(PROJECT_ROOT)/eco/revision2.patch
+	cd $(ECO)/revision1 && GIT_CEILING_DIRECTORIES=$(abspath $(ECO)) git apply -R --include='rtl/*' $(PROJECT_ROOT)/eco/revision2.patch
+	@if cmp -s rtl/crb_searcher.sv $(ECO)/revision1/rtl/crb_searcher.sv || cmp -s rtl/crb_revision.sv $(ECO)/revision1/rtl/crb_revision.sv; then \
+		echo "The revision 2 patch was not taken back from the copy of the sources"; exit 1; fi
 	touch $@
 
 # The proof must fail on revision 1's searcher, whose count wraps at 0xFFFF
