@@ -7,6 +7,9 @@
 #   spare_halo     keep-out in um around the macros, the floorplan's macro halo
 #   spare_cover    box in um whose standard cells the reach holds, or {} for the whole core
 #   spare_cover_patterns  instance name patterns held to the reach wherever they stand
+#   spare_edge_tie  optional, in um: a cell that global placement left over a macro is held to the reach
+#                   at every edge of the macro within this much of the nearest, since legalization may take
+#                   it to any of them (0 or unset: the nearest edge alone)
 set ::spare_block [ord::get_db_block]
 set db [ord::get_db]
 set ::spare_units [$::spare_block getDbUnitsPerMicron]
@@ -52,37 +55,62 @@ foreach inst [$::spare_block getInsts] {
 lappend ::spare_obstacles {*}$macro_boxes
 
 # Collect the standard cells. One that global placement left over a macro is taken at the nearest
-# edge of the macro, where legalization moves it.
+# edge of the macro, where legalization moves it, and held to the reach at each edge within
+# spare_edge_tie of that one.
+if {![info exists spare_edge_tie]} {
+    set spare_edge_tie 0
+}
+set edge_tie [expr {round($spare_edge_tie * $::spare_units)}]
 set ::spare_standard_cells {}
 set ::spare_cover_cells {}
+set tied_cells 0
 foreach inst [$::spare_block getInsts] {
     if {[[$inst getMaster] getType] ne "CORE" || [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER}} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set points [list [list $x $y]]
     foreach macro $macro_boxes {
         lassign $macro mx0 my0 mx1 my1
         if {$x > $mx0 && $x < $mx1 && $y > $my0 && $y < $my1} {
-            set edges [list [list [expr {$x - $mx0}] $mx0 $y] [list [expr {$mx1 - $x}] $mx1 $y] \
-                           [list [expr {$y - $my0}] $x $my0] [list [expr {$my1 - $y}] $x $my1]]
-            lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+            set edges [lsort -integer -index 0 [list [list [expr {$x - $mx0}] $mx0 $y] [list [expr {$mx1 - $x}] $mx1 $y] \
+                           [list [expr {$y - $my0}] $x $my0] [list [expr {$my1 - $y}] $x $my1]]]
+            set nearest [lindex $edges 0 0]
+            set points {}
+            foreach edge $edges {
+                lassign $edge distance edge_x edge_y
+                if {[llength $points] == 0 || ($edge_tie > 0 && $distance <= $nearest + $edge_tie)} {
+                    lappend points [list $edge_x $edge_y]
+                }
+            }
+            if {[llength $points] > 1} {
+                incr tied_cells
+            }
+            lassign [lindex $points 0] x y
             break
         }
     }
     lappend ::spare_standard_cells [list [$inst getName] $x $y]
-    set covered [expr {$spare_cover eq ""}]
-    if {!$covered} {
-        lassign [lmap value $spare_cover {expr {round($value * $::spare_units)}}] cx0 cy0 cx1 cy1
-        set covered [expr {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1}]
-    }
+    set pattern_covered 0
     foreach pattern $spare_cover_patterns {
         if {[string match $pattern [$inst getName]]} {
-            set covered 1
+            set pattern_covered 1
         }
     }
-    if {$covered} {
-        lappend ::spare_cover_cells [list [$inst getName] $x $y]
+    foreach point $points {
+        lassign $point x y
+        set covered [expr {$spare_cover eq "" || $pattern_covered}]
+        if {!$covered} {
+            lassign [lmap value $spare_cover {expr {round($value * $::spare_units)}}] cx0 cy0 cx1 cy1
+            set covered [expr {$x >= $cx0 && $x <= $cx1 && $y >= $cy0 && $y <= $cy1}]
+        }
+        if {$covered} {
+            lappend ::spare_cover_cells [list [$inst getName] $x $y]
+        }
     }
+}
+if {$edge_tie > 0} {
+    puts "Spare cells: $tied_cells cells over a macro held to the reach at more than one of its edges"
 }
 foreach blockage [$::spare_block getBlockages] {
     if {[$blockage isSoft]} continue

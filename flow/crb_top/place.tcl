@@ -73,13 +73,17 @@ read_sdc $::env(LEVEL_SDC)
 # Place the spare groups within 25 um of every standard cell of the spine and the lane stations, and
 # one beside the register core and the MBIST controller. The script aims 3 um inside the reach, for
 # the moves of legalization and the buffers added later. The west strip beside the slices is narrower
-# than a group, so its port buffers are left out.
+# than a group, so its port buffers are left out. A station cell that global placement leaves over a
+# slice is held to the reach at each of the slice's edges within 10 um of the nearest: one such cell,
+# 21.1 um from the west edge and 21.7 um from the south one, was taken at the west edge and
+# legalized at the south one, 27.7 um from any group.
 source $::env(FLOORPLAN_PLAN)
 set spare_cover $spine_box
 set spare_cover_patterns {g_lane*.u_input_station.* g_lane*.u_output_station.*}
 set spare_grid {}
 set spare_reach 22.0
 set spare_halo 1.0
+set spare_edge_tie 10.0
 set spare_targets {{u_reg_core.* u_mbist_ctrl.*}}
 source $::env(PROJECT_ROOT)/flow/common/spare_cells.tcl
 
