@@ -638,13 +638,22 @@ $(POWER_TABLES): $(BUILD)/%/power_table.rst: $(BUILD)/signoff/%/report.json $(BU
 	cat $@
 
 # Power and static IR drop while the searchers are busy: the sign-off's power and ir checks on the
-# sweep run's activity, the top's with each slice at the power of the slice's own sweep run
+# sweep run's activity, the top's with each slice at the power of the slice's own sweep run. The top
+# takes a slice's power only from a whole run of the slice, so the slice's sweep run is whole; its
+# verdict is not the point here (it fails where the grade's sign-off fails), but its power and ir
+# checks must have passed.
 ACQUISITION = $(BUILD)/acquisition
 .PHONY: acquisition-power
 acquisition-power: $(ACQUISITION)/crb_slice/power_table.rst $(ACQUISITION)/crb_top/power_table.rst
 
 $(ACQUISITION)/crb_slice/report.json: $(SLICE)/gds.done
-	signoff run signoff/crb_slice_1100mhz.toml --only power,ir -D activity=test=sweep -j 4 --out $(dir $@)
+	@mkdir -p $(ACQUISITION)
+	@status=0; signoff run signoff/crb_slice_1100mhz.toml -D activity=test=sweep -j 8 --out $(dir $@) \
+		> $(ACQUISITION)/crb_slice.log 2>&1 || status=$$?; tail -3 $(ACQUISITION)/crb_slice.log; \
+	if [ $$status -gt 1 ]; then echo "The slice's sweep run ended with $$status"; exit 1; fi
+	$(PYTHON) -c 'import json, sys; checks = json.load(open(sys.argv[1]))["checks"]; \
+		bad = [name for name in ("power", "ir") if checks.get(name, {}).get("status") != "pass"]; \
+		sys.exit("the slice sweep run did not pass " + ", ".join(bad) if bad else None)' $@
 
 $(ACQUISITION)/crb_top/report.json: $(TOP_RESULTS)/6_final.gds $(ACQUISITION)/crb_slice/report.json
 	signoff run signoff/crb_top_1100mhz.toml --only power,ir -D activity=test=sweep \
