@@ -24,7 +24,7 @@ Chains
    * - 0
      - 2,051
      - 135
-     - ``u_reg_core.cfg_valid[0]$_SDFF_PP0_``
+     - ``u_aid_table.seed_slot[3]$_DFF_P_``
      - ``u_slice_0`` chain 0
      - 1,916
      - 2
@@ -32,7 +32,7 @@ Chains
    * - 1
      - 2,052
      - 135
-     - ``u_reg_core.cfg_write$_DFF_P_``
+     - ``u_reg_core.waiting$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
      - 1,917
      - 1
@@ -40,7 +40,7 @@ Chains
    * - 2
      - 2,051
      - 135
-     - ``u_aid_table.group_map[681]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[744]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
      - 1,916
      - 1
@@ -48,7 +48,7 @@ Chains
    * - 3
      - 2,051
      - 135
-     - ``u_aid_table.group_map[939]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[943]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - 1,916
      - 1
@@ -56,7 +56,7 @@ Chains
    * - 4
      - 2,052
      - 135
-     - ``u_aid_table.group_map[327]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[321]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
      - 1,917
      - 1
@@ -64,7 +64,7 @@ Chains
    * - 5
      - 2,051
      - 135
-     - ``u_lock_count.count[1][0]$_SDFFE_PP0P_``
+     - ``u_reg_core.return_rdata[13]$_DFF_P_``
      - ``u_slice_1`` chain 2
      - 1,916
      - 1
@@ -72,7 +72,7 @@ Chains
    * - 6
      - 2,051
      - 135
-     - ``u_aid_table.pending[7][1]$_SDFF_PP0_``
+     - ``u_aid_table.pending[3][0]$_SDFF_PP0_``
      - ``u_slice_2`` chain 0
      - 1,916
      - 1
@@ -88,7 +88,7 @@ Chains
    * - 8
      - 2,051
      - 135
-     - ``u_aid_table.seed_freq[59]$_DFF_P_``
+     - ``u_aid_table.seed_slot[15]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - 1,916
      - 1
@@ -96,7 +96,7 @@ Chains
    * - 9
      - 2,049
      - 133
-     - ``g_lane[4].u_input_register.out_data[3]$_DFF_P_``
+     - ``g_lane[4].u_output_register.out_data[0]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - 1,916
      - 1
@@ -104,7 +104,7 @@ Chains
    * - 10
      - 2,049
      - 132
-     - ``g_lane[4].u_output_register.out_data[14]$_DFF_P_``
+     - ``g_lane[4].u_output_register.out_data[23]$_DFF_P_``
      - ``u_slice_3`` chain 1
      - 1,917
      - 1
@@ -112,7 +112,7 @@ Chains
    * - 11
      - 2,049
      - 133
-     - ``u_aid_table.group_map[219]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[167]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 2
      - 1,916
      - 1
@@ -120,7 +120,7 @@ Chains
    * - 12
      - 2,051
      - 135
-     - ``g_lane[4].u_output_station.out_data[7]$_DFF_P_``
+     - ``g_lane[4].u_output_station.out_data[14]$_DFF_P_``
      - ``u_slice_4`` chain 0
      - 1,916
      - 2
@@ -128,7 +128,7 @@ Chains
    * - 13
      - 2,052
      - 135
-     - ``u_reg_core.cfg_wdata[2]$_DFF_P_``
+     - ``u_reg_core.cfg_wdata[27]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - 1,917
      - 1
@@ -136,7 +136,7 @@ Chains
    * - 14
      - 2,051
      - 135
-     - ``g_lane[1].u_output_register.out_data[2]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[17]$_DFF_P_``
      - ``u_slice_4`` chain 2
      - 1,916
      - 1
@@ -144,7 +144,7 @@ Chains
    * - 15
      - 2,051
      - 135
-     - ``u_aid_table.group_map[845]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[777]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - 1,916
      - 1
@@ -152,7 +152,7 @@ Chains
    * - 16
      - 2,052
      - 135
-     - ``u_reg_core.return_ack$_SDFF_PP0_``
+     - ``u_aid_table.group_map[1013]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - 1,917
      - 1
@@ -160,7 +160,7 @@ Chains
    * - 17
      - 2,051
      - 135
-     - ``u_lock_count.count[6][2]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[7][3]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 2
      - 1,916
      - 1
@@ -168,7 +168,7 @@ Chains
    * - 18
      - 2,051
      - 135
-     - ``g_lane[6].u_output_station.out_data[3]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[2]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - 1,916
      - 1
@@ -176,7 +176,7 @@ Chains
    * - 19
      - 2,052
      - 135
-     - ``u_aid_table.report_freq[4][11]$_DFF_P_``
+     - ``u_aid_table.report_freq[4][14]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - 1,917
      - 1
@@ -184,7 +184,7 @@ Chains
    * - 20
      - 2,051
      - 135
-     - ``g_lane[7].u_output_station.out_data[10]$_DFF_P_``
+     - ``u_aid_table.report_freq[7][0]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - 1,916
      - 1
@@ -192,7 +192,7 @@ Chains
    * - 21
      - 2,051
      - 135
-     - ``g_lane[1].u_output_register.out_data[10]$_DFF_P_``
+     - ``g_lane[4].u_output_station.out_data[15]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - 1,916
      - 1
@@ -200,7 +200,7 @@ Chains
    * - 22
      - 2,052
      - 135
-     - ``g_lane[5].u_output_register.out_data[29]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[22]$_DFF_P_``
      - ``u_slice_7`` chain 1
      - 1,917
      - 1
@@ -208,7 +208,7 @@ Chains
    * - 23
      - 2,051
      - 135
-     - ``g_lane[2].u_output_register.out_data[1]$_DFF_P_``
+     - ``g_lane[2].u_output_register.out_data[2]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - 1,916
      - 1
@@ -229,18 +229,18 @@ Every copy of ``crb_slice`` has the same chains, stitched in its own layout.
      - inverted
    * - 0
      - 1,916
-     - ``u_ctx_nco.rd_data[3]$_DFF_P_``
-     - ``u_loop.carry_e4[42]$_DFF_P_``
+     - ``u_ctx_nco.rd_data[2]$_DFF_P_``
+     - ``u_loop.carry_e3[44]$_DFF_P_``
      - no
    * - 1
      - 1,917
-     - ``u_loop.carry_e6[56]$_DFF_P_``
-     - ``aid_freq_q[3]$_DFF_P_``
+     - ``u_loop.aid_lock_freq[10]$_DFFE_PP_``
+     - ``u_seeds.g_group[3].freq_q[1][5]$_DFFE_PP_``
      - yes
    * - 2
      - 1,916
-     - ``u_seeds.g_group[0].freq_q[3][9]$_DFFE_PP_``
-     - ``u_seeds.g_group[4].freq_q[1][12]$_DFFE_PP_``
+     - ``u_seeds.g_group[0].freq_q[3][5]$_DFFE_PP_``
+     - ``u_seeds.g_group[4].freq_q[2][4]$_DFFE_PP_``
      - no
 
 Lockup latches
@@ -258,122 +258,122 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - clock
    * - 0
      - ``scan_lockup_0_0``
-     - ``u_reg_core.cross_ack$_SDFFE_PP0P_``
-     - ``u_reg_port.cross_addr[7]$_DFFE_PP_``
+     - ``g_lane[5].u_input_station.out_data[18]$_DFF_P_``
+     - ``u_reg_port.cross_req$_SDFFE_PP0P_``
      - ``clk``
    * - 0
      - ``scan_lockup_0_1``
-     - ``u_reg_port.reg_rdata[2]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[30]$_DFFE_PP_``
      - ``u_slice_0`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 1
      - ``scan_lockup_1_0``
-     - ``u_aid_table.group_map[648]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[654]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 1
      - ``clk``
    * - 2
      - ``scan_lockup_2_0``
-     - ``u_aid_table.group_map[26]$_SDFFE_PP0P_``
+     - ``u_aid_table.walk_slot[0][4]$_DFFE_PP_``
      - ``u_slice_0`` chain 2
      - ``clk``
    * - 3
      - ``scan_lockup_3_0``
-     - ``u_aid_table.group_map[351]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[353]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - ``clk``
    * - 4
      - ``scan_lockup_4_0``
-     - ``u_mbist_ctrl.fail[15]$_SDFFE_PP0P_``
+     - ``u_reg_core.return_rdata[12]$_DFF_P_``
      - ``u_slice_1`` chain 1
      - ``clk``
    * - 5
      - ``scan_lockup_5_0``
-     - ``u_aid_table.seed_freq[85]$_DFF_P_``
+     - ``u_aid_table.busy[4]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 2
      - ``clk``
    * - 6
      - ``scan_lockup_6_0``
-     - ``u_aid_table.seed_freq[95]$_DFF_P_``
+     - ``u_aid_table.group_freq[13][15]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 0
      - ``clk``
    * - 7
      - ``scan_lockup_7_0``
-     - ``u_aid_table.group_freq[9][0]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[10][0]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
      - ``clk``
    * - 8
      - ``scan_lockup_8_0``
-     - ``g_lane[3].u_output_station.out_data[26]$_DFF_P_``
+     - ``g_lane[3].u_output_station.out_data[29]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - ``clk``
    * - 9
      - ``scan_lockup_9_0``
-     - ``g_lane[4].u_output_register.out_data[16]$_DFF_P_``
+     - ``g_lane[4].u_output_station.out_data[23]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - ``clk``
    * - 10
      - ``scan_lockup_10_0``
-     - ``u_aid_table.group_map[815]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[803]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 1
      - ``clk``
    * - 11
      - ``scan_lockup_11_0``
-     - ``u_aid_table.seed_freq[15]$_DFF_P_``
+     - ``u_aid_table.busy[3]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 2
      - ``clk``
    * - 12
      - ``scan_lockup_12_0``
-     - ``g_lane[5].u_input_station.out_valid$_SDFF_PP0_``
-     - ``u_reg_port.reg_rdata[16]$_DFFE_PP_``
+     - ``u_reg_core.cfg_wdata[16]$_DFF_P_``
+     - ``u_reg_port.reg_rdata[20]$_DFFE_PP_``
      - ``clk``
    * - 12
      - ``scan_lockup_12_1``
-     - ``u_reg_port.reg_rdata[12]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[14]$_DFFE_PP_``
      - ``u_slice_4`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 13
      - ``scan_lockup_13_0``
-     - ``g_lane[5].u_output_register.out_valid$_SDFF_PP0_``
+     - ``g_lane[1].u_output_station.out_data[16]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - ``clk``
    * - 14
      - ``scan_lockup_14_0``
-     - ``g_lane[5].u_output_station.out_data[7]$_DFF_P_``
+     - ``g_lane[5].u_output_register.out_data[23]$_DFF_P_``
      - ``u_slice_4`` chain 2
      - ``clk``
    * - 15
      - ``scan_lockup_15_0``
-     - ``u_aid_table.group_map[950]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[944]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - ``clk``
    * - 16
      - ``scan_lockup_16_0``
-     - ``u_aid_table.group_map[472]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[7][1]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - ``clk``
    * - 17
      - ``scan_lockup_17_0``
-     - ``u_aid_table.walk_slot[6][2]$_DFFE_PP_``
+     - ``u_lock_count.gain[7]$_SDFF_PP0_``
      - ``u_slice_5`` chain 2
      - ``clk``
    * - 18
      - ``scan_lockup_18_0``
-     - ``g_lane[6].u_output_station.out_data[19]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[12]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - ``clk``
    * - 19
      - ``scan_lockup_19_0``
-     - ``u_aid_table.report_freq[6][5]$_DFF_P_``
+     - ``u_aid_table.group_freq[8][9]$_SDFFE_PP0P_``
      - ``u_slice_6`` chain 1
      - ``clk``
    * - 20
      - ``scan_lockup_20_0``
-     - ``g_lane[7].u_output_station.out_data[26]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[5]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - ``clk``
    * - 21
      - ``scan_lockup_21_0``
-     - ``g_lane[5].u_output_register.out_data[28]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[21]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - ``clk``
    * - 22
@@ -383,7 +383,7 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - ``clk``
    * - 23
      - ``scan_lockup_23_0``
-     - ``g_lane[7].u_output_register.out_data[27]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[12]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - ``clk``
 
@@ -408,7 +408,7 @@ No scan flop of the kit has an asynchronous reset, so each synchronizer stage ke
      - chain 12
      - from inside, released by ``test_mode``
    * - ``u_reg_reset_sync.stage1$_DFF_PN0_``, ``u_reg_reset_sync.stage2$_DFF_PN0_``
-     - chain 0
+     - chain 12
      - from ``reg_rst_n``
 
 Checks
@@ -423,7 +423,7 @@ Checks
      - met
    * - spare flops on a chain
      - none
-     - 0 of 37
+     - 0 of 40
      - yes
    * - flops on no chain
      - none

@@ -35,6 +35,17 @@ as listed below.
 levels. **Release 1.4** (commit aa1dd57) is signed off. Each release is built
 from its own commit, as [runs/releases.rst](runs/releases.rst) says.
 
+**Since that run** (development runs of 979e853 and 6f694f2): the top's spare
+groups now hold station cells that global placement leaves over a slice at
+every near edge of it, and the routed top reaches every covered cell within
+21.5 um with 40 groups (`make spare-report`); only the top's layout changed
+(slice DEF still 490f1a88). Its timing and layout checks passed: setup
++22.6 ps, hold +13.6 ps, IR 0.97%, clock slew 31.4 ps at the sign-off's
+reading, 1,962 hold buffers. `make acquisition-power` now runs the slice's
+sweep as a whole run, so that the top's sweep IR counts the busy slices, and
+the reseed proof's bad case now rebuilds revision 1 inside a build folder too,
+which had failed CI. The table below is still the release run of 510ad9f.
+
 ## Targets and results of the 1.1 GHz grade
 
 Figures of the release run of 510ad9f (slack with 5% OCV):
@@ -63,11 +74,9 @@ Figures of the release run of 510ad9f (slack with 5% OCV):
   latch-up rule; b5fb164 mends the stand-in, which then passed on the same
   layout. The sign-off's draws reach 85 of the slice's 110 windows (a `tool:`
   row).
-- One station cell of the top lies 27.7 um from its nearest spare group.
-- Hold buffers at both levels.
-- `make acquisition-power` runs the slice's sweep with `--only`, which the top
-  does not take as the slices' power: the top's sweep IR above comes from a
-  whole slice sweep run on the development build.
+- No release run yet includes the mended stand-in, the new spare groups or
+  the whole sweep run of the slice.
+- Hold buffers at both levels (slice 981, top 1,962 after the spare change).
 - CI passed in 25 min 46 s on a shared machine, over its 20-minute target.
 - Top mutant 95 and the survivors with reasons but no proof; the top and the
   slice's loop are not clock-gated; the register files' figures are estimates.
