@@ -1044,3 +1044,58 @@ fill, taps or macros.
      - n/a
      - f877089
      - release-1.6
+   * - g16/ci-2
+     - both
+     - .ci/run from a fresh clone of 7dd85b4 with build/ a folder inside the clone, empty environment, beside the top's flow, its timing and layout sign-off and two DRC draws: passed in about 20 min 30 s; the reseed proof's bad case now rebuilds revision 1 there (it had proved revision 2's searcher and failed)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7dd85b4
+     - release-1.6
+   * - g16/top-spares
+     - top
+     - flow from placement with station cells over a slice held to the spare reach at each near edge: 40 groups, 21.5 um farthest on the routed top (27.7 um before); --only timing,layout: 14 passed, worst setup u_reg_core.access_addr[2] to cross_rdata[7]; 1,962 hold buffers (2,199 before); slice DEF unchanged (490f1a88), top DEF 920405ab
+     - +22.6
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 2,752
+     - 979e853
+     - release-1.6
+   * - g16/slice-drc-draws-2
+     - slice
+     - --only drc --seed 5 to 8 of the final slice: all passed; with the default draw and seeds 1 to 4, 97 of the 110 windows drawn, 13 never (11 on the west and east edges), which the stand-in then checked with no judged marker in 9 min 36 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 994ee4e
+     - release-1.6
+   * - g16/ci-3
+     - both
+     - .ci/run from a fresh clone of b417645, empty environment, with the proofs, sameness, the slice's flow and the early sign-offs beside the mutant runs at 1.0 ns, while the release run of d10606e shared the machine: passed in 875 s (14 min 35 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - b417645
+     - release-1.6
+   * - g16/release-2
+     - both
+     - release sign-off from a clean clone of d10606e: SIGNOFF FAIL at both levels, 25 checks passed at each, record passed; failed only the held bench's aid run at 0.908 ns with coverage, mutants, gatesim and the top's levels; every own step passed (DRC stand-in on 13 windows, top spare reach 21.5 um, sweep IR of the top 1.20% / 1.29% with each slice at 27.39 mW, bench-1000 with mutants slice 27/30 19/20 and top 27/30 16/20, sameness 16/16); DEFs equal to the development build's; 106 min 56 s
+     - +36.3 / +22.6
+     - 0
+     - +10.3 / +13.6
+     - n/a
+     - 0
+     - 4,921 / 2,752
+     - d10606e
+     - release-1.6

@@ -13,19 +13,17 @@ signoff-base`` there signs off release 1.4 alone.
 Release 1.6
 -----------
 
-Release 1.6 is the 1.1 GHz speed grade of revision 2, commit 510ad9f
+Release 1.6 is the 1.1 GHz speed grade of revision 2, commit d10606e
 (runs/release-1.6.rst). Its RTL is revision 2's, file for file, and both
 levels have new base layers closed at a core clock of 0.908 ns, with the same
 ports, function and ``ID``. It is not signed off: the bench of revision 2,
 held fixed, fails its own stimulus check in its ``aid`` run at 0.908 ns, and
 the sign-off's bench, coverage, mutant and gate-level checks fail on that run
 at both levels. Every other check of both sign-offs passed, the record check
-too. The same checks at 1.0 ns on the same RTL and netlists passed
-(``make bench-1000``). Two own steps of the release run failed: the DRC
-stand-in, whose clips were too small for the 30 um latch-up rule (mended in
-b5fb164, after which the 25 windows pass on the same layout), and the top's
-spare report, where one lane station cell lies 27.7 um from its nearest spare
-group against 25 um.
+too, and every own step of ``make signoff`` passed. The same checks at 1.0 ns
+on the same RTL and netlists passed (``make bench-1000``). A first release
+run, of 510ad9f, failed two own steps, the DRC stand-in and the top's spare
+reach; d10606e mends both, and only the top's layout differs between the two.
 
 Release 1.5
 -----------

@@ -16,70 +16,57 @@ south. The routed slice is in [doc/images/crb_slice.png](doc/images/crb_slice.pn
 
 ## Status
 
-**Release 1.6** is the 1.1 GHz grade of revision 2, commit 510ad9f
+**Release 1.6** is the 1.1 GHz grade of revision 2, commit d10606e
 ([runs/release-1.6.rst](runs/release-1.6.rst)). Its RTL is revision 2's, file
 for file, and both levels have new base layers closed at 0.908 ns. It is
 **not signed off**. From a clean clone, `make signoff SIGNOFF_ARGS=--release`
-gave SIGNOFF FAIL at both levels, with 25 checks passed at each. What failed
-is the held bench of revision 2: its `aid` run fails its own stimulus check at
-0.908 ns (it restarts a schedule 7 cycles after a symbol where it needs 9),
-which fails the bench, coverage, mutant and gate-level checks, and the top's
-levels check with them. The same checks at 1.0 ns on the same RTL and netlists
-passed (`make bench-1000`; mutants slice 26/30 and 19/20, top 27/30 and
-16/20), and the grade's RTL gives revision 2's ports in every cycle of every
-run (`make sameness`). Two own steps of that run failed,
-as listed below.
+gave SIGNOFF FAIL at both levels, with 25 checks passed at each, and every
+own step passed. What failed is the held bench of revision 2: its `aid` run
+fails its own stimulus check at 0.908 ns (it restarts a schedule 7 cycles
+after a symbol where it needs 9), which fails the bench, coverage, mutant and
+gate-level checks, and the top's levels check with them. The same checks at
+1.0 ns on the same RTL and netlists passed in that run (`make bench-1000`;
+mutants slice 27/30 and 19/20, top 27/30 and 16/20), and the grade's RTL gives
+revision 2's ports in every cycle of every run (`make sameness`). A first
+release run, of 510ad9f, had failed the DRC stand-in and the top's spare
+reach; d10606e mends both.
 
 **Release 1.5** (commit bae5669) is the 1.0 GHz part of revision 2: release
 1.4's base layers with a metal change, signed off with SIGNOFF PASS at both
 levels. **Release 1.4** (commit aa1dd57) is signed off. Each release is built
 from its own commit, as [runs/releases.rst](runs/releases.rst) says.
 
-**Since that run** (development runs of 979e853 and 6f694f2): the top's spare
-groups now hold station cells that global placement leaves over a slice at
-every near edge of it, and the routed top reaches every covered cell within
-21.5 um with 40 groups (`make spare-report`); only the top's layout changed
-(slice DEF still 490f1a88). Its timing and layout checks passed: setup
-+22.6 ps, hold +13.6 ps, IR 0.97%, clock slew 31.4 ps at the sign-off's
-reading, 1,962 hold buffers. `make acquisition-power` now runs the slice's
-sweep as a whole run, so that the top's sweep IR counts the busy slices, and
-the reseed proof's bad case now rebuilds revision 1 inside a build folder too,
-which had failed CI. The table below is still the release run of 510ad9f.
-
 ## Targets and results of the 1.1 GHz grade
 
-Figures of the release run of 510ad9f (slack with 5% OCV):
+Figures of the release run of d10606e (slack with 5% OCV):
 
 | target | specification | release 1.6 |
 |---|---|---|
-| setup, slow corner | 0.908 ns | slice +36.3 ps, top +58.2 ps, flat +36.3 ps |
-| hold, fast corner | 8 ps uncertainty | slice +10.3 ps, top +11.8 ps, flat +10.3 ps |
-| clock slew, every mode and corner | 60 ps | slice 51.7 ps, top 56.5 ps |
+| setup, slow corner | 0.908 ns | slice +36.3 ps, top +22.6 ps, flat +22.6 ps |
+| hold, fast corner | 8 ps uncertainty | slice +10.3 ps, top +13.6 ps, flat +10.3 ps |
+| clock slew, every mode and corner | 60 ps | slice 51.7 ps, top 47.1 ps |
 | static IR drop, workload | 0.8% slice, 2.2% top | 0.49%, 0.97% |
-| static IR drop, sweep | 0.8% slice, 2.2% top | 0.65%, 1.20% (development build, each slice at its sweep power) |
-| power, workload and sweep | reported | slice 20.68 and 27.39 mW, block 174.3 and 228.5 mW |
+| static IR drop, sweep | 0.8% slice, 2.2% top | 0.65%, 1.29% (each slice at its sweep power) |
+| power, workload and sweep | reported | slice 20.68 and 27.39 mW, block 174.5 and 228.6 mW |
 | outline | slice 11,180 um², top 115,180 um² | 10,768.6 and 110,723.7 um² |
 | slice utilization, spares counted | 54% | 53.8% after placement |
-| SLVT share | at most 32% a level | slice 23.1%, top 11.9% |
+| SLVT share | at most 32% a level | slice 12.2%, top 4.8% of final cells |
 | throughput | 8,800 MS/s | 8,811 MS/s |
 | scan chains | 24, at most 2,400 flops, within 10% | 2,049 to 2,052 flops |
-| spare cells | slice within 19 um, top within 25 um | 18.2 um; 27.7 um (missed) |
-| hold buffers | slice 900, top 1,100 | 981 and 2,199 (missed) |
+| spare cells | slice within 19 um, top within 25 um | 18.2 um, 21.5 um |
+| hold buffers | slice 900, top 1,100 | 981 and 1,962 (missed) |
 
 ## Open
 
 - The held bench's `aid` run at 0.908 ns and the coverage, mutant and
   gate-level items that it stops (rows in `signoff/pending`).
-- The DRC stand-in of the release run failed on clips too small for the 30 um
-  latch-up rule; b5fb164 mends the stand-in, which then passed on the same
-  layout. The sign-off's draws reach 85 of the slice's 110 windows (a `tool:`
-  row).
-- No release run yet includes the mended stand-in, the new spare groups or
-  the whole sweep run of the slice.
-- Hold buffers at both levels (slice 981, top 1,962 after the spare change).
-- CI passed in 25 min 46 s on a shared machine, over its 20-minute target.
+- The sign-off's DRC draws reach 97 of the slice's 110 windows (default and
+  seeds 1 to 8); the stand-in checks the other 13 (a `tool:` row).
+- Hold buffers at both levels.
 - Top mutant 95 and the survivors with reasons but no proof; the top and the
   slice's loop are not clock-gated; the register files' figures are estimates.
+
+CI (`.ci/run`) passed on b417645 in 14 min 35 s, beside the release run.
 
 ## Building and signing off
 
