@@ -1099,3 +1099,14 @@ fill, taps or macros.
      - 4,921 / 2,752
      - d10606e
      - release-1.6
+   * - g16/ci-4
+     - both
+     - .ci/run from a fresh clone of 5777272, empty environment, on a quiet machine: passed in 557 s (9 min 17 s); the grade's runs 103 s, the early sign-offs from 174 to 409 s, the mutant runs at 1.0 ns to 557 s
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5777272
+     - release-1.6

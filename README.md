@@ -66,7 +66,7 @@ Figures of the release run of d10606e (slack with 5% OCV):
 - Top mutant 95 and the survivors with reasons but no proof; the top and the
   slice's loop are not clock-gated; the register files' figures are estimates.
 
-CI (`.ci/run`) passed on b417645 in 14 min 35 s, beside the release run.
+CI (`.ci/run`) passed on 5777272 in 9 min 17 s on a quiet machine.
 
 ## Building and signing off
 
