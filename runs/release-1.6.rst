@@ -204,7 +204,8 @@ CI
 
 ``.ci/run`` from a fresh clone of b417645 (d10606e with the CI script's new
 order), with an empty environment, passed in 875 s (14 min 35 s) while this
-release run shared the machine. The CI run of 510ad9f's successor 8ca8a49
+release run shared the machine, and from a fresh clone of 5777272 (this
+record) on a quiet machine in 557 s (9 min 17 s). The CI run of 510ad9f's successor 8ca8a49
 failed: the reseed proof's bad case, run with ``build/`` a folder inside the
 clone, left revision 2's searcher unpatched and proved it; 7dd85b4 mends that.
 
