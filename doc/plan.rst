@@ -479,10 +479,15 @@ paths and the capture cycle, which runs the functional paths on the shift clock,
 select is left free, so its own path to the macro pins is timed there.
 
 Resets. ``rst_n`` and ``reg_rst_n`` are each asserted asynchronously and
-released through a two-flop synchronizer of their own domain. The core reset
-then reaches the slices as a registered synchronous reset through a tree of
-two register stages (spine centre, column), and every slice registers it once
-more. No flop outside the synchronizers has an asynchronous reset, so every
+released through a two-flop synchronizer of their own domain. The register
+port brings the core reset into the ``reg_clk`` domain through a flop that the
+core reset clears at once and a two-flop synchronizer behind it, so a pulse
+shorter than a ``reg_clk`` cycle is still seen, and every port flop sees it at
+the same edge. From that edge until the core reset is released, the port
+ignores the core's acknowledge. The crossing's request and acknowledge pass
+through synchronizers without a reset. The core reset then reaches the slices
+as a registered synchronous reset through a tree of two register stages (spine
+centre, column), and every slice registers it once more. No flop outside the synchronizers has an asynchronous reset, so every
 other flop can be a scan flop. After release each slice clears both context
 macros in 32 cycles with lanes ignored. The top counts 48 cycles from its own
 release before it calls itself initialized and serves the register port.

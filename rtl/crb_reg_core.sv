@@ -5,7 +5,6 @@ module crb_reg_core
 (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         sync_rst_n,
 
   // Crossing from the reg_clk side
   input  logic         cross_req,
@@ -69,10 +68,9 @@ module crb_reg_core
 
   // Synchronize the crossing request
   crb_sync u_req_sync (
-    .clk   (clk),
-    .rst_n (sync_rst_n),
-    .d     (cross_req),
-    .q     (req_sync)
+    .clk (clk),
+    .d   (cross_req),
+    .q   (req_sync)
   );
 
   // Count the initialization after reset

@@ -22,24 +22,44 @@ module crb_reg_port (
   input  logic [31:0] cross_rdata
 );
 
+  logic core_running;
+  logic core_running_sync;
   logic ack_sync;
+  logic ack_seen;
   logic ack_held;
   logic start;
   logic finish;
 
-  // Synchronize the core acknowledge
-  // The synchronized core reset clears this synchronizer at once, so that an acknowledge
-  // in flight when the core is reset never raises reg_ack. The core acknowledge has been
-  // low for several cycles when that reset is released, so the release cannot go metastable.
-  crb_sync u_ack_sync (
-    .clk   (clk),
-    .rst_n (core_rst_n),
-    .d     (cross_ack),
-    .q     (ack_sync)
+  // Catch a core reset of any length, even with reg_clk stopped
+  // Only the synchronizer below reads this flop. Every other flop of the port sees the core reset
+  // through it, at the same reg_clk edge, so that no reset assertion reaches them mid-cycle.
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_running <= 1'b0;
+    end else begin
+      core_running <= 1'b1;
+    end
+  end
+
+  crb_sync u_core_sync (
+    .clk (clk),
+    .d   (core_running),
+    .q   (core_running_sync)
   );
 
-  assign start = reg_req && !cross_req && !ack_held && !ack_sync;
-  assign finish = cross_req && ack_sync;
+  // Synchronize the core acknowledge
+  // An acknowledge is ignored from the edge at which the core reset reaches the port until the
+  // core is out of reset, because the core's acknowledge and read data change while the reset
+  // spreads through it.
+  crb_sync u_ack_sync (
+    .clk (clk),
+    .d   (cross_ack),
+    .q   (ack_sync)
+  );
+
+  assign ack_seen = ack_sync && core_running_sync;
+  assign start = reg_req && !cross_req && !ack_held && !ack_seen;
+  assign finish = cross_req && ack_seen;
 
   // Sequence request, crossing and acknowledge
   always_ff @(posedge clk) begin

@@ -220,7 +220,6 @@ module crb_top (
   crb_reg_core u_reg_core (
     .clk           (clk),
     .rst_n         (spine_rst_n),
-    .sync_rst_n    (core_rst_n_sync),
     .cross_req     (cross_req),
     .cross_write   (cross_write),
     .cross_addr    (cross_addr),
