@@ -243,6 +243,7 @@ Register map
 
 Addresses are 12-bit word addresses. Bits ``[11:8]`` select a page of 256
 words. Reads of unlisted addresses return 0 and writes to them are ignored.
+Bits that hold no field read 0.
 Every field resets to 0 unless the table says otherwise.
 
 .. list-table::
@@ -359,7 +360,9 @@ Offsets within page ``0x8`` + *k*.
      - ``SLOT_ENABLE``
      - RW
      - bit *s* enables slot *s*. A slot that is not enabled is held, never
-       searched and never seeded.
+       searched and never seeded. A searcher position stays with an enabled
+       slot until a reseed, an aid seed or a time-out without samples frees
+       it, so clear the bit of a slot whose carrier has gone.
    * - ``0x01``
      - ``SLOT_QPSK``
      - RW
@@ -387,7 +390,8 @@ Offsets within page ``0x8`` + *k*.
      - ``SEARCH_CTRL``
      - RW
      - ``[5:0]`` number of steps (0 counts as 1), ``[13:8]`` dwell in blocks
-       (0 counts as 1), ``[31]`` searcher enable
+       (0 counts as 1), ``[31]`` searcher enable. A position at or past a new,
+       smaller step count or dwell treats its count as the last.
    * - ``0x07``
      - ``SEARCH_THRESH``
      - RW
@@ -396,6 +400,7 @@ Offsets within page ``0x8`` + *k*.
      - ``SEARCH_TIMEOUT``
      - RW
      - ``[15:0]`` cycles without a new sample after which a position is freed.
+       0 frees each position right after its claim, before it posts a seed.
        Reset 0x0000_1000.
    * - ``0x09``
      - ``SEARCH_WINDOW``
@@ -404,12 +409,14 @@ Offsets within page ``0x8`` + *k*.
    * - ``0x0A``
      - ``LOCK_STATUS``
      - RO
-     - bit *s*: slot *s* is locked
+     - bit *s*: slot *s* is locked. Kept during a march, and cleared with the
+       contexts when it ends.
    * - ``0x0B``
      - ``SEARCH_STATUS``
      - RO
      - ``[15:0]`` busy positions (bit per position that holds a carrier),
-       ``[31:16]`` reseeds since reset. In revision 1 the count wraps to 0
+       ``[31:16]`` reseeds since the last core reset, which a march keeps.
+       In revision 1 the count wraps to 0
        after 0xFFFF. From revision 2 it saturates at 0xFFFF.
 
 Frequencies in registers and seeds are the upper 16 bits of the 24-bit NCO
@@ -433,7 +440,8 @@ Outcomes where requests meet
      - The aid seed wins, whether they are posted in the same cycle or the step
        seed comes later while the aid seed is pending. A later step seed for a
        slot with a pending aid seed is dropped. The aid seed frees the searcher
-       position that holds the slot.
+       position that holds the slot. A reseed posted up to one edge after the
+       aid seed arrives is still counted in ``SEARCH_STATUS``.
    * - two seeds of one source for one slot
      - The newer one replaces the older one while it is pending.
    * - seed posted in the cycle the slot's symbol passes e6

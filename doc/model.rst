@@ -183,9 +183,9 @@ and no register is written during traffic.
 The workload is the sustained-throughput run. All 24,000 input words are
 valid, so the bank derotates 8,000 MS/s at 1.0 GHz over the run.
 
-The cases set ``LOOP_GAIN`` to 0x0003_0601 (kp 1, ki 6, kl 3) because the
-reset gains are too slow for the 93 symbols that a carrier gets in 3,000
-cycles. With a detector gain *A* (700 for BPSK at amplitude 700, 1,400 for
+The cases set ``LOOP_GAIN`` to 0x0003_0601 (kp 1, ki 6, kl 3), its reset
+value. Slower gains such as kp 3 and
+ki 10 are too slow for the 93 symbols that a carrier gets in 3,000 cycles. With a detector gain *A* (700 for BPSK at amplitude 700, 1,400 for
 QPSK at 700 a rail) the loop has Kp = 2π *A* 2\ :sup:`−14−kp` and
 Ki = 2π *A* 2\ :sup:`−14−ki` per radian.
 
@@ -197,18 +197,18 @@ Ki = 2π *A* 2\ :sup:`−14−ki` per radian.
      - ωn (rad per symbol)
      - ζ
      - lock in the model
-   * - kp 3, ki 10 (reset)
+   * - kp 3, ki 10
      - BPSK
      - 0.016
      - 1.0
      - about 66 symbols at +0.001. 175 of 256 carriers by the end of the
        workload.
-   * - kp 1, ki 6 (cases)
+   * - kp 1, ki 6 (reset, cases)
      - BPSK
      - 0.065
      - 1.0
      - 26 to 66 symbols in the workload
-   * - kp 1, ki 6 (cases)
+   * - kp 1, ki 6 (reset, cases)
      - QPSK
      - 0.092
      - 1.5
@@ -294,12 +294,12 @@ with the fourth power of the amplitude for QPSK and the square for BPSK.
 Every carrier is claimed at its first update after reset, because a
 cleared context is unlocked, in track state and has a settle count of 0.
 
-Note that with the reset ``LOOP_GAIN`` and settle count (64 updates), a QPSK
-carrier seeded up to half a bin (1/256 cycle per symbol) off does not lock
-before its settle count runs out. It is then claimed again, reseeded at the
-same frequency and never locks (carriers at +0.082 and +0.0835 in the model).
-Acquisition runs should therefore use ``LOOP_GAIN`` 0x0003_0601 or a settle
-count of 255.
+Note that with ``LOOP_GAIN`` 0x0004_0A03 (kp 3, ki 10) and the reset settle
+count (64 updates), a QPSK carrier seeded up to half a bin (1/256 cycle per
+symbol) off does not lock before its settle count runs out. It is then claimed
+again, reseeded at the same frequency and never locks (carriers at +0.082 and
++0.0835 in the model). Acquisition runs should therefore keep the reset
+``LOOP_GAIN`` or use a settle count of 255.
 
 MBIST expectations
 ------------------

@@ -220,7 +220,8 @@ Each symbol updates its carrier by exactly one of these rules, taken in order:
      - state track, full loop filter, NCO and lock detector as above
 
 A carrier in search state that no searcher position holds returns to track at
-its next update, so a freed position never leaves its carrier held. *L* is
+its next update, so a freed position never leaves its carrier held. A symbol
+that passes e6 at the edge after its position is freed is still held. *L* is
 filtered under every rule.
 
 Each write-back reports to the searcher and, where the lock flag changes, to
@@ -250,6 +251,8 @@ its slot, one per carrier, so pending seeds can never overflow.
   the next symbol.
 * A seed never lands on a locked carrier, and a landing seed restarts lock
   counting.
+* A reseeded carrier stays held until its reseed is pending, so no claim
+  replaces it.
 
 Sweep searcher
 ~~~~~~~~~~~~~~
@@ -260,7 +263,8 @@ sweep step, its step frequency, its dwell count and its sample count.
 Claim. At each write-back the searcher claims the lowest free position for the
 slot if the searcher is enabled, the slot is enabled, the new context is
 unlocked in track state with settle count 0, no position holds the slot, no
-aid seed is pending for it, and the slice is not entering MBIST. The settle
+aid seed is pending for it (an aid seed that arrives at the write-back's edge
+counts as pending), and the slice is not entering MBIST. The settle
 count keeps a carrier that has just been handed to the loop, by the searcher
 or by the aid, from being claimed again before it has had time to lock. The
 position starts at step 0 with the step frequency ``SEARCH_SWEEP[15:0]`` and a
@@ -324,25 +328,46 @@ step's quarter would be seeded a quarter off and lock with its data turned by
 Freeing a position. A position is freed when its carrier is reseeded, when an
 aid seed is accepted for its slot, when the write-back reports that its step
 seed was discarded or that its slot left search, when no sample has arrived for
-``SEARCH_TIMEOUT`` cycles while it waits or collects, and on MBIST entry. A
-freed position with a block queued or in the engine is cancelled: that block's
+``SEARCH_TIMEOUT`` cycles while it waits or collects, and on MBIST entry.
+The time-out count is cleared at the claim, at each sample that passes e6, at
+the landing of the step seed, and whenever the position returns to waiting or
+collecting after a report or a decision, so a position whose carrier stops is
+freed at *E* + ``SEARCH_TIMEOUT`` + 2, where *E* is the edge at which its last
+sample passed e6. A freed position with a block queued or in the engine is
+cancelled: that block's
 bin updates, peak and seed are discarded, and the position is not reused until
 the block has left the engine. A freed position never posts a seed.
 
-Search time. The engine reads a block in *N* cycles and reports it 52 cycles
-after the read starts. The read can start in the cycle after the block's last
-sample is written, which is 4 cycles after that sample's symbol passed e6, so
-the report comes at least 57 cycles after the last sample. The position then
-takes samples again, or after the last block of its dwell its decision is
-posted 6 cycles after the report. A seed lands on the first symbol of its
-carrier that passes e6 after the cycle in which it is posted. A queued block
-waits while earlier blocks are read and while blocks of lower positions start
-ahead of it. A position holds at most one block, so when the carriers of the
-*B* busy positions of a slice each return at intervals of at least *B* cycles,
-no position queues twice while another waits, and a block is reported or
-decided at most 64 + *B N* cycles after its last sample. Each block therefore
-misses the symbols of its carrier that pass e6 within 56 cycles of its last
-sample, and at most those within 64 + *B N* cycles.
+Search time. The engine reads a block in *N* cycles and reports it *L*
+cycles after the read starts, where *L* = 2 *N* + 3 log\ :sub:`2` *N* + 8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - *N*
+     - 16
+     - 32
+     - 64
+   * - *L* (cycles)
+     - 52
+     - 87
+     - 154
+
+Count edges from *E*, the edge at which the block's last sample passes e6.
+The sample is written at *E* + 4, the read starts at *E* + 5 at the earliest
+and the report comes at *E* + 5 + *L*. The position then takes samples again,
+or after the last block of its dwell its decision frees the position at *E* +
+10 + *L* and writes its seed into the pending register at *E* + 11 + *L*, so
+the carrier's first symbol that passes e6 at *E* + 12 + *L* or later takes
+it. At *N* = 16 with the engine idle these are *E* + 57, *E* + 62, *E* + 63
+and *E* + 64. A queued block waits while earlier blocks are read and while
+blocks of lower positions start ahead of it. A position holds at most one
+block, so when the carriers of the *B* busy positions of a slice each return
+at intervals of at least *B* cycles, no position queues twice while another
+waits, and a block is reported or decided at most *L* + 12 + *B N* cycles
+after its last sample. Each block therefore misses the symbols of its carrier
+that pass e6 within *L* + 4 cycles of its last sample, and at most those
+within *L* + 12 + *B N* cycles.
 
 A step hold is the number of symbols that follow the one on which a step seed
 lands, up to and including the one on which the position's next seed lands
@@ -355,20 +380,22 @@ cycles and a dwell of *D* blocks it lies within these bounds:
    * - bound
      - symbols
    * - shortest hold
-     - *D* (*N* + floor(56 / *T*)) + 1
+     - *D* (*N* + floor((*L* + 4) / *T*)) + 1
    * - longest hold
-     - *D* (*N* + floor((64 + *B N*) / *T*)) + 1
+     - *D* (*N* + floor((*L* + 12 + *B N*) / *T*)) + 1
 
 A freed position can be claimed from the next cycle, or, if it was cancelled,
-once its block has left the engine, at most 64 + *B N* cycles after it was
-freed. A position freed while the last sample of its block is still on its way
-to ``u_sym_mem`` is not cancelled, so it can be claimed at once, and that late
+once its block has left the engine, at most *L* + 12 + *B N* cycles after it
+was freed. A position freed while the last sample of its block is still on its
+way to ``u_sym_mem``, up to and including the cycle in which that sample is
+written, 4 cycles after it passed e6, is not cancelled, so it can be claimed at
+once, and that late
 write does not delay the step seed of its new carrier. A carrier that waits for
 a position is claimed at its first write-back after that, and its step seed
 lands on its next symbol, or on the one after when other positions post first.
-A position whose carrier stops is freed ``SEARCH_TIMEOUT`` cycles after its
-last sample, or after its decision if its block was queued or in the engine
-then.
+A position whose carrier stops is freed by the time-out, counted from its last
+sample or, if its block was queued or in the engine then, from the report or
+decision that returns it to waiting or collecting.
 
 Top
 ---
@@ -403,18 +430,20 @@ same cycle. Each slice has a walker that takes the lowest pending group, clears
 its bit and visits slots 0 to 31, one a cycle, sending a seed with the group's
 current frequency to each member slot. A report for a group that is being
 walked sets its pending bits again, so the group is walked once more with the
-new frequency. Lock reports are acted on only while ``CONTROL[0]`` is set.
+new frequency. A group that is reported again within each of its walks is
+therefore walked back to back and holds off every higher group until its
+reports stop. Lock reports are acted on only while ``CONTROL[0]`` is set.
 Loss reports only update the lock counts.
 
 Aid latency. Count edges from *W*, the edge that writes back the reporting
 update in its slice (e8 of that symbol). The table registers the report at *W*
 and sets the group's pending bits at *W* + 1. An idle walker starts the lowest
-pending group at *W* + 2. A busy walker finishes its walk and starts the lowest
-pending group at the edge after the one at which it visits slot 31, so walks
-follow each other without a gap and a report never interrupts a walk. A walk
-that starts at edge *S* sends the seed of slot *s* at *S* + 1 + *s*, and the
-slice registers it at its port and writes it into the slot's pending register
-at *S* + 3 + *s*. That edge is the seed's arrival. All eight walkers see the
+pending group at *W* + 2. A walk that starts at edge *S* sends the seed of slot
+*s* at *S* + 1 + *s*, and the slice registers it at its port and writes it
+into the slot's pending register at *S* + 3 + *s*. A busy walker starts the
+lowest pending group at *S* + 32, the edge at which it sends the seed of slot
+31, so walks follow each other without a gap, and a report never interrupts a
+walk. That edge is the seed's arrival. All eight walkers see the
 same pending bits, so while they are idle the seed of member slot *s* arrives at
 *W* + 5 + *s* in every slice. At the top's ports, *W* is the edge that loads
 the reporting symbol's output into the top output register. A symbol driven in

@@ -372,7 +372,7 @@ def test_aid_cancels_block_in_engine():
 def test_lane_latency_and_registers():
     top = Top()
     check(top.read_register(ID) == 0x43520120, "ID")
-    check(top.read_register(slice_address(2, LOOP_GAIN)) == 0x00040A03, "LOOP_GAIN reset")
+    check(top.read_register(slice_address(2, LOOP_GAIN)) == 0x00030601, "LOOP_GAIN reset")
     check(top.read_register(slice_address(2, LOCK_THRESH)) == 0x01000200, "LOCK_THRESH reset")
     check(top.read_register(slice_address(2, LOCK_COUNT)) == 0x00004010, "LOCK_COUNT reset")
     check(top.read_register(slice_address(2, SEARCH_TIMEOUT)) == 0x00001000, "SEARCH_TIMEOUT reset")
