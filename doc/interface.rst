@@ -225,18 +225,19 @@ with ``rst_n``.
   that the core has carried out but whose acknowledge has not yet reached the
   ``reg_clk`` side when the core reset arrives may be carried out a second time.
   That window lasts about 3 ``reg_clk`` cycles, and writes are idempotent for
-  every register but ``MBIST_CTRL``. The ``reg_clk`` side sees the core reset
-  from the second ``reg_clk`` edge after ``rst_n`` falls (the third if it falls
-  at an edge). Up to that edge ``reg_ack`` can still rise, with the access's own
-  read data, for an access whose acknowledge the core raised before the reset.
+  every register but ``MBIST_CTRL``. The ``reg_clk`` side takes the core reset
+  through a synchronizer, so at the first two ``reg_clk`` edges after ``rst_n``
+  falls (three if it falls at an edge) ``reg_ack`` can still rise, with the
+  access's own read data, for an access whose acknowledge the core raised before
+  the reset. This holds even when a short reset has already been released.
 * **Register port reset alone.** ``reg_ack`` falls and the access in progress,
   if any, is abandoned on the ``reg_clk`` side. If the core had not yet carried
   it out, it may still do so. After release a held ``reg_req`` starts a new
   access, which waits until the core has dropped its acknowledge of the old one.
 * **No transfer while in reset.** ``reg_ack`` never rises while ``reg_rst_n``
-  is asserted or the core is initializing, nor while ``rst_n`` is asserted but
-  in the first edges after its fall as above, and the slices ignore their lanes
-  until their contexts are cleared.
+  is asserted. Nor does it rise while ``rst_n`` is asserted or the core is
+  initializing, except at those first edges after the fall of ``rst_n``. The
+  slices ignore their lanes until their contexts are cleared.
 
 Register map
 ------------
