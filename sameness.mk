@@ -1,4 +1,4 @@
-# Sameness of the grade's RTL with revision 2
+# Sameness of the grade's RTL with the reference RTL
 
 SAMENESS_WORK ?= $(BUILD)/sameness
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Port-by-port comparison of the grade's RTL with revision 2
+# Port-by-port comparison of the grade's RTL with the reference RTL
 
 import argparse
 import concurrent.futures
@@ -12,7 +12,8 @@ import sys
 import time
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-REFERENCE = "1a6b28f"
+# Revision 2 with the register port's core reset taken through a synchronizer
+REFERENCE = "8151c11"
 TRACE_MODULE = os.path.join(REPO, "tests", "sameness", "crb_port_trace.sv")
 KNOWN_FAILURES = os.path.join(REPO, "tests", "sameness", "bench_failures.txt")
 # Exit status of a comparison that found a difference, apart from the 1 of a crash
@@ -21,20 +22,20 @@ LANE_PORTS = ("lane_in_valid", "lane_in_i", "lane_in_q", "lane_in_slot", "lane_o
               "lane_out_q", "lane_out_slot", "lane_out_lock")
 
 
-# Take revision 2's RTL out of the repository's history
+# Take the reference RTL out of the repository's history
 def extract_reference(work):
     found = subprocess.run(["git", "-C", REPO, "rev-parse", "--verify", "--quiet", REFERENCE + "^{commit}"],
                            capture_output=True, text=True)
     if found.returncode != 0:
-        print("sameness: commit %s (revision 2) is not reachable in %s; fetch the full history"
+        print("sameness: commit %s (the reference) is not reachable in %s; fetch the full history"
               % (REFERENCE, REPO), flush=True)
         sys.exit(2)
-    root = os.path.join(work, "revision2")
+    root = os.path.join(work, "reference")
     shutil.rmtree(root, ignore_errors=True)
     os.makedirs(root)
     archive = subprocess.run(["git", "-C", REPO, "archive", REFERENCE, "rtl"], capture_output=True, check=True)
     subprocess.run(["tar", "-x", "-C", root], input=archive.stdout, check=True)
-    print("revision 2: rtl/ of %s in %s" % (found.stdout.strip()[:12], root), flush=True)
+    print("reference: rtl/ of %s in %s" % (found.stdout.strip()[:12], root), flush=True)
     return root
 
 
@@ -189,7 +190,7 @@ def compare_traces(reference_path, grade_path):
                 if reference_value != grade_value:
                     direction, name = port.split(":")
                     detail = lane_detail(reference_value, grade_value) if name in LANE_PORTS else ""
-                    changes.append("%s %s%s: revision 2 %s, grade %s" % (direction, name, detail, reference_value,
+                    changes.append("%s %s%s: reference %s, grade %s" % (direction, name, detail, reference_value,
                                                                          grade_value))
             first = "%s cycle %s (%.3f ns): %s" % (clock, edge, int(time_ps) / 1000.0, "; ".join(changes))
         else:
@@ -229,7 +230,7 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {}
         for run in runs:
-            for side, root in (("revision2", reference_root), ("grade", grade_root)):
+            for side, root in (("reference", reference_root), ("grade", grade_root)):
                 futures[pool.submit(simulate, args.simulator, side, root, run, work)] = (run["name"], side)
         for future in concurrent.futures.as_completed(futures):
             name, side = futures[future]
@@ -243,11 +244,11 @@ def main():
     for run in runs:
         expected = known.get(run["label"])
         problems = []
-        for side in ("revision2", "grade"):
+        for side in ("reference", "grade"):
             problem = judge_run(results[(run["name"], side)], expected)
             if problem:
                 problems.append("%s: %s" % (side, problem))
-        reference = results[(run["name"], "revision2")]["trace"]
+        reference = results[(run["name"], "reference")]["trace"]
         grade = results[(run["name"], "grade")]["trace"]
         first = None
         if os.path.exists(reference) and os.path.exists(grade) and os.path.getsize(reference) and os.path.getsize(grade):
