@@ -145,6 +145,11 @@ module crb_tb;
 
   task automatic core_reset_assert();
     @(negedge clk);
+    core_reset_fall();
+  endtask
+
+  // Assert rst_n at once, at whatever phase of either clock
+  function automatic void core_reset_fall();
     rst_n = 1'b0;
     rst_fall_cycle = cycle;
     core_ready = 1'b0;
@@ -155,7 +160,7 @@ module crb_tb;
     clear_config = 1'b1;
     reseeds_read = '{default: -1};
     history_relax();
-  endtask
+  endfunction
 
   function automatic void core_reset_release();
     rst_n = 1'b1;
@@ -320,6 +325,8 @@ module crb_tb;
   endtask
 
   // Protocol of the handshake, sampled on reg_clk
+  // reg_ack moves just after an edge, so a rise or fall seen at one edge is judged against reg_req
+  // as sampled at the edge before, which the bench may change in between.
   bit          prev_ack = 1'b0;
   bit          prev_req = 1'b0;
   logic [31:0] prev_rdata = '0;
@@ -329,11 +336,11 @@ module crb_tb;
     if (reg_checks_on) begin
       if ($isunknown(reg_ack))
         fail("reg_ack is unknown");
-      if (reg_ack && !prev_ack && (!reg_req || !prev_req))
+      if (reg_ack && !prev_ack && !prev_req)
         fail("reg_ack rose without reg_req");
       if (reg_ack && prev_ack && access_read && reg_rdata !== prev_rdata)
         fail("reg_rdata changed while reg_ack was high");
-      if (prev_ack && !reg_ack && reg_req && reg_rst_n && reg_reset_edges == 0)
+      if (prev_ack && !reg_ack && prev_req && reg_rst_n && reg_reset_edges == 0)
         fail("reg_ack fell while reg_req was still high");
       if (!reg_rst_n && reg_reset_edges >= 2 && reg_ack)
         fail("reg_ack high during reg_rst_n");
@@ -344,11 +351,33 @@ module crb_tb;
     prev_rdata = reg_rdata;
   end
 
+  // Count reg_clk edges after the fall of rst_n, up to 3
+  // An edge at the instant of the fall is not counted. The reg_clk side sees the core reset from
+  // the second counted edge on, so an acknowledge that the core raised before the reset can still
+  // rise up to that edge, provided the core had initialized when rst_n fell.
+  real rst_fall_time = 0.0;
+  int  core_reset_edges = 3;
+  bit  core_up_at_fall = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_up_at_fall = ($realtime - rst_rise_time) >= INIT_CYCLES * period_ns;
+    rst_fall_time = $realtime;
+    core_reset_edges = 0;
+  end
+
+  always @(posedge reg_clk)
+    if (core_reset_edges < 3 && $realtime > rst_fall_time)
+      core_reset_edges++;
+
   // Judge the reset state at the instant reg_ack rises
   always @(posedge reg_ack) begin
     if (reg_checks_on) begin
-      if (!rst_n || !reg_rst_n)
-        fail("reg_ack rose while a reset is asserted");
+      if (!reg_rst_n)
+        fail("reg_ack rose while reg_rst_n is asserted");
+      else if (core_reset_edges <= 2 && core_up_at_fall)
+        ;
+      else if (!rst_n)
+        fail($sformatf("reg_ack rose while rst_n is asserted, %0.2f ns after its fall", $realtime - rst_fall_time));
       else if (($realtime - rst_rise_time) < INIT_CYCLES * period_ns)
         fail($sformatf("reg_ack rose %0.1f ns after rst_n release, before initialization",
                        $realtime - rst_rise_time));
@@ -357,7 +386,7 @@ module crb_tb;
 
   property ack_follows_req;
     @(posedge reg_clk) disable iff (!reg_checks_on || !reg_rst_n)
-      $rose(reg_ack) |-> reg_req;
+      $rose(reg_ack) |-> $past(reg_req);
   endproperty
   assert property (ack_follows_req) else fail("assertion: reg_ack rose without reg_req");
 
