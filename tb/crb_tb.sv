@@ -1381,7 +1381,7 @@ module crb_tb;
     $display("test %s, core clock %0.3f ns", test_name, period_ns);
     if (!run_is("workload") && !run_is("partial") && !run_is("corners") && !run_is("march") && !run_is("acquire") &&
         !run_is("aid") && !run_is("resets") && !run_is("registers") && !run_is("sweep") && !run_is("peak") &&
-        !run_is("handover")) begin
+        !run_is("handover") && !run_is("reset_phase")) begin
       fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -1436,6 +1436,11 @@ module crb_tb;
 
   initial if (run_is("resets")) begin
     run_resets();
+    finish_run();
+  end
+
+  initial if (run_is("reset_phase")) begin
+    run_reset_phase();
     finish_run();
   end
 

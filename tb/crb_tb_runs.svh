@@ -2009,6 +2009,212 @@
     expect_model_locks("resets: end");
   endtask
 
+  // Core reset at every phase of reg_clk
+
+  localparam int PHASE_BEFORE = 0;
+  localparam int PHASE_EDGES = 1;
+  localparam int PHASE_AFTER = 2;
+  localparam int PHASE_WRONG = 3;
+
+  localparam logic [11:0] PHASE_MAP_WORD = ADDR_AID_MAP + 12'd23;
+  localparam logic [11:0] PHASE_MAP_OTHER = ADDR_AID_MAP + 12'd8;
+  localparam logic [31:0] PHASE_MAP_DATA = 32'h6D2B_94E7;
+  localparam logic [31:0] PHASE_SCRATCH_DATA = 32'hB3D4_6A9D;
+
+  logic [31:0] phase_id = '0;
+  int          phase_counts[4];
+  int          reg_clk_edges = 0;
+
+  always @(posedge reg_clk)
+    reg_clk_edges++;
+
+  function automatic string phase_name(int kind);
+    case (kind)
+      PHASE_BEFORE: return "acknowledged before the reset";
+      PHASE_EDGES:  return "acknowledged in the first reg_clk edges of the reset";
+      PHASE_AFTER:  return "carried out after initialization";
+      default:      return "acknowledged under the reset or before initialization";
+    endcase
+  endfunction
+
+  // Sort an acknowledge by the time it rose against the last core reset
+  function automatic int phase_kind(real rise_time, int rise_edges);
+    if (rise_time < rst_fall_time)
+      return PHASE_BEFORE;
+    if (rise_edges <= 2)
+      return PHASE_EDGES;
+    if (rise_time - rst_rise_time >= INIT_CYCLES * period_ns)
+      return PHASE_AFTER;
+    return PHASE_WRONG;
+  endfunction
+
+  // Pulse rst_n for a number of core cycles after a delay from the call, at any phase of the clocks
+  task automatic core_reset_after(real delay, int cycles);
+    #(delay);
+    core_reset_fall();
+    #(cycles * period_ns);
+    core_reset_release();
+  endtask
+
+  // Record the next rise of reg_ack: its time, its reg_clk edge after the fall of rst_n, and the
+  // reg_clk edges since reg_req rose
+  task automatic phase_ack_rise(output real rise_time, output int rise_edges, output int latency);
+    int req_edge;
+    @(posedge reg_req);
+    req_edge = reg_clk_edges;
+    @(posedge reg_ack);
+    rise_time = $realtime;
+    rise_edges = core_reset_edges;
+    latency = reg_clk_edges - req_edge;
+  endtask
+
+  // The request is held at a reg_clk edge and the core's acknowledge comes back through a two-flop
+  // synchronizer, so reg_ack cannot rise before the third reg_clk edge after reg_req
+  function automatic void phase_latency(int latency, string what);
+    if (latency < 3)
+      fail($sformatf("reset_phase: %s acknowledged at reg_clk edge %0d after reg_req, before the crossing allows",
+                     what, latency));
+  endfunction
+
+  // Read ID or SCRATCH while rst_n falls a given time after reg_req rises
+  // SCRATCH holds the complement of ID, and the access before reads the other register, so that a
+  // word from another access, or a mix of two, differs from the allowed values in many bits.
+  task automatic phase_read(logic [11:0] addr, real delay, int cycles, output int kind);
+    logic [31:0] data, expected;
+    real rise_time;
+    int rise_edges, latency;
+
+    reg_write32(ADDR_SCRATCH, ~phase_id);
+    if (addr == ADDR_ID)
+      reg_expect(ADDR_SCRATCH, ~phase_id, "reset_phase: SCRATCH before the read of ID");
+    else
+      reg_expect(ADDR_ID, phase_id, "reset_phase: ID before the read of SCRATCH");
+
+    fork
+      begin
+        req_raise(1'b0, addr, 32'h0);
+        wait_ack();
+        data = port_rdata;
+        req_release();
+      end
+      begin
+        @(posedge reg_req);
+        core_reset_after(delay, cycles);
+      end
+      phase_ack_rise(rise_time, rise_edges, latency);
+    join
+
+    phase_latency(latency, $sformatf("read of 0x%03h", addr));
+    kind = phase_kind(rise_time, rise_edges);
+    if (kind == PHASE_AFTER)
+      expected = (addr == ADDR_ID) ? phase_id : 32'h0;
+    else
+      expected = (addr == ADDR_ID) ? phase_id : ~phase_id;
+    if (kind == PHASE_WRONG)
+      fail($sformatf("reset_phase: read of 0x%03h with rst_n %0.2f ns after reg_req (%0d cycles) %s, %0.2f ns after the fall",
+                     addr, delay, cycles, phase_name(kind), rise_time - rst_fall_time));
+    else if (data !== expected)
+      fail($sformatf("reset_phase: read of 0x%03h with rst_n %0.2f ns after reg_req (%0d cycles), %s, returned 0x%08h, expected 0x%08h",
+                     addr, delay, cycles, phase_name(kind), data, expected));
+  endtask
+
+  // Write AID_MAP word 23, lower reg_req as soon as reg_ack is seen and raise a write of SCRATCH at
+  // the next falling edge of reg_clk, while the port still sees the first acknowledge; rst_n falls a
+  // given time after the first reg_ack
+  task automatic phase_next(real delay, int cycles, logic [31:0] value, output int kind);
+    real rise_time;
+    int rise_edges, latency;
+
+    fork
+      begin
+        req_raise(1'b1, PHASE_MAP_WORD, PHASE_MAP_DATA);
+        wait_ack();
+        reg_req = 1'b0;
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0)
+          fail("reset_phase: reg_ack still high a reg_clk cycle after reg_req fell");
+        reg_write = 1'b1;
+        reg_addr = ADDR_SCRATCH;
+        reg_wdata = value;
+        access_read = 1'b0;
+        reg_req = 1'b1;
+        wait_ack();
+        req_release();
+      end
+      begin
+        @(posedge reg_ack);
+        core_reset_after(delay, cycles);
+      end
+      begin
+        @(posedge reg_ack);
+        phase_ack_rise(rise_time, rise_edges, latency);
+      end
+    join
+
+    // Judge the second write by its acknowledge. One acknowledged before the reset reached the port
+    // was carried out before the reset, which cleared it; any later one must show its own value.
+    phase_latency(latency, "write of SCRATCH");
+    kind = phase_kind(rise_time, rise_edges);
+    if (kind == PHASE_WRONG)
+      fail($sformatf("reset_phase: write of SCRATCH with rst_n %0.2f ns after the first reg_ack (%0d cycles) %s, %0.2f ns after the fall",
+                     delay, cycles, phase_name(kind), rise_time - rst_fall_time));
+    else if (kind == PHASE_AFTER)
+      reg_expect(ADDR_SCRATCH, value, $sformatf("reset_phase: SCRATCH written after rst_n %0.2f ns after the first reg_ack", delay));
+    else
+      reg_expect(ADDR_SCRATCH, 32'h0, $sformatf("reset_phase: SCRATCH written before rst_n %0.2f ns after the first reg_ack", delay));
+
+    // Check that no other register took the write, and that the first write was not repeated
+    reg_expect(PHASE_MAP_WORD, 32'h0, $sformatf("reset_phase: AID_MAP word 23 with rst_n %0.2f ns after its reg_ack", delay));
+    reg_expect(PHASE_MAP_OTHER, 32'h0, $sformatf("reset_phase: AID_MAP word 8 with rst_n %0.2f ns after the first reg_ack", delay));
+    reg_expect(ADDR_STATUS, 32'h1, $sformatf("reset_phase: STATUS with rst_n %0.2f ns after the first reg_ack", delay));
+  endtask
+
+  function automatic void phase_report(string what);
+    $display("cycle %0d: reset_phase: %s: %0d %s, %0d %s, %0d %s, %0d %s", cycle, what,
+             phase_counts[PHASE_BEFORE], phase_name(PHASE_BEFORE), phase_counts[PHASE_EDGES], phase_name(PHASE_EDGES),
+             phase_counts[PHASE_AFTER], phase_name(PHASE_AFTER), phase_counts[PHASE_WRONG], phase_name(PHASE_WRONG));
+  endfunction
+
+  task automatic run_reset_phase();
+    int kind;
+    logic [11:0] addr;
+
+    watchdog_cycles = 300000;
+    start_run(20, 4);
+    reg_read32(ADDR_ID, phase_id);
+
+    // Reads with the shortest core reset, its fall in steps of 0.25 ns over four reg_clk cycles from
+    // the edge that starts the access; the register read changes with each reg_clk cycle of the sweep
+    phase_counts = '{default: 0};
+    for (int step = 0; step < 160; step++) begin
+      addr = ((step + step / 40) % 2 == 1) ? ADDR_SCRATCH : ADDR_ID;
+      phase_read(addr, 5.0 + 0.25 * step, 8, kind);
+      phase_counts[kind]++;
+    end
+    phase_report("reads, rst_n of 8 cycles from 5 to 45 ns after reg_req");
+    if (phase_counts[PHASE_BEFORE] == 0 || phase_counts[PHASE_AFTER] == 0)
+      fail("reset_phase: the read sweep did not reach both sides of the acknowledge");
+
+    // Longer pulses in steps of 1 ns
+    phase_counts = '{default: 0};
+    for (int step = 0; step < 40; step++) begin
+      addr = ((step / 2) % 2 == 1) ? ADDR_SCRATCH : ADDR_ID;
+      phase_read(addr, 5.0 + step, (step % 2 == 1) ? 40 : 11, kind);
+      phase_counts[kind]++;
+    end
+    phase_report("reads, rst_n of 11 and 40 cycles from 5 to 45 ns after reg_req");
+
+    // The next access raised while the port still sees the last acknowledge
+    phase_counts = '{default: 0};
+    for (int step = 0; step < 200; step++) begin
+      phase_next(0.25 * step, 8, PHASE_SCRATCH_DATA ^ step, kind);
+      phase_counts[kind]++;
+    end
+    phase_report("writes raised after an acknowledge, rst_n of 8 cycles from 0 to 50 ns after it");
+    if (phase_counts[PHASE_AFTER] == 0)
+      fail("reset_phase: no write of the sweep was carried out after initialization");
+  endtask
+
   // Register map
 
   function automatic logic [31:0] slice_pattern(int slice, int offset);
