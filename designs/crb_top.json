@@ -80,6 +80,7 @@
       "+test=peak",
       "+test=handover",
       "+test=resets",
+      "+test=reset_phase",
       "+test=registers"
     ],
     "data": [
