@@ -80,7 +80,6 @@
       "+test=peak",
       "+test=handover",
       "+test=resets",
-      "+test=reset_phase",
       "+test=registers"
     ],
     "data": [

@@ -1436,6 +1436,7 @@ module crb_tb;
 
   initial if (run_is("resets")) begin
     run_resets();
+    reset_phase_sweeps();
     finish_run();
   end
 

@@ -2176,11 +2176,17 @@
   endfunction
 
   task automatic run_reset_phase();
+    watchdog_cycles = 300000;
+    start_run(20, 4);
+    reset_phase_sweeps();
+  endtask
+
+  // The sweeps of reset_phase, which the resets run also takes after its own checks
+  task automatic reset_phase_sweeps();
     int kind;
     logic [11:0] addr;
 
-    watchdog_cycles = 300000;
-    start_run(20, 4);
+    watchdog_cycles = cycle + 300000;
     reg_read32(ADDR_ID, phase_id);
 
     // Reads with the shortest core reset, its fall in steps of 0.25 ns over four reg_clk cycles from
