@@ -414,3 +414,34 @@ the base layers, and the metal-only revision 2 of release 1.5.
        and the handover at 0.908 ns is a case of the grade's own.
      - the testbench in the grade's sign-off and in ``make bench-1000``; the
        case ``sameness_mbist_handover``
+
+Register port reset
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - A core reset cleared the register port's acknowledge synchronizer at
+       once, and its fall reached the load enables of ``reg_rdata`` and of the
+       held access and the next state of ``cross_req`` and ``ack_held``, which
+       that reset does not clear. Near a ``reg_clk`` edge they could take
+       different values: a read acknowledged with a word mixed from two
+       accesses, or the next access lost or posted with a mixed address. The
+       core side's request synchronizer fed its held access registers the same
+       way.
+     - serious
+     - The core reset clears only a catch flop on the ``reg_clk`` side, which a
+       two-flop synchronizer reads, and the port ignores the synchronized
+       acknowledge while that shows the core in reset. The request and
+       acknowledge synchronizers have no reset.
+     - the top's ``crossings`` check, whose reset entry names the catch flop as
+       the core reset's only destination and fails on the RTL before the fix;
+       ``resets`` with the sweeps of ``reset_phase``. A zero-delay simulation
+       cannot show the race itself.

@@ -398,9 +398,10 @@ run, but each needs its own clock running while it is low.
    * - ``rst_n``
      - 8 cycles of ``clk``
      - The synchronizer output falls at once. It clears the register port's
-       request and acknowledge synchronizers at once, and reaches every other
-       core flop as a registered reset through two tree stages (spine centre,
-       column) and, in a slice, one more register.
+       catch flop at once, which the port reads through a two-flop
+       synchronizer of its own clock, and reaches every core flop as a
+       registered reset through two tree stages (spine centre, column) and, in
+       a slice, one more register.
      - The synchronizer releases after two ``clk`` edges and the tree after two
        more. Each slice then clears its two context macros in 32 cycles with
        its lane ignored, so ``lane_out_valid`` stays low until about 40 cycles
@@ -432,10 +433,13 @@ progress (*Chetwynd-CRB interface*, section *Resets*):
      - It waits, and the core carries it out once it has initialized.
        ``reg_ack`` then rises.
    * - carried out, acknowledge not yet seen on the ``reg_clk`` side
-     - The core reset clears the acknowledge on its way, so the core carries
-       the access out again after initializing. This window lasts about three
-       ``reg_clk`` cycles. Every register write is idempotent except a write of
-       1 to ``MBIST_CTRL``, which starts a second march.
+     - If the acknowledge had entered the ``reg_clk`` side's synchronizer
+       before ``rst_n`` fell, ``reg_ack`` can still rise at the first two
+       ``reg_clk`` edges after the fall, with the access's own read data, and
+       the access is not repeated. Otherwise the core carries the access out
+       again after initializing. This window lasts about three ``reg_clk``
+       cycles. Every register write is idempotent except a write of 1 to
+       ``MBIST_CTRL``, which starts a second march.
    * - acknowledged (``reg_ack`` high)
      - ``reg_ack`` stays high until you lower ``reg_req``, and the access is not
        repeated.
@@ -610,8 +614,8 @@ and add no cycle.
 ``test_mode`` does two things. In the RTL it switches the register port's
 clock to ``clk`` through the test clock mux. The scan insertion in the layout
 also adds an OR with ``test_mode`` on every reset that comes from inside the
-design, which releases the register port's request and acknowledge
-synchronizers, so that shifting never resets a flop in the middle of a chain.
+design, which releases the register port's catch flop of the core reset, so
+that shifting never resets a flop in the middle of a chain.
 The two reset synchronizers driven by ``rst_n`` and ``reg_rst_n`` are not
 bypassed. Their stages are scan flops, and their asynchronous resets still
 come from the pins, so you must hold both resets high for the whole test.
