@@ -1847,9 +1847,113 @@
       fail($sformatf("resets: reg_ack moved %0.2f ns after a rising edge of clk in test mode",
                      $realtime - clk_rise_time));
 
-  task automatic test_mode_access();
+  // Host on clk for test mode
+  // The host answers each edge of reg_ack at the next falling edge of clk, the earliest that the
+  // handshake allows. The next request then reaches the port while the core's acknowledge of the
+  // access before is still in the port's synchronizer, which no host on reg_clk can do.
+  bit          clk_host_on = 1'b0;
+  int          clk_host_requests = 0;
+  int          clk_host_acks = 0;
+  int          clk_host_reads = 0;
+
+  always @(posedge reg_ack)
+    if (clk_host_on)
+      clk_host_acks++;
+
+  task automatic clk_host_wait(bit level);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk);
+      waited++;
+      if (waited > 3000) begin
+        fail($sformatf("resets: reg_ack did not go %0d in test mode (addr 0x%03h)", level, reg_addr));
+        $display("BENCH FAIL");
+        $fatal(1, "register port hang");
+      end
+    end while (reg_ack !== level);
+  endtask
+
+  // Start at a falling edge of clk at which a request may be raised, and return at the next one
+  task automatic clk_host_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata);
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = write ? data : 32'h0;
+    access_read = !write;
+    reg_req = 1'b1;
+    clk_host_requests++;
+    clk_host_wait(1'b1);
+    rdata = reg_rdata;
+
+    @(negedge clk);
+    if (reg_ack !== 1'b1)
+      fail($sformatf("resets: reg_ack fell before reg_req in test mode (addr 0x%03h)", addr));
+    if (!write && reg_rdata !== rdata)
+      fail($sformatf("resets: reg_rdata moved under reg_ack in test mode (addr 0x%03h)", addr));
+    reg_req = 1'b0;
+    clk_host_wait(1'b0);
+    @(negedge clk);
+  endtask
+
+  task automatic clk_host_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    clk_host_access(1'b1, addr, data, unused);
+  endtask
+
+  task automatic clk_host_expect(logic [11:0] addr, logic [31:0] expected);
     logic [31:0] data;
-    int edges;
+    clk_host_access(1'b0, addr, 32'h0, data);
+    clk_host_reads++;
+    if (data !== expected)
+      fail($sformatf("resets: back-to-back access %0d in test mode, a read of 0x%03h, gives 0x%08h, expected 0x%08h",
+                     clk_host_requests, addr, data, expected));
+  endtask
+
+  // Alternate ID and SCRATCH holding its complement, so that a word answered from the access before
+  // differs in every bit, and read back each write
+  task automatic clk_host_sequence(logic [31:0] id, output logic [31:0] last_write);
+    logic [31:0] values[4];
+
+    values = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hC33C_3CC3, 32'h3CC3_C33C};
+    clk_host_requests = 0;
+    clk_host_acks = 0;
+    clk_host_reads = 0;
+    @(negedge clk);
+    clk_host_on = 1'b1;
+
+    // Alternate reads of two registers
+    clk_host_write(ADDR_SCRATCH, ~id);
+    for (int pass = 0; pass < 8; pass++) begin
+      clk_host_expect(ADDR_ID, id);
+      clk_host_expect(ADDR_SCRATCH, ~id);
+    end
+
+    // Write each value and read it back between reads of ID
+    foreach (values[k]) begin
+      clk_host_write(ADDR_SCRATCH, values[k]);
+      clk_host_expect(ADDR_SCRATCH, values[k]);
+      clk_host_expect(ADDR_ID, id);
+    end
+
+    // Two writes in a row, the second read back
+    clk_host_write(ADDR_SCRATCH, 32'h0F1E_2D3C);
+    clk_host_write(ADDR_SCRATCH, 32'hF0E1_D2C3);
+    clk_host_expect(ADDR_SCRATCH, 32'hF0E1_D2C3);
+    clk_host_expect(ADDR_ID, id);
+    last_write = 32'hF0E1_D2C3;
+
+    clk_host_on = 1'b0;
+    $display("cycle %0d: resets: %0d back-to-back accesses on clk in test mode, %0d acknowledged, %0d reads checked",
+             cycle, clk_host_requests, clk_host_acks, clk_host_reads);
+    if (clk_host_acks != clk_host_requests)
+      fail($sformatf("resets: %0d acknowledges for %0d back-to-back accesses in test mode",
+                     clk_host_acks, clk_host_requests));
+    if (reg_ack !== 1'b0)
+      fail("resets: reg_ack high after the back-to-back accesses in test mode");
+  endtask
+
+  task automatic test_mode_access();
+    logic [31:0] id, scratch;
 
     // Switch while both clocks are low. The handshake checks on reg_clk do not apply in test mode.
     @(negedge reg_clk);
@@ -1861,12 +1965,20 @@
     reg_write32(ADDR_SCRATCH, 32'h7E57_0001);
     reg_expect(ADDR_SCRATCH, 32'h7E57_0001, "resets: SCRATCH in test mode");
     reg_expect(slice_addr(5, LOOP_GAIN), GAIN_SEARCHED, "resets: LOOP_GAIN of slice 5 in test mode");
+    reg_read32(ADDR_ID, id);
+    if (id[31:16] != 16'h4352)
+      fail($sformatf("resets: ID reads 0x%08h in test mode", id));
+
+    $display("cycle %0d: resets: back-to-back accesses from a host on clk", cycle);
+    clk_host_sequence(id, scratch);
+    expect_config_kept("resets: after the back-to-back accesses");
+
     @(negedge reg_clk);
     @(negedge clk);
     clk_aligned_check = 1'b0;
     test_mode = 1'b0;
     reg_checks_on = 1'b1;
-    reg_expect(ADDR_SCRATCH, 32'h7E57_0001, "resets: SCRATCH after test mode");
+    reg_expect(ADDR_SCRATCH, scratch, "resets: SCRATCH after test mode");
   endtask
 
   task automatic run_resets();
