@@ -3,7 +3,7 @@ Scan chain map
 
 .. Generated from the stitched design; do not edit.
 
-``crb_top`` has 24 scan chains, which hold 49,225 flops. 3,233 are its own, in one segment for each chain, and the rest are in its 8 slices. Chain *c* enters at ``scan_in[c]``, runs through its own segment and then through one chain of a slice, and leaves at ``scan_out[c]``, so it ends at the last flop of that slice chain.
+``crb_top`` has 24 scan chains, which hold 49,228 flops. 3,236 are its own, in one segment for each chain, and the rest are in its 8 slices. Chain *c* enters at ``scan_in[c]``, runs through its own segment and then through one chain of a slice, and leaves at ``scan_out[c]``, so it ends at the last flop of that slice chain.
 
 You shift with ``test_mode`` and ``scan_en`` high and ``clk`` running. A chain gives its bits after as many cycles as it holds flops, and inverted when that number is odd, because every scan flop of the kit drives only QN.
 
@@ -24,7 +24,7 @@ Chains
    * - 0
      - 2,051
      - 135
-     - ``u_aid_table.seed_slot[3]$_DFF_P_``
+     - ``u_reset_tree.centre_rst_n$_DFF_P_``
      - ``u_slice_0`` chain 0
      - 1,916
      - 2
@@ -32,15 +32,15 @@ Chains
    * - 1
      - 2,052
      - 135
-     - ``u_reg_core.waiting$_SDFFE_PP0P_``
+     - ``g_lane[5].u_input_station.out_data[24]$_DFF_P_``
      - ``u_slice_0`` chain 1
      - 1,917
-     - 1
+     - 2
      - no
    * - 2
      - 2,051
      - 135
-     - ``u_aid_table.group_map[744]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[564]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
      - 1,916
      - 1
@@ -48,7 +48,7 @@ Chains
    * - 3
      - 2,051
      - 135
-     - ``u_aid_table.group_map[943]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[175]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - 1,916
      - 1
@@ -56,23 +56,23 @@ Chains
    * - 4
      - 2,052
      - 135
-     - ``u_aid_table.group_map[321]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[427]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 1
      - 1,917
-     - 1
+     - 2
      - no
    * - 5
      - 2,051
      - 135
-     - ``u_reg_core.return_rdata[13]$_DFF_P_``
+     - ``u_reg_port.reg_rdata[6]$_DFFE_PP_``
      - ``u_slice_1`` chain 2
      - 1,916
-     - 1
+     - 2
      - yes
    * - 6
      - 2,051
      - 135
-     - ``u_aid_table.pending[3][0]$_SDFF_PP0_``
+     - ``u_aid_table.report_group[0][1]$_DFF_P_``
      - ``u_slice_2`` chain 0
      - 1,916
      - 1
@@ -80,7 +80,7 @@ Chains
    * - 7
      - 2,052
      - 135
-     - ``u_aid_table.group_freq[11][12]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[1][6]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
      - 1,917
      - 1
@@ -88,39 +88,39 @@ Chains
    * - 8
      - 2,051
      - 135
-     - ``u_aid_table.seed_slot[15]$_DFF_P_``
+     - ``u_aid_table.group_freq[15][6]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 2
      - 1,916
      - 1
      - yes
    * - 9
-     - 2,049
-     - 133
-     - ``g_lane[4].u_output_register.out_data[0]$_DFF_P_``
+     - 2,050
+     - 134
+     - ``g_lane[4].u_input_station.out_data[3]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - 1,916
      - 1
-     - yes
+     - no
    * - 10
-     - 2,049
-     - 132
-     - ``g_lane[4].u_output_register.out_data[23]$_DFF_P_``
+     - 2,050
+     - 133
+     - ``g_lane[4].u_output_register.out_data[4]$_DFF_P_``
      - ``u_slice_3`` chain 1
      - 1,917
      - 1
-     - yes
+     - no
    * - 11
-     - 2,049
-     - 133
-     - ``u_aid_table.group_map[167]$_SDFFE_PP0P_``
+     - 2,050
+     - 134
+     - ``u_aid_table.group_map[918]$_SDFFE_PP0P_``
      - ``u_slice_3`` chain 2
      - 1,916
      - 1
-     - yes
+     - no
    * - 12
      - 2,051
      - 135
-     - ``g_lane[4].u_output_station.out_data[14]$_DFF_P_``
+     - ``g_lane[0].u_output_register.out_data[0]$_DFF_P_``
      - ``u_slice_4`` chain 0
      - 1,916
      - 2
@@ -128,7 +128,7 @@ Chains
    * - 13
      - 2,052
      - 135
-     - ``u_reg_core.cfg_wdata[27]$_DFF_P_``
+     - ``u_mbist_ctrl.fail[16]$_SDFFE_PP0P_``
      - ``u_slice_4`` chain 1
      - 1,917
      - 1
@@ -136,7 +136,7 @@ Chains
    * - 14
      - 2,051
      - 135
-     - ``g_lane[5].u_output_station.out_data[17]$_DFF_P_``
+     - ``u_aid_table.group_map[676]$_SDFFE_PP0P_``
      - ``u_slice_4`` chain 2
      - 1,916
      - 1
@@ -144,7 +144,7 @@ Chains
    * - 15
      - 2,051
      - 135
-     - ``u_aid_table.group_map[777]$_SDFFE_PP0P_``
+     - ``u_reg_core.scratch[18]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 0
      - 1,916
      - 1
@@ -152,7 +152,7 @@ Chains
    * - 16
      - 2,052
      - 135
-     - ``u_aid_table.group_map[1013]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[442]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - 1,917
      - 1
@@ -160,15 +160,15 @@ Chains
    * - 17
      - 2,051
      - 135
-     - ``u_lock_count.count[7][3]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[6][5]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 2
      - 1,916
-     - 1
+     - 2
      - yes
    * - 18
      - 2,051
      - 135
-     - ``g_lane[6].u_output_station.out_data[2]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[1]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - 1,916
      - 1
@@ -176,7 +176,7 @@ Chains
    * - 19
      - 2,052
      - 135
-     - ``u_aid_table.report_freq[4][14]$_DFF_P_``
+     - ``g_lane[6].u_output_station.out_data[14]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - 1,917
      - 1
@@ -184,7 +184,7 @@ Chains
    * - 20
      - 2,051
      - 135
-     - ``u_aid_table.report_freq[7][0]$_DFF_P_``
+     - ``g_lane[7].u_output_station.out_data[2]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - 1,916
      - 1
@@ -192,7 +192,7 @@ Chains
    * - 21
      - 2,051
      - 135
-     - ``g_lane[4].u_output_station.out_data[15]$_DFF_P_``
+     - ``g_lane[0].u_output_register.out_data[13]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - 1,916
      - 1
@@ -200,7 +200,7 @@ Chains
    * - 22
      - 2,052
      - 135
-     - ``g_lane[5].u_output_station.out_data[22]$_DFF_P_``
+     - ``g_lane[5].u_output_register.out_data[23]$_DFF_P_``
      - ``u_slice_7`` chain 1
      - 1,917
      - 1
@@ -208,7 +208,7 @@ Chains
    * - 23
      - 2,051
      - 135
-     - ``g_lane[2].u_output_register.out_data[2]$_DFF_P_``
+     - ``g_lane[2].u_output_register.out_data[8]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - 1,916
      - 1
@@ -258,132 +258,152 @@ Each latch is transparent while its clock is low and takes the clock of the flop
      - clock
    * - 0
      - ``scan_lockup_0_0``
-     - ``g_lane[5].u_input_station.out_data[18]$_DFF_P_``
-     - ``u_reg_port.cross_req$_SDFFE_PP0P_``
+     - ``g_lane[5].u_input_register.out_data[24]$_DFF_P_``
+     - ``u_reg_reset_sync.stage1$_DFF_PN0_``
      - ``clk``
    * - 0
      - ``scan_lockup_0_1``
-     - ``u_reg_port.reg_rdata[30]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[26]$_DFFE_PP_``
      - ``u_slice_0`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 1
      - ``scan_lockup_1_0``
-     - ``u_aid_table.group_map[654]$_SDFFE_PP0P_``
-     - ``u_slice_0`` chain 1
+     - ``u_aid_table.group_map[558]$_SDFFE_PP0P_``
+     - ``u_reg_port.reg_rdata[23]$_DFFE_PP_``
      - ``clk``
+   * - 1
+     - ``scan_lockup_1_1``
+     - ``u_reg_port.reg_rdata[0]$_DFFE_PP_``
+     - ``u_slice_0`` chain 1
+     - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 2
      - ``scan_lockup_2_0``
-     - ``u_aid_table.walk_slot[0][4]$_DFFE_PP_``
+     - ``u_aid_table.group_map[697]$_SDFFE_PP0P_``
      - ``u_slice_0`` chain 2
      - ``clk``
    * - 3
      - ``scan_lockup_3_0``
-     - ``u_aid_table.group_map[353]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[428]$_SDFFE_PP0P_``
      - ``u_slice_1`` chain 0
      - ``clk``
    * - 4
      - ``scan_lockup_4_0``
-     - ``u_reg_core.return_rdata[12]$_DFF_P_``
-     - ``u_slice_1`` chain 1
+     - ``u_reg_core.cross_rdata[12]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[12]$_DFFE_PP_``
      - ``clk``
+   * - 4
+     - ``scan_lockup_4_1``
+     - ``u_reg_port.reg_rdata[3]$_DFFE_PP_``
+     - ``u_slice_1`` chain 1
+     - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 5
      - ``scan_lockup_5_0``
-     - ``u_aid_table.busy[4]$_SDFFE_PP0P_``
+     - ``u_reg_port.reg_rdata[5]$_DFFE_PP_``
+     - ``u_reg_core.cross_rdata[6]$_DFFE_PP_``
+     - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
+   * - 5
+     - ``scan_lockup_5_1``
+     - ``u_aid_table.pending[3][6]$_SDFF_PP0_``
      - ``u_slice_1`` chain 2
      - ``clk``
    * - 6
      - ``scan_lockup_6_0``
-     - ``u_aid_table.group_freq[13][15]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[5][12]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 0
      - ``clk``
    * - 7
      - ``scan_lockup_7_0``
-     - ``u_aid_table.group_freq[10][0]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_freq[15][15]$_SDFFE_PP0P_``
      - ``u_slice_2`` chain 1
      - ``clk``
    * - 8
      - ``scan_lockup_8_0``
-     - ``g_lane[3].u_output_station.out_data[29]$_DFF_P_``
+     - ``u_aid_table.report_freq[3][15]$_DFF_P_``
      - ``u_slice_2`` chain 2
      - ``clk``
    * - 9
      - ``scan_lockup_9_0``
-     - ``g_lane[4].u_output_station.out_data[23]$_DFF_P_``
+     - ``g_lane[4].u_output_register.out_data[0]$_DFF_P_``
      - ``u_slice_3`` chain 0
      - ``clk``
    * - 10
      - ``scan_lockup_10_0``
-     - ``u_aid_table.group_map[803]$_SDFFE_PP0P_``
+     - ``u_reg_core.cross_rdata[23]$_DFFE_PP_``
      - ``u_slice_3`` chain 1
      - ``clk``
    * - 11
      - ``scan_lockup_11_0``
-     - ``u_aid_table.busy[3]$_SDFFE_PP0P_``
+     - ``u_aid_table.report_group[0][2]$_DFF_P_``
      - ``u_slice_3`` chain 2
      - ``clk``
    * - 12
      - ``scan_lockup_12_0``
-     - ``u_reg_core.cfg_wdata[16]$_DFF_P_``
-     - ``u_reg_port.reg_rdata[20]$_DFFE_PP_``
+     - ``g_lane[5].u_output_station.out_data[8]$_DFF_P_``
+     - ``u_reg_port.reg_rdata[29]$_DFFE_PP_``
      - ``clk``
    * - 12
      - ``scan_lockup_12_1``
-     - ``u_reg_port.reg_rdata[14]$_DFFE_PP_``
+     - ``u_reg_port.reg_rdata[30]$_DFFE_PP_``
      - ``u_slice_4`` chain 0
      - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 13
      - ``scan_lockup_13_0``
-     - ``g_lane[1].u_output_station.out_data[16]$_DFF_P_``
+     - ``g_lane[5].u_output_station.out_data[7]$_DFF_P_``
      - ``u_slice_4`` chain 1
      - ``clk``
    * - 14
      - ``scan_lockup_14_0``
-     - ``g_lane[5].u_output_register.out_data[23]$_DFF_P_``
+     - ``u_aid_table.group_map[992]$_SDFFE_PP0P_``
      - ``u_slice_4`` chain 2
      - ``clk``
    * - 15
      - ``scan_lockup_15_0``
-     - ``u_aid_table.group_map[944]$_SDFFE_PP0P_``
+     - ``u_aid_table.report_group[6][0]$_DFF_P_``
      - ``u_slice_5`` chain 0
      - ``clk``
    * - 16
      - ``scan_lockup_16_0``
-     - ``u_lock_count.count[7][1]$_SDFFE_PP0P_``
+     - ``u_lock_count.count[6][1]$_SDFFE_PP0P_``
      - ``u_slice_5`` chain 1
      - ``clk``
    * - 17
      - ``scan_lockup_17_0``
-     - ``u_lock_count.gain[7]$_SDFF_PP0_``
-     - ``u_slice_5`` chain 2
+     - ``u_aid_table.pending[7][8]$_SDFF_PP0_``
+     - ``u_reg_port.reg_rdata[15]$_DFFE_PP_``
      - ``clk``
+   * - 17
+     - ``scan_lockup_17_1``
+     - ``u_reg_port.reg_rdata[9]$_DFFE_PP_``
+     - ``u_slice_5`` chain 2
+     - ``u_reg_clk_mux.clk_out`` (from ``u_reg_clk_mux.u_select``)
    * - 18
      - ``scan_lockup_18_0``
-     - ``g_lane[6].u_output_station.out_data[12]$_DFF_P_``
+     - ``g_lane[6].u_output_register.out_data[1]$_DFF_P_``
      - ``u_slice_6`` chain 0
      - ``clk``
    * - 19
      - ``scan_lockup_19_0``
-     - ``u_aid_table.group_freq[8][9]$_SDFFE_PP0P_``
+     - ``u_aid_table.report_freq[7][0]$_DFF_P_``
      - ``u_slice_6`` chain 1
      - ``clk``
    * - 20
      - ``scan_lockup_20_0``
-     - ``g_lane[7].u_output_register.out_data[5]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[26]$_DFF_P_``
      - ``u_slice_6`` chain 2
      - ``clk``
    * - 21
      - ``scan_lockup_21_0``
-     - ``g_lane[5].u_output_station.out_data[21]$_DFF_P_``
+     - ``g_lane[5].u_output_register.out_data[28]$_DFF_P_``
      - ``u_slice_7`` chain 0
      - ``clk``
    * - 22
      - ``scan_lockup_22_0``
-     - ``u_aid_table.group_map[817]$_SDFFE_PP0P_``
+     - ``u_aid_table.group_map[1017]$_SDFFE_PP0P_``
      - ``u_slice_7`` chain 1
      - ``clk``
    * - 23
      - ``scan_lockup_23_0``
-     - ``g_lane[7].u_output_register.out_data[12]$_DFF_P_``
+     - ``g_lane[7].u_output_register.out_data[9]$_DFF_P_``
      - ``u_slice_7`` chain 2
      - ``clk``
 
@@ -401,14 +421,8 @@ No scan flop of the kit has an asynchronous reset, so each synchronizer stage ke
    * - ``u_core_reset_sync.stage1$_DFF_PN0_``, ``u_core_reset_sync.stage2$_DFF_PN0_``
      - chain 12
      - from ``rst_n``
-   * - ``u_reg_core.u_req_sync.stage1$_DFF_PN0_``, ``u_reg_core.u_req_sync.stage2$_DFF_PN0_``
-     - chain 12
-     - from inside, released by ``test_mode``
-   * - ``u_reg_port.u_ack_sync.stage1$_DFF_PN0_``, ``u_reg_port.u_ack_sync.stage2$_DFF_PN0_``
-     - chain 12
-     - from inside, released by ``test_mode``
    * - ``u_reg_reset_sync.stage1$_DFF_PN0_``, ``u_reg_reset_sync.stage2$_DFF_PN0_``
-     - chain 12
+     - chain 0
      - from ``reg_rst_n``
 
 Checks
@@ -423,7 +437,7 @@ Checks
      - met
    * - spare flops on a chain
      - none
-     - 0 of 40
+     - 0 of 41
      - yes
    * - flops on no chain
      - none
@@ -435,11 +449,11 @@ Checks
      - yes
    * - balance
      - longest within 10% of the shortest
-     - 2,049 to 2,052 (0.1%)
+     - 2,050 to 2,052 (0.1%)
      - yes
    * - synchronizer stages
      - consecutive, nothing after any stage but the last
-     - 4 of 4
+     - 2 of 2
      - yes
    * - internal resets
      - released while test_mode is high
@@ -447,7 +461,7 @@ Checks
      - yes
    * - lockup latches
      - one at each step between clock trees
-     - 26 latches, 26 steps between trees
+     - 30 latches, 30 steps between trees
      - yes
    * - steps between partitions
      - spine to slice, slice to spine, or abutting slices

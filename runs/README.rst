@@ -1110,3 +1110,58 @@ fill, taps or macros.
      - n/a
      - 5777272
      - release-1.6
+   * - rp/crossings-before
+     - top
+     - --only crossings on the routed top of 9384ccf (the RTL before the register port's reset mend) with the core reset's crossing entry narrowed to the catch flop: FAIL, 10 of 13 items; u_core_reset_sync.stage2 to u_reg_port.u_ack_sync.stage2 unlisted in func and mbist, the entry matches nothing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 9384ccf
+     - register-port-reset
+   * - rp/top-flow
+     - top
+     - flow of the mended RTL (8151c11) from synthesis, slice unchanged (DEF 490f1a88); --only crossings: pass, 13 of 13; --only timing,layout: 12 passed, power and ir waiting for the slice's run; 2,203 hold buffers (204 at the register port); 3,236 top flops in the chains; SLVT 3.6%
+     - +37.8
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 2,754
+     - 0b0fd53
+     - register-port-reset
+   * - rp/slice-record
+     - slice
+     - whole sign-off --record with the reset_phase sweeps and the test-mode back-to-back accesses in the bench's resets run: SIGNOFF OPEN, 24 passed, open only the bench's aid run at 0.908 ns with coverage, mutants and gatesim (pending rows); runs/signoff.csv unchanged
+     - +36.3
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 4,921
+     - 400f898
+     - register-port-reset
+   * - rp/flat
+     - both
+     - make flat-timing on the mended top and the slice, with the top's parasitics of its --only timing,layout run: pass in every mode, slice paths within 0.0 ps of the slice alone
+     - +36.3
+     - 0
+     - +10.3
+     - n/a
+     - n/a
+     - n/a
+     - 400f898
+     - register-port-reset
+   * - rp/top-record
+     - top
+     - --only bench,size,placement,routing,power,slack,constrained,exceptions,levels --record on the mended top: 7 passed, open the bench's aid run and levels (the slice's run is OPEN); 18 figures written to runs/signoff.csv; then --only power,ir: pass, 174.38 mW, IR 0.97%
+     - +37.8
+     - 0
+     - +13.2
+     - n/a
+     - 0
+     - 2,754
+     - 400f898
+     - register-port-reset

@@ -73,19 +73,19 @@ crb_top_1100mhz,bench_march_cycles,1367
 crb_top_1100mhz,bench_port_latency_cycles,11
 crb_top_1100mhz,bench_traffic_end_ns,5161
 crb_top_1100mhz,bench_traffic_start_ns,2436
-crb_top_1100mhz,cell_area_um2,2752.28
+crb_top_1100mhz,cell_area_um2,2754.15
 crb_top_1100mhz,core_area_um2,107001
 crb_top_1100mhz,die_area_um2,110724
-crb_top_1100mhz,excepted_endpoints,364
+crb_top_1100mhz,excepted_endpoints,388
 crb_top_1100mhz,exceptions,12
-crb_top_1100mhz,hold_slack_ns,0.013551
+crb_top_1100mhz,hold_slack_ns,0.013202
 crb_top_1100mhz,max_delays_ns,0.908
 crb_top_1100mhz,period_ns,0.908
-crb_top_1100mhz,power_mw,174.461
-crb_top_1100mhz,setup_slack_ns,0.022595
-crb_top_1100mhz,synth_cells,14115
-crb_top_1100mhz,timed_endpoints,26248
-crb_top_1100mhz,wire_length_um,346948
+crb_top_1100mhz,power_mw,174.377
+crb_top_1100mhz,setup_slack_ns,0.037831
+crb_top_1100mhz,synth_cells,14004
+crb_top_1100mhz,timed_endpoints,26285
+crb_top_1100mhz,wire_length_um,347293
 crb_top_eco,bench_bank_msps,8000
 crb_top_eco,bench_march_cycles,1367
 crb_top_eco,bench_port_latency_cycles,11
