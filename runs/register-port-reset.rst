@@ -122,3 +122,12 @@ Not done
 
 The 1.0 GHz grade (release 1.5) shares this RTL but was not laid out again or
 signed off with the fix. Its layout still has the register port of revision 2.
+A metal-only change of its top cannot make the fix. The fix needs five flops on
+``reg_clk`` (the catch flop and two synchronizers of two flops), and the release
+1.5 top, rebuilt at b141605 (``make eco-crb_top``), has two that the fix frees
+(``u_ack_sync``'s stages) and none spare: all 37 spare flops hang on leaves of
+the core clock's tree, and moving a sink between clock trees is no metal-only
+change. The grade therefore needs a new run of its top, on release 1.5's slice,
+with its own constraints at 1.0 ns and its own sign-off configuration. The
+repository builds only the 1.1 GHz grade's layouts, so that is a build of its
+own.
