@@ -114,8 +114,33 @@ release 1.6:
      - 2,203
 
 The three more flops are the catch flop and ``u_core_sync``. The hold buffers
-went up by 241, and the register port's endpoints took 204 of them. That is
-still a miss against the target of 1,100, and its cause was not analysed.
+went up by 241. By endpoint class (``make hold-buffers``; release 1.6 from a
+rebuild of 9384ccf, whose top DEF is release 1.6's, 920405ab):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.6
+     - fixed RTL
+   * - scan links
+     - 522
+     - 617
+   * - top lane input registers
+     - 1,070
+     - 1,090
+   * - register port endpoints
+     - 17
+     - 204
+   * - all
+     - 1,962
+     - 2,203
+
+The register port's endpoints (``reg_rdata``, ``cross_addr`` and
+``cross_wdata``, about five buffers each) and the scan links, which now change
+clock at five register port segments instead of two, take most of the rise.
+Why those data endpoints need the buffers now was not analysed. The count is
+still a miss against the target of 1,100.
 
 Not done
 --------
