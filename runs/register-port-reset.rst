@@ -28,6 +28,14 @@ access that the core acknowledged before the reset, also when a short reset
 has been released by then. *Chetwynd-CRB interface*, section *Resets*, now
 says so.
 
+The other asynchronous clears were read for the same pattern. The two reset
+synchronizers clear only their own stages. The core reset synchronizer's output
+also reaches the reset tree's first register (``u_reset_tree.centre_rst_n``),
+the only flop that samples it, which takes it as a reset value and passes it on
+one edge later, so nothing downstream sees it mid-cycle. The register port
+reset's output reaches only ``reg_ack``, which is a gate, and the next state of
+``cross_req`` and ``ack_held``, which it clears.
+
 Checks
 ------
 
