@@ -164,3 +164,35 @@ change. The grade therefore needs a new run of its top, on release 1.5's slice,
 with its own constraints at 1.0 ns and its own sign-off configuration. The
 repository builds only the 1.1 GHz grade's layouts, so that is a build of its
 own.
+
+Clock slew of a spare flop
+--------------------------
+
+The release run of bcca272 (runs/release-1.7.rst) failed the project's clock
+report of the top at one of its 3,964 clock pins: ``spare_g02_dff_0/CLK`` at
+60.0 ps at the slow corner, against 60 ps. The sign-off's clocks check passed
+with 42.4 ps. The group stands at the die's west edge, and its flop hangs on
+the nearest leaf, whose nearest register is 44 um away. Two layouts tried a
+repeater midway for each spare flop farther from its leaf buffer than a
+distance, with the top rebuilt from its clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - distance
+     - repeaters
+     - worst clock pin (slow)
+     - slack
+   * - 30 um
+     - 4
+     - 55.7 ps
+     - setup -31.3 ps in func (``scan_in[5]`` to ``u_reg_port.reg_rdata[6]/SI``),
+       hold -1.2 ps in shift (``reg_wdata[21]`` to ``u_reg_port.cross_wdata[21]``)
+   * - 40 um
+     - 3
+     - 48.5 ps
+     - setup -7.7 ps and hold -2.6 ps on the same kinds of path
+
+Both mended the slew and lost the register port's port paths, so neither was
+kept, and the miss stands in ``signoff/pending``.
+
