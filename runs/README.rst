@@ -1165,3 +1165,47 @@ fill, taps or macros.
      - 2,754
      - 400f898
      - register-port-reset
+   * - rp/ci
+     - both
+     - .ci/run from a fresh clone of bcca272, empty environment, beside a layout build of release 1.5's top: passed in 1,181 s (19 min 41 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bcca272
+     - register-port-reset
+   * - rp/release
+     - both
+     - release sign-off from a clean clone of bcca272: SIGNOFF FAIL at both levels, 25 checks passed at each, record passed; failed the bench's aid run at 0.908 ns with coverage, mutants, gatesim and the top's levels, and the own clock report of the top (spare_g02_dff_0/CLK at 60.0 ps); every other own step passed (bench-1000 mutants slice 26/30 19/20, top 27/30 16/20; sameness 16/16; top sweep IR 1.29%); DEFs equal to the development build's; 189 min 31 s beside other runs
+     - +36.3 / +37.8
+     - 0
+     - +10.3 / +13.2
+     - n/a
+     - 0
+     - 4,921 / 2,754
+     - bcca272
+     - release-1.7
+   * - rp/spare-repeaters
+     - top
+     - top from its clock tree with a repeater for each spare flop more than 30 um (4) or 40 um (3) from its leaf buffer: clock report 55.7 / 48.5 ps, but --only slack failed (setup -31.3 / -7.7 ps at scan_in[5] to u_reg_port.reg_rdata[6]/SI in func, hold -1.2 / -2.6 ps at reg_wdata to u_reg_port.cross_wdata in shift); not kept
+     - -31.3 / -7.7
+     - n/a
+     - -1.2 / -2.6
+     - 0
+     - 0
+     - n/a
+     - 70553a1
+     - register-port-reset
+   * - rp/ci-2
+     - both
+     - .ci/run from a fresh clone of 70553a1, empty environment, while the release run of bcca272 shared the machine: passed in 1,051 s (17 min 31 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 70553a1
+     - register-port-reset

@@ -10,6 +10,19 @@ the commit of release 1.5 that target builds the release 1.4 base, checks it
 against its placement digest and signs off revision 2 on it; ``make
 signoff-base`` there signs off release 1.4 alone.
 
+Release 1.7
+-----------
+
+Release 1.7 is the 1.1 GHz speed grade with the register port's reset mend,
+commit bcca272 (runs/release-1.7.rst). The core reset reaches the register port
+through a catch flop and a two-flop synchronizer, so that no reset assertion
+reaches a port flop mid-cycle, and the bench sweeps ``rst_n`` across every
+phase of ``reg_clk`` around an access. The slice's layout is release 1.6's,
+and the top was laid out again. It is not signed off: as in release 1.6, the
+bench's ``aid`` run fails its own stimulus check at 0.908 ns, and the
+project's clock report of the top finds a spare flop's clock pin at 60.0 ps
+against 60 ps. The 1.0 GHz grade (release 1.5) does not have the mend.
+
 Release 1.6
 -----------
 
