@@ -7,6 +7,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 export FLOW_HOME PLATFORM_DIR
 
+# Core clock period in ps of the speed grade being built, read by every constraint file: 908 for the
+# 1.1 GHz grade, 1000 for the 1.0 GHz part
+CORE_PERIOD_PS ?= 908
+export CORE_PERIOD_PS
+
 include tools/tools.mk
 
 .PHONY: all synth-slice synth-top floorplan-slice place-slice cts-slice route-slice gds-slice views-slice \
@@ -82,7 +87,7 @@ SLICE_SDC = $(wildcard constraints/crb_slice.*.sdc)
 SLICE_SYNTH_WORDS = $(SLICE_RTL) reset=rst_n
 
 $(SLICE)/synth.inputs: FORCE
-	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_SYNTH_WORDS))
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl,$(SLICE_SYNTH_WORDS) period=$(CORE_PERIOD_PS))
 
 $(SLICE)/synth/synth.v: $(SLICE)/synth.inputs
 	@echo "Synthesizing crb_slice"
@@ -98,7 +103,7 @@ TOP_SDC = $(wildcard constraints/crb_top.*.sdc)
 TOP_SYNTH_WORDS = $(TOP_RTL) box=crb_slice reset=rst_n reset=reg_rst_n
 
 $(TOP)/synth.inputs: FORCE
-	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_WORDS))
+	$(call stamp,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl,$(TOP_SYNTH_WORDS) period=$(CORE_PERIOD_PS))
 
 $(TOP)/synth/synth.v: $(TOP)/synth.inputs
 	@echo "Synthesizing crb_top"
@@ -115,7 +120,7 @@ SLICE_FLOORPLAN_FILES = $(SLICE)/synth/synth.v $(SLICE_SDC) scripts/floorplan.py
 	flow/crb_slice/macros.tcl flow/crb_slice/pdn.tcl flow/crb_slice/pdn_pads.tcl flow/common/dont_use.tcl
 
 $(SLICE)/floorplan.inputs: FORCE $(SLICE)/synth/synth.v
-	$(call stamp,$(SLICE_FLOORPLAN_FILES),$(DONT_USE))
+	$(call stamp,$(SLICE_FLOORPLAN_FILES),$(DONT_USE) period=$(CORE_PERIOD_PS))
 
 $(SLICE)/floorplan.done: $(SLICE)/floorplan.inputs
 	@echo "Floorplanning crb_slice"
@@ -216,7 +221,7 @@ slice_view = VIEW_CORNER=$(1) VIEW_LIBS='$(2)' VIEW_DESIGN=crb_slice VIEW_OUT=$(
 # The views are written again only when the routed slice or their scripts change in content
 $(SLICE)/views.inputs: FORCE $(SLICE)/route.done
 	$(call stamp,$(SLICE_RESULTS)/6_final.odb $(SLICE_RESULTS)/6_final.spef flow/common/write_views.tcl \
-		scripts/open_bands.py constraints/crb_slice.func.sdc $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),)
+		scripts/open_bands.py constraints/crb_slice.func.sdc $(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS),period=$(CORE_PERIOD_PS))
 
 $(SLICE)/views.done: $(SLICE)/views.inputs
 	@echo "Writing the views of crb_slice"
@@ -270,7 +275,7 @@ TOP_FLOORPLAN_FILES = $(TOP)/synth/synth.v $(TOP_SDC) scripts/floorplan.py $(SLI
 	tools/top_layout.tcl
 
 $(TOP)/floorplan.inputs: FORCE $(TOP)/synth/synth.v $(SLICE)/views.done
-	$(call stamp,$(TOP_FLOORPLAN_FILES),$(DONT_USE))
+	$(call stamp,$(TOP_FLOORPLAN_FILES),$(DONT_USE) period=$(CORE_PERIOD_PS))
 
 $(TOP)/floorplan.done: $(TOP)/floorplan.inputs
 	@echo "Floorplanning crb_top"

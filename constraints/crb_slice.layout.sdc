@@ -1,7 +1,9 @@
 # Slice timing for the layout
 
-# Core clock: 0.908 ns, the 1.1 GHz speed grade
-create_clock -name core_clk -period 908 [get_ports clk]
+# Core clock
+# The period comes from the speed grade that the build or the sign-off names: 908 ps for 1.1 GHz,
+# 1000 ps for 1.0 GHz.
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 set port_clock core_clk
 
 # Test controls

@@ -68,5 +68,5 @@ set_output_delay {*}$lane_edge -min 0 [get_ports scan_out*]
 # Resets
 # rst_n and reg_rst_n are asserted asynchronously and released through a synchronizer in their
 # own domain. Bound their wires to one core cycle and drop hold, which an asynchronous pin cannot have.
-set_max_delay -ignore_clock_latency 908 -from [get_ports {rst_n reg_rst_n}]
+set_max_delay -ignore_clock_latency $::env(CORE_PERIOD_PS) -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

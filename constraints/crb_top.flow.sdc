@@ -1,7 +1,9 @@
 # Top timing for the layout flow
 
-# Core and register port clocks: core 0.908 ns, the 1.1 GHz speed grade
-create_clock -name core_clk -period 908 [get_ports clk]
+# Core and register port clocks
+# The core period comes from the speed grade that the build or the sign-off names: 908 ps for
+# 1.1 GHz, 1000 ps for 1.0 GHz.
+create_clock -name core_clk -period $::env(CORE_PERIOD_PS) [get_ports clk]
 create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set core_clock core_clk
 set register_clock reg_clk

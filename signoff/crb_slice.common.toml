@@ -1,16 +1,4 @@
-# Chetwynd-CRB slice partition: modes, macros, test and timing settings shared by its configurations
-
-[[mode]]
-name = "func"
-sdc = ["constraints/crb_slice.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/crb_slice.shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/crb_slice.mbist.sdc"]
+# Chetwynd-CRB slice partition: macros, test and timing settings shared by its configurations
 
 # Register files, with models true to their LEF and Liberty
 [[macro]]

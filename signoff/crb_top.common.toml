@@ -1,16 +1,4 @@
-# Chetwynd-CRB top level: modes, macros, crossings, test and timing settings shared by its configurations
-
-[[mode]]
-name = "func"
-sdc = ["constraints/crb_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/crb_top.shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/crb_top.mbist.sdc"]
+# Chetwynd-CRB top level: macros, crossings, test and timing settings shared by its configurations
 
 # Register files inside the slices
 [[macro]]

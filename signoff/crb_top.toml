@@ -2,6 +2,23 @@
 include = ["signoff/crb_top.limits.toml", "signoff/crb_top.common.toml"]
 design = "designs/crb_top.json"
 
+# Modes, each with the core clock period of the part in its constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/crb_top.func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crb_top.shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/crb_top.mbist.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+
 [files]
 synth = "build/crb_top/synth/synth.v"
 def = "build/crb_top/orfs/results/asap7/crb_top/base/6_final.def"

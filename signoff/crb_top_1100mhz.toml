@@ -2,6 +2,22 @@
 include = ["signoff/crb_top_1100mhz.limits.toml", "signoff/crb_top.common.toml"]
 design = "designs/crb_top_1100mhz.json"
 
+# Modes, each with the core clock period of the grade in its constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/crb_top.func.sdc"]
+vars = { CORE_PERIOD_PS = "908" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crb_top.shift.sdc"]
+vars = { CORE_PERIOD_PS = "908" }
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/crb_top.mbist.sdc"]
+vars = { CORE_PERIOD_PS = "908" }
+
 [files]
 synth = "build/crb_top/synth/synth.v"
 def = "build/crb_top/orfs/results/asap7/crb_top/base/6_final.def"
