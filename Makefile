@@ -255,8 +255,12 @@ unit-paths-top:
 # Extra arguments of the whole runs, such as --release or --record
 SIGNOFF_ARGS ?=
 
+# Sign-off configuration of each level: the 1.1 GHz grade's, unless the build names the 1.0 GHz part's
+SLICE_CONFIG ?= signoff/crb_slice_1100mhz.toml
+TOP_CONFIG ?= signoff/crb_top_1100mhz.toml
+
 signoff-slice: $(SLICE)/gds.done
-	signoff run signoff/crb_slice_1100mhz.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_slice
+	signoff run $(SLICE_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_slice
 
 # Picture of the routed slice for the documents, drawn by OpenROAD from the DEF
 doc/images/crb_slice.png: $(SLICE)/route.done flow/common/layout_picture.tcl
@@ -425,20 +429,21 @@ shift-top: $(TOP)/place.done
 
 # Picture of the routed top for the documents, drawn by OpenROAD from the DEF
 TOP_LEFS = $(CELL_LEFS) $(SLICE)/views/crb_slice.lef
-doc/images/crb_top.png: $(TOP)/route.done flow/common/layout_picture.tcl
+TOP_PICTURE ?= doc/images/crb_top.png
+$(TOP_PICTURE): $(TOP)/route.done flow/common/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(TOP_LEFS)' \
 		PICTURE_DEF=$(TOP_FINAL).def PICTURE_WIDTH=800 PICTURE_OUT=$@ \
 		openroad -threads 4 -no_splash -exit flow/common/layout_picture.tcl > $(TOP)/picture.log 2>&1 \
 		|| { tail -20 $(TOP)/picture.log; exit 1; }
 
-picture-top: doc/images/crb_top.png
+picture-top: $(TOP_PICTURE)
 
 # Top sign-off, timing and layout first; drc at the top is most of a whole run
 signoff-top-timing: $(TOP)/route.done
-	signoff run signoff/crb_top_1100mhz.toml --only timing,layout -j 8 --out build/signoff/crb_top_tl
+	signoff run $(TOP_CONFIG) --only timing,layout -j 8 --out $(BUILD)/signoff/crb_top_tl
 
 signoff-top: $(TOP_RESULTS)/6_final.gds
-	signoff run signoff/crb_top_1100mhz.toml -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_top
+	signoff run $(TOP_CONFIG) -j 8 $(SIGNOFF_ARGS) --out $(BUILD)/signoff/crb_top
 
 # Every level from the sources to GDS, the sign-off of each, the project's own checks and the
 # hand-off views. The slice goes first, since the top's levels check reads the slice's run. Every
@@ -559,7 +564,7 @@ check-drc-stand-in-case: $(SLICE)/route.done
 
 # Spare cells of each level, at placement and in the final layout: groups, reach, ties, open outputs,
 # chains and, at the top, the revision pairs
-.PHONY: spare-report check-spare-report-case
+.PHONY: spare-report spare-report-slice spare-report-top check-spare-report-case
 TOP_SPINE_BOX = $(shell sed -n 's/^set spine_box {\(.*\)}/\1/p' $(TOP)/floorplan/plan.tcl 2>/dev/null)
 spare_report_slice = $(PYTHON) scripts/spare_report.py crb_slice --placed $(SLICE)/placed/placed.def \
 	--lef $(CELL_LEFS) $(MACRO_LEFS) --groups 20 --reach 19
@@ -567,8 +572,12 @@ spare_report_top = $(PYTHON) scripts/spare_report.py crb_top --placed $(TOP)/pla
 	--lef $(CELL_LEFS) $(SLICE)/views/crb_slice.lef --reach 25 --cover-box $(TOP_SPINE_BOX) \
 	--cover-pattern 'g_lane\[\d\]\.u_(input|output)_station\..*' --revision
 
-spare-report: $(SLICE)/route.done $(TOP)/route.done
+spare-report: spare-report-slice spare-report-top
+
+spare-report-slice: $(SLICE)/route.done
 	$(spare_report_slice) --final $(SLICE_RESULTS)/6_final.def --power $(BUILD)/signoff/crb_slice/power/instances.tsv
+
+spare-report-top: $(TOP)/route.done
 	$(spare_report_top) --final $(TOP_RESULTS)/6_final.def --revision-value 2 \
 		--power $(BUILD)/signoff/crb_top/power/instances.tsv
 
@@ -598,6 +607,7 @@ clean:
 include views.mk
 include sameness.mk
 include eco/eco.mk
+include part_1000.mk
 
 # Hold buffers of each routed level, classed by the endpoints that they pad, and their table
 .PHONY: hold-buffers check-hold-table-cases power-table check-power-table-case

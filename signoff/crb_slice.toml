@@ -1,4 +1,4 @@
-# Chetwynd-CRB slice partition, 1.0 GHz part: the bench at the 1.0 ns core clock (its layouts are release 1.5's)
+# Chetwynd-CRB slice partition, 1.0 GHz part (core clock 1.0 ns): release 1.5's slice
 include = ["signoff/crb_slice.limits.toml", "signoff/crb_slice.common.toml"]
 design = "designs/crb_slice.json"
 
@@ -19,8 +19,7 @@ sdc = ["constraints/crb_slice.mbist.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
 
 # Release 1.5's layout of revision 2, rebuilt by its own make at its commit (make part-1000-slice)
-
 [files]
-synth = "build/crb_slice/synth/synth.v"
-def = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def"
-gds = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"
+synth = "build/part_1000/crb_slice/synth/synth.v"
+def = "build/part_1000/crb_slice/orfs/results/asap7/crb_slice/base/6_final.def"
+gds = "build/part_1000/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"

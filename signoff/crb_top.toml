@@ -1,4 +1,4 @@
-# Chetwynd-CRB top level, 1.0 GHz part: the bench at the 1.0 ns core clock (its layouts are release 1.5's)
+# Chetwynd-CRB top level, 1.0 GHz part (core clock 1.0 ns): release 1.5's slice in a top laid out at 1.0 ns
 include = ["signoff/crb_top.limits.toml", "signoff/crb_top.common.toml"]
 design = "designs/crb_top.json"
 
@@ -18,15 +18,20 @@ name = "mbist"
 sdc = ["constraints/crb_top.mbist.sdc"]
 vars = { CORE_PERIOD_PS = "1000" }
 
-
 [files]
-synth = "build/crb_top/synth/synth.v"
-def = "build/crb_top/orfs/results/asap7/crb_top/base/6_final.def"
-gds = "build/crb_top/orfs/results/asap7/crb_top/base/6_final.gds"
+synth = "build/part_1000/crb_top/synth/synth.v"
+def = "build/part_1000/crb_top/orfs/results/asap7/crb_top/base/6_final.def"
+gds = "build/part_1000/crb_top/orfs/results/asap7/crb_top/base/6_final.gds"
 
-# The slice partition, hardened apart and placed eight times, with the views of its own flow
+# Release 1.5's slice, hardened apart and placed eight times, with the abstract and timing views of
+# its own flow
 [[macro]]
 name = "crb_slice"
-lef = "build/crb_slice/views/crb_slice.lef"
-gds = "build/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"
-lib = { slow = "build/crb_slice/views/crb_slice_slow.lib", typical = "build/crb_slice/views/crb_slice_typical.lib", fast = "build/crb_slice/views/crb_slice_fast.lib" }
+lef = "build/part_1000/crb_slice/views/crb_slice.lef"
+gds = "build/part_1000/crb_slice/orfs/results/asap7/crb_slice/base/6_final.gds"
+lib = { slow = "build/part_1000/crb_slice/views/crb_slice_slow.lib", typical = "build/part_1000/crb_slice/views/crb_slice_typical.lib", fast = "build/part_1000/crb_slice/views/crb_slice_fast.lib" }
+# The slice's run whose power each copy takes: its whole sign-off, or its sweep run with -D slice_run=...
+report = "$slice_run/report.json"
+
+[vars]
+slice_run = "build/part_1000/signoff/crb_slice"
