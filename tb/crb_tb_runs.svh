@@ -34,6 +34,16 @@
         reg_write32(12'(ADDR_AID_MAP + word), aid_map_image[word]);
   endtask
 
+  // New pattern for a running lane
+  // The lane pauses for 9 cycles first, because the new pattern starts at once and would otherwise
+  // bring back a slot early wherever the register writes before it happen to end.
+  task automatic lane_reschedule(int lane, int first, int count, int period);
+    lane_on[lane] = 1'b0;
+    wait_cycles(9);
+    lane_schedule(lane, first, count, period);
+    lane_on[lane] = 1'b1;
+  endtask
+
   // Wait until every listed carrier shows lock at the lane output
   task automatic wait_locked(int lane_list[], int slot_list[], int limit, string what);
     int waited, missing;
@@ -941,7 +951,7 @@
       watch(0, slot, 1'b1);
     end
     aid_map_write();
-    lane_schedule(0, 0, 32, 32);
+    lane_reschedule(0, 0, 32, 32);
     $display("cycle %0d: aid: slice 0 members of group 7 are slots with mask 0x%08h", cycle, members0);
     wait_cycles(3000);
 
@@ -952,7 +962,7 @@
     aid_map_write();
     carrier(1, 1, 1'b1, group_freq[7], 150);
     watch(1, 1, 1'b1);
-    lane_schedule(1, 0, 2, 10);
+    lane_reschedule(1, 0, 2, 10);
     lane_list = {1};
     slot_list = {1};
     for (int slot = 1; slot < 32; slot++)
