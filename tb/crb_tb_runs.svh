@@ -416,13 +416,15 @@
   localparam int DRAIN_SAMPLED = 3;
   localparam int DRAIN_CLAIMED = 4;
 
-  // Send the last symbol 11 core cycles after the falling edge of reg_clk that precedes the
-  // request's, which puts it at e6 two cycles before the slice sees bist_mode. The count holds for the
-  // 1.0-ns core clock only, because the crossing's length in core cycles follows the two periods.
-  localparam int DRAIN_LEAD = 11;
+  // Send the last symbol at the falling edge of clk that follows the rising edge DRAIN_LEAD cycles
+  // before the core's synchronizer first samples the request, which puts it at e6 two cycles before
+  // the slice sees bist_mode. That sampling edge is the first rising edge of clk after the reg_clk
+  // edge at which the port takes the request, so the placement holds at any core period.
+  localparam int DRAIN_LEAD = 5;
 
   task automatic march_drain_cycles(bit sampled, output int cycles);
     int req_cycle, ack_cycle, polls;
+    real take_time;
     logic [31:0] data;
 
     for (int lane = 0; lane < 8; lane++)
@@ -449,10 +451,12 @@
     wait_cycles(30);
 
     // Start the march with the lane's last symbol placed at e6 in the last cycle before the drain
+    // The request is raised at the next falling edge of reg_clk and taken at the rising edge after it
     @(negedge reg_clk);
+    take_time = $realtime + 1.5 * REG_PERIOD_NS;
     fork
       begin
-        wait_cycles(DRAIN_LEAD);
+        do @(posedge clk); while ($realtime + DRAIN_LEAD * period_ns <= take_time);
         reclaim_send(sampled ? DRAIN_SAMPLED : DRAIN_CLAIMED);
       end
     join_none
@@ -479,7 +483,6 @@
 
   task automatic march_drain();
     int with_sample, without_sample;
-    if (period_ns != 1.0) return;
     march_drain_cycles(1'b0, without_sample);
     march_drain_cycles(1'b1, with_sample);
     $display("cycle %0d: march: MBIST_CYCLES %0d with a sample in flight at the start, %0d without", cycle,
