@@ -450,30 +450,13 @@ signoff-top: $(TOP_RESULTS)/6_final.gds
 # step runs, and the target fails at the end if any step failed.
 SIGNOFF_STEPS = signoff-slice drc-stand-in-slice check-drc-stand-in-latchup-case clock-report-slice chain-map-slice shift-slice four-state \
 	regfile-activity check-regfile-activity-case signoff-top clock-report-top flat-timing chain-map-top shift-top \
-	check-floorplan spare-report check-spare-report-case acquisition-power bench-1000 reseed-proof \
+	check-floorplan spare-report check-spare-report-case acquisition-power reseed-proof \
 	check-reseed-proof-case sameness check-sameness-case unit-paths hold-buffers views
 
 signoff:
 	@failed=; for step in $(SIGNOFF_STEPS); do \
 		echo "== $$step"; $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; done; \
 	if [ -n "$$failed" ]; then echo "Steps that failed:$$failed"; exit 1; fi; echo "Every step passed"
-
-# The bench's checks at the 1.0 ns core clock of the 1.0 GHz part, on the same RTL and netlists: the
-# handover check runs only there, and coverage, mutants and the gate-level aid run stand in for those
-# that the bench's aid run stops at 0.908 ns. The 1.0 GHz configurations serve only this step: that
-# part's layouts are release 1.5's.
-BENCH_1000_CHECKS ?= design,bench,coverage,mutants,gatesim
-.PHONY: bench-1000
-bench-1000: $(SLICE)/synth/synth.v $(TOP)/synth/synth.v
-	@mkdir -p $(BUILD)/signoff/bench_1000
-	@status=0; \
-	signoff run signoff/crb_slice.toml --only $(BENCH_1000_CHECKS) -j 4 --out $(BUILD)/signoff/bench_1000/crb_slice \
-		> $(BUILD)/signoff/bench_1000/crb_slice.log 2>&1 & slice_job=$$!; \
-	signoff run signoff/crb_top.toml --only $(BENCH_1000_CHECKS) -j 4 --out $(BUILD)/signoff/bench_1000/crb_top \
-		> $(BUILD)/signoff/bench_1000/crb_top.log 2>&1 || status=1; \
-	wait $$slice_job || status=1; \
-	for level in crb_slice crb_top; do grep -E '^(PASS|FAIL|ERROR|OPEN|N/A) |^ +(fail|error) |^SIGNOFF' \
-		$(BUILD)/signoff/bench_1000/$$level.log; done; exit $$status
 
 # Worst setup path of each unit of both routed levels
 .PHONY: unit-paths

@@ -412,8 +412,38 @@ the base layers, and the metal-only revision 2 of release 1.5.
      - The grade's core clock is 0.908 ns, whose half period is a whole
        picosecond (8,811 MS/s). The testbench runs at 0.908 ns and at 1.0 ns,
        and the handover at 0.908 ns is a case of the grade's own.
-     - the testbench in the grade's sign-off and in ``make bench-1000``; the
-       case ``sameness_mbist_handover``
+     - the testbench in the grade's sign-off at 0.908 ns and in the 1.0 GHz
+       part's at 1.0 ns, where the ``march`` run's handover check now runs at
+       any core period; the case ``sameness_mbist_handover``
+
+Release runs of the 1.1 GHz grade
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R26
+     - A stimulus timed by the register clock breaks the testbench's 9-cycle
+       rule at another core period. The ``aid`` run gave lanes 0 and 1 a new
+       schedule at a cycle that follows register writes on the 10 ns clock.
+       At 0.908 ns slot 0 came back 7 and 6 core cycles after its last
+       symbol, the stimulus check failed, and with it the bench, coverage,
+       mutant and gate-level checks of both levels of the grade, although
+       every port of the design equals revision 2's.
+     - minor
+     - A schedule change pauses the lane for 9 cycles before the new pattern
+       starts, whatever the core period. The stimulus check stays, and the
+       testbench's difference from release 1.5's is listed line by line in
+       the testbench guide.
+     - ``aid`` at 0.908 ns and at 1.0 ns on the RTL and both netlists, in the
+       sign-off of each grade; the stimulus check, which failed on the old
+       testbench at 0.908 ns in the release runs of d10606e and bcca272
 
 Register port reset
 -------------------
@@ -427,7 +457,7 @@ Register port reset
      - severity
      - fix
      - covered by
-   * - R26
+   * - R27
      - A core reset cleared the register port's acknowledge synchronizer at
        once, and its fall reached the load enables of ``reg_rdata`` and of the
        held access and the next state of ``cross_req`` and ``ack_held``, which

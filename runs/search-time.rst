@@ -100,11 +100,15 @@ marches after a core reset, each requested so that the last symbol of lane 0
 passes e6 two cycles before slice 0 sees ``bist_mode``. That symbol is a sample
 in one and the first symbol of another carrier in the other. The design reports
 1,363 and 1,359 cycles in ``MBIST_CYCLES``, and the check asks for at least 2
-more with the sample, because it is written 2 cycles after the update. The
-placement holds for the 1.0-ns core clock only, so the check is skipped at
-other periods::
+more with the sample, because it is written 2 cycles after the update. In this
+run the placement held for the 1.0-ns core clock only, so the check was skipped
+at other periods::
 
     ERROR cycle 23762: march: MBIST_CYCLES 1359 with a sample in flight, 1359 without, expected at least 2 more
+
+Since bc4518a the bench places that symbol from the edge at which the core
+first samples the request, so the check runs at any core period, and at
+0.908 ns it catches mutant 107 as well.
 
 Mutant 103 of the slice holds the valid of FFT stage 2 at 1. It changes no lane
 output in ``sweep``, ``acquire``, ``march``, ``aid``, ``peak`` or ``handover``,
