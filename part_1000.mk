@@ -62,7 +62,7 @@ part-1000-signoff-top: part-1000-layout
 
 # The own checks of the part's top, and of its slice's clocks at 1.0 ns
 part-1000-checks: part-1000-layout
-	@status=0; for step in clock-report-slice clock-report-top flat-timing shift-top spare-report-top; do \
+	@status=0; for step in clock-report-slice clock-report-top flat-timing shift-top spare-report-top hold-buffers; do \
 		echo "== part 1.0 GHz: $$step"; $(part_make) $$step || status=1; done; exit $$status
 
 # Picture of the part's routed top

@@ -52,12 +52,6 @@ from = ["u_core_reset_sync.stage2"]
 to = ["u_reg_port.core_running"]
 reason = "the core reset clears the register port's catch flop at once, so that a pulse shorter than a reg_clk cycle is still seen; only the two-flop synchronizer u_reg_port.u_core_sync reads that flop, and every other flop of the port takes the core reset from the synchronizer's output at one reg_clk edge"
 
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_0_1", "scan_lockup_1_1", "scan_lockup_4_1", "scan_lockup_12_1", "scan_lockup_17_1"]
-to = ["u_slice_0.scan_in", "u_slice_1.scan_in", "u_slice_4.scan_in", "u_slice_5.scan_in"]
-reason = "scan only: these lockup latches end top segments whose last flops are the register port's, and feed a slice's scan input, which no flop takes while scan_en is 0. In shift every chain runs on the shift clock"
-
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]

@@ -35,3 +35,10 @@ report = "$slice_run/report.json"
 
 [vars]
 slice_run = "build/part_1000/signoff/crb_slice"
+
+# Scan links from the register port's chain segments into the slices, as this layout stitched them
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_0_1", "scan_lockup_12_1"]
+to = ["u_slice_0.scan_in", "u_slice_4.scan_in"]
+reason = "scan only: these lockup latches end top segments whose last flops are the register port's, and feed a slice's scan input, which no flop takes while scan_en is 0. In shift every chain runs on the shift clock"
