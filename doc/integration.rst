@@ -2,7 +2,7 @@ Chetwynd-CRB integration guide
 ==============================
 
 ``crb_top`` is a hard block that recovers 256 carriers on eight lanes of
-symbols at 1.1 GHz (release 1.6, whose 1.0 GHz part is release 1.5). It
+symbols at 1.1 GHz, or at 1.0 GHz in its 1.0 GHz part. It
 holds eight copies of the slice partition ``crb_slice``
 in two rows of four, a spine of logic between the rows, 32 register-file macros
 inside the slices, a register port on its own clock, a memory BIST controller
@@ -782,16 +782,17 @@ revisions.
      - 0x4352_0210
      - saturates at 0xFFFF
 
-Revision 2 comes in two speed grades. Release 1.5, the 1.0 GHz part, is
-release 1.4's base layers with a metal change: its outline, pins, abstract,
-supplies, placement and clock tree are those of release 1.4, and only some of
-its wires differ. Release 1.6, the 1.1 GHz part, has base layers of its own,
-built from the same RTL at a core clock of 0.908 ns, with the same ports,
-function and ``ID`` in every cycle and the same outline. You can put it where
-the 1.0 GHz part sits, and clock it at up to 1.1 GHz. Use each release's GDS,
-netlists, parasitics and timing views together, and do not mix views of two
-releases, because their netlists, parasitics and timing differ although the
-outline does not.
+Revision 2 comes in two speed grades, built from the same RTL with the same
+ports, function and ``ID`` in every cycle. The 1.1 GHz grade has base layers
+of its own at both levels, closed at a core clock of 0.908 ns, and an outline
+of 110,723.7 um² at the top. The 1.0 GHz part has release 1.5's slice (release
+1.4's base layers with a metal change) in a top that was laid out again at
+1.0 ns for the register port's reset mend. Its outline is release 1.5's
+(109,592.6 um²), and its pins keep their edges and layers but lie up to 2.2 um
+from their places in release 1.5. Release 1.5 itself is the 1.0 GHz part
+before the mend. Use one part's GDS, netlists, parasitics, abstracts and timing
+views together, and do not mix views of two parts or releases, because their
+outlines, pins, netlists, parasitics and timing differ.
 
 From release 1.4 every level carries groups of spare cells for later metal
 changes, and the top carries the sixteen tie cells of the revision field beside
@@ -807,10 +808,12 @@ release 1.4 and later from the abstract that is handed off with the layout.
 Hand-off views
 --------------
 
-``make views`` writes the views of the 1.1 GHz grade (release 1.6) into
-``build/views/``, with one folder for each level and a ``README.txt`` that
-lists every file with its size and marks the estimates. The views of release
-1.5 come from ``make views-eco`` at that release's commit.
+``make views`` writes the views of the 1.1 GHz grade into ``build/views/``,
+and ``make part-1000-views`` those of the 1.0 GHz part into
+``build/part_1000/views/``, each with one folder for each level and a
+``README.txt`` that lists every file with its size and marks the estimates.
+The views of release 1.5 come from ``make views-eco`` at that release's
+commit.
 
 .. list-table::
    :header-rows: 1

@@ -923,26 +923,38 @@ Speed grades
 ------------
 
 Revision 2 comes in two speed grades, with the same function, ports and
-``ID``. A chip can take the 1.1 GHz part where the 1.0 GHz part sits.
+``ID``, built from the same RTL. The constraints take the core clock period
+from the grade (``CORE_PERIOD_PS``, set by the build and by the modes of each
+sign-off configuration).
 
 .. list-table::
    :header-rows: 1
 
    * - grade
      - core clock
-     - release
-     - base layers
+     - slice
+     - top
      - sign-off configurations
    * - 1.0 GHz
      - 1.000 ns
-     - 1.5
-     - those of release 1.4, with the metal change
-     - ``crb_slice_eco``, ``crb_top_eco`` at the commit of release 1.5
+     - release 1.5's: the base layers of release 1.4 with the metal change,
+       rebuilt by the make of release 1.5 at its commit
+     - its own, laid out at 1.0 ns on that slice
+     - ``crb_slice``, ``crb_top``
    * - 1.1 GHz
      - 0.908 ns
-     - 1.6
+     - its own
      - its own
      - ``crb_slice_1100mhz``, ``crb_top_1100mhz``
+
+Release 1.5 was the 1.0 GHz part before the register port's reset mend, with
+the top of release 1.4 and the metal change (``crb_slice_eco``,
+``crb_top_eco`` at the commit of release 1.5). A metal change could not carry
+the mend, which needs five flops on ``reg_clk`` where that top has no spare
+one, so the part's top was laid out again. Its outline and slices are those of
+release 1.5, and every pin keeps its edge and layer but may lie up to 2.2 um
+from its place in release 1.5, so the part's own abstract replaces that
+release's.
 
 The 1.1 GHz grade runs ``core_clk`` at 0.908 ns in the functional and MBIST
 modes. 1.1 GHz is 0.9091 ns, and 0.908 ns is the nearest shorter period whose

@@ -1209,3 +1209,91 @@ fill, taps or macros.
      - n/a
      - 70553a1
      - register-port-reset
+   * - p1/period
+     - both
+     - 1.1 GHz grade rebuilt from synthesis with the core period taken from CORE_PERIOD_PS (908): slice and top DEFs MD5-equal to release 1.7's (490f1a88, 9337d01c)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - bce4c36
+     - part-1000
+   * - p1/top
+     - top
+     - 1.0 GHz part: release 1.5's slice rebuilt at bae5669, top laid out at 1.0 ns on it (3 min 15 s); --only timing,layout: slack 63 of 63, power and ir stopped for want of the slice's run
+     - +89.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,751
+     - cefd505
+     - part-1000
+   * - p1/slice-signoff
+     - slice
+     - 1.0 GHz part: whole sign-off of release 1.5's slice with signoff/crb_slice.toml: SIGNOFF PASS, 29 checks, record passed (the bench's files changed during its mutant and gate-level runs, to those of 2a337f4 to ef3c936)
+     - +37.1
+     - 0
+     - +8.7
+     - n/a
+     - 0
+     - 4,882
+     - cefd505
+     - part-1000
+   * - p1/gatesim
+     - both
+     - 1.1 GHz grade, --only gatesim on each level with the mended bench: the aid runs pass on the synthesized and final netlists, and only the stale pending rows fail
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 178014a
+     - part-1000
+   * - p1/crossings
+     - top
+     - --only crossings on both tops with the scan-only lockup entry of each configuration's own layout: PASS, 13 of 13 items, at both
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 8bb7249
+     - part-1000
+   * - p1/checks
+     - both
+     - 1.0 GHz part's own checks: slice clock report 55.7 ps, top clock report 46.3 ps, shift of 24 chains, spare report (44 groups, 21.2 um), flat timing (setup +37.0 ps, hold +8.7 ps, slice paths within 0.0 ps), hold buffers 1,088 / 2,188: all passed but the hold-buffer targets
+     - +37.0 (flat)
+     - 0
+     - +8.7 (flat)
+     - n/a
+     - n/a
+     - n/a
+     - 8bb7249
+     - part-1000
+   * - p1/top-signoff
+     - top
+     - 1.0 GHz part: whole sign-off with --record: SIGNOFF FAIL, 28 passed (drc, lvs, gatesim 24/24, mutants 27/30 16/20, levels, goals; power 159.96 mW, IR 0.89%), failed only crossings on the grade's lockup list (mended in 8bb7249); figures written to runs/signoff.csv; 57 min 13 s
+     - +89.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 2,751
+     - cefd505
+     - part-1000
+   * - p1/drc-seeds
+     - slice
+     - 1.1 GHz grade's slice, --only drc --seed 9 and 10: pass, 54 windows drawn together, one of the 13 never drawn before (column 10, row 0)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 8bb7249
+     - part-1000

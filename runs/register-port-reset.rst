@@ -150,20 +150,19 @@ clock at five register port segments instead of two, take most of the rise.
 Why those data endpoints need the buffers now was not analysed. The count is
 still a miss against the target of 1,100.
 
-Not done
---------
+The 1.0 GHz part
+----------------
 
-The 1.0 GHz grade (release 1.5) shares this RTL but was not laid out again or
-signed off with the fix. Its layout still has the register port of revision 2.
-A metal-only change of its top cannot make the fix. The fix needs five flops on
-``reg_clk`` (the catch flop and two synchronizers of two flops), and the release
-1.5 top, rebuilt at b141605 (``make eco-crb_top``), has two that the fix frees
-(``u_ack_sync``'s stages) and none spare: all 37 spare flops hang on leaves of
-the core clock's tree, and moving a sink between clock trees is no metal-only
-change. The grade therefore needs a new run of its top, on release 1.5's slice,
-with its own constraints at 1.0 ns and its own sign-off configuration. The
-repository builds only the 1.1 GHz grade's layouts, so that is a build of its
-own.
+The 1.0 GHz part (release 1.5) shares this RTL. A metal-only change of its top
+cannot make the fix. The fix needs five flops on ``reg_clk`` (the catch flop and
+two synchronizers of two flops), and the release 1.5 top, rebuilt at b141605
+(``make eco-crb_top``), has two that the fix frees (``u_ack_sync``'s stages)
+and none spare: all 37 spare flops hang on leaves of the core clock's tree,
+and moving a sink between clock trees is no metal-only change. The part's top
+was therefore laid out again at 1.0 ns on release 1.5's slice
+(runs/part-1000.rst). The ECO flow of release 1.5 (``eco/``) stays in the tree
+for a later metal change and runs at that release's commit (bae5669, or
+b141605 with its cone proof).
 
 Clock slew of a spare flop
 --------------------------

@@ -55,19 +55,19 @@ crb_top,bench_march_cycles,1367
 crb_top,bench_port_latency_cycles,11
 crb_top,bench_traffic_end_ns,5437
 crb_top,bench_traffic_start_ns,2436
-crb_top,cell_area_um2,2715.2
+crb_top,cell_area_um2,2750.85
 crb_top,core_area_um2,105896
 crb_top,die_area_um2,109593
-crb_top,excepted_endpoints,372
+crb_top,excepted_endpoints,356
 crb_top,exceptions,12
-crb_top,hold_slack_ns,0.00129
+crb_top,hold_slack_ns,0.011066
 crb_top,max_delays_ns,1
 crb_top,period_ns,1
-crb_top,power_mw,159.698
-crb_top,setup_slack_ns,0.099988
-crb_top,synth_cells,14017
-crb_top,timed_endpoints,26251
-crb_top,wire_length_um,350753
+crb_top,power_mw,159.959
+crb_top,setup_slack_ns,0.089056
+crb_top,synth_cells,13983
+crb_top,timed_endpoints,26273
+crb_top,wire_length_um,354706
 crb_top_1100mhz,bench_bank_msps,8811
 crb_top_1100mhz,bench_march_cycles,1367
 crb_top_1100mhz,bench_port_latency_cycles,11

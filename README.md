@@ -6,14 +6,15 @@ the 32 carriers of one lane in an interleaved Costas loop and acquire unlocked
 carriers with a Doppler sweep and a 16-point FFT. The top holds the lane
 stations, a Doppler-aid table, the register port, the MBIST controller and the
 24 scan chains. Revision 2 comes in two speed grades with the same ports and
-function: 1.0 GHz (release 1.5) and 1.1 GHz (release 1.7, core clock
-0.908 ns). The register port's reset mend is laid out in the 1.1 GHz grade
-only.
+function, built from the same RTL: 1.0 GHz and 1.1 GHz (core clock 0.908 ns).
+Both carry the register port's reset mend.
 
 <img src="doc/images/crb_top.png" alt="routed top" width="480">
 
 *The routed top of the 1.1 GHz grade: slices 0 to 3 north, 4 to 7 mirrored
-south. The routed slice is in [doc/images/crb_slice.png](doc/images/crb_slice.png).*
+south. The routed slice is in [doc/images/crb_slice.png](doc/images/crb_slice.png),
+and the top of the 1.0 GHz part in
+[doc/images/crb_top_1000mhz.png](doc/images/crb_top_1000mhz.png).*
 
 ## Status
 
@@ -21,68 +22,65 @@ The RTL takes the core reset into the register port through a catch flop and a
 two-flop synchronizer (8151c11), so that no reset assertion reaches a port flop
 mid-cycle ([runs/register-port-reset.rst](runs/register-port-reset.rst)).
 
-**Release 1.7** is the 1.1 GHz grade on that RTL, commit bcca272
-([runs/release-1.7.rst](runs/release-1.7.rst)). Its slice layout is release
-1.6's, and its top was laid out again. It is **not signed off**. From a clean
-clone, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF FAIL at both levels,
-with 25 checks passed at each. As in release 1.6, what failed is the bench's
-`aid` run, unchanged since revision 2: it fails its own stimulus check at
-0.908 ns (it restarts a schedule 7 cycles after a symbol where it needs 9),
-which fails the bench, coverage, mutant and gate-level checks, and the top's
-levels check with them. The same checks at 1.0 ns on the same RTL and netlists
-pass (`make bench-1000`). One own step failed as well: the top's clock report
-finds a spare flop's clock pin at 60.0 ps against 60 ps.
+**The 1.1 GHz grade** keeps the layouts of release 1.7 (slice DEF 490f1a88,
+top 9337d01c). The bench's `aid` run now pauses a lane before it changes the
+lane's schedule, so that it keeps the bench's own 9-cycle rule at any core
+period (2a337f4), and the `march` run's hand-over check runs at any period
+(bc4518a). With that bench the grade's bench, coverage, mutant and gate-level
+checks pass at 0.908 ns in development runs of 178014a to 3dedd5b, and no
+pending row of the `aid` run is left.
 
-**Release 1.6** (commit d10606e) is the 1.1 GHz grade before the mend, with the
-same misses but the clock report's. **Release 1.5** (commit bae5669) is the
-1.0 GHz grade of revision 2: release 1.4's base layers with a metal change,
-signed off with SIGNOFF PASS at both levels. Its layout still has the register
-port before the mend. **Release 1.4** (commit aa1dd57) is signed off. Each
-release is built from its own commit, as [runs/releases.rst](runs/releases.rst)
-says.
+**The 1.0 GHz part** is release 1.5's slice in a top laid out again at 1.0 ns
+on the mended RTL ([runs/part-1000.rst](runs/part-1000.rst)). A metal change of
+release 1.5's top could not carry the mend. In development runs of 8bb7249 the
+part's slice gave SIGNOFF PASS (29 checks) and its top passed 28 checks, all
+but the crossing check, whose scan-only entry named the grade's lockup latches;
+with an entry of its own the crossing check passes on both tops.
 
-## Targets and results of the 1.1 GHz grade
+No release run of these commits has been made yet. **Release 1.7** (commit
+bcca272, [runs/release-1.7.rst](runs/release-1.7.rst)) is the last one: SIGNOFF
+FAIL at both levels on the old bench's `aid` run, and one own step failed, the
+top's clock report at a spare flop's clock pin (60.0 ps against 60 ps).
+**Release 1.5** (commit bae5669) is the 1.0 GHz part before the mend, signed
+off with SIGNOFF PASS at both levels. Each release is built from its own
+commit, as [runs/releases.rst](runs/releases.rst) says.
 
-Figures of the release run of bcca272 (slack with 5% OCV):
+## Targets and results
 
-| target | specification | release 1.7 |
+Figures of the 1.1 GHz grade from the release run of bcca272, whose layouts
+are the grade's now, and of the 1.0 GHz part from the development runs of
+8bb7249 (slack with 5% OCV):
+
+| target | 1.1 GHz grade | 1.0 GHz part |
 |---|---|---|
-| setup, slow corner | 0.908 ns | slice +36.3 ps, top +37.8 ps, flat +36.3 ps |
-| hold, fast corner | 8 ps uncertainty | slice +10.3 ps, top +13.2 ps, flat +10.3 ps |
-| clock slew, every mode and corner | 60 ps | slice 51.7 ps, top 60.0 ps at a spare flop (missed by the project's report; the sign-off's 42.4 ps) |
-| static IR drop, workload | 0.8% slice, 2.2% top | 0.49%, 0.97% |
-| static IR drop, sweep | 0.8% slice, 2.2% top | 0.65%, 1.29% (each slice at its sweep power) |
-| power, workload and sweep | reported | slice 20.68 and 27.39 mW, block 174.4 and 228.5 mW |
-| outline | slice 11,180 um², top 115,180 um² | 10,768.6 and 110,723.7 um² |
-| slice utilization, spares counted | 54% | 53.8% after placement |
-| SLVT share | at most 32% a level | slice 12.2%, top 3.6% of final cells |
-| throughput | 8,800 MS/s | 8,811 MS/s |
-| scan chains | 24, at most 2,400 flops, within 10% | 2,050 to 2,052 flops |
-| spare cells | slice within 19 um, top within 25 um | 18.2 um, 21.7 um |
-| hold buffers | slice 900, top 1,100 | 981 and 2,203 (missed) |
+| setup, slow corner | slice +36.3 ps, top +37.8 ps, flat +36.3 ps (0.908 ns) | slice +37.1 ps, top +89.1 ps, flat +37.0 ps (1.0 ns) |
+| hold, fast corner (8 ps uncertainty) | slice +10.3 ps, top +13.2 ps, flat +10.3 ps | slice +8.7 ps, top +11.1 ps, flat +8.7 ps |
+| clock slew, every mode and corner (60 ps) | slice 51.7 ps, top 60.0 ps at a spare flop (missed by the project's report; the sign-off's 42.4 ps) | slice 55.7 ps, top 46.3 ps |
+| static IR drop, workload (0.8% slice, 2.2% top) | 0.49%, 0.97% | slice release 1.5's, top 0.89% |
+| outline | 10,768.6 and 110,723.7 um² (11,180 and 115,180) | 10,640.5 and 109,592.6 um² (10,650 and 109,700) |
+| throughput | 8,811 MS/s (8,800) | 8,000 MS/s (8,000) |
+| scan chains (24, at most 2,400 flops, within 10%) | 2,050 to 2,052 flops | 24 chains, every one shifting |
+| spare cells (slice 19 um, top 25 um) | 18.2 um, 21.7 um | slice release 1.5's, top 21.2 um |
+| hold buffers (slice 900, top 1,100) | 981 and 2,203 (missed) | 1,088 and 2,188 (missed) |
 
 ## Open
 
-- The 1.0 GHz grade has not been laid out or signed off with the register
-  port's reset mend. Its layout (release 1.5) has the register port of
-  revision 2, whose core reset can still mix a read's data or an access's
-  address near a `reg_clk` edge. A metal-only change cannot make the mend, since
-  no spare flop of that top is on `reg_clk`; the grade needs a new run of its
-  top on release 1.5's slice.
-- The top's clock report: one spare flop's clock pin at 60.0 ps (a row in
+- No release run has been made of the grade with the mended bench or of the
+  1.0 GHz part.
+- The grade's top clock report: one spare flop's clock pin at 60.0 ps (a row in
   `signoff/pending`; two repeater layouts that mended it missed the register
   port's port paths).
-- The bench's `aid` run at 0.908 ns and the coverage, mutant and
-  gate-level items that it stops (rows in `signoff/pending`).
 - The sign-off's DRC draws reach 97 of the slice's 110 windows (default and
   seeds 1 to 8); the stand-in checks the other 13 (a `tool:` row).
-- Hold buffers at both levels.
-- Top mutant 95 and the survivors with reasons but no proof; the top and the
-  slice's loop are not clock-gated; the register files' figures are estimates.
-  `ID` still reads revision 2 with the mend, so software cannot tell the
+- Hold buffers at both levels of both grades.
+- Surviving mutants: at 0.908 ns slice 2, 7, 12, 27 and 103, top 11, 15, 30, 92,
+  95, 97, 99 and 105 (top 99 is killed at 1.0 ns). Top mutant 95 and the
+  survivors have reasons but no proof. The top and the slice's loop are not
+  clock-gated, and the register files' figures are estimates.
+- `ID` still reads revision 2 with the mend, so software cannot tell the
   mended register port from the old one.
 
-CI (`.ci/run`) passed on 70553a1 in 17 min 31 s while the release run of bcca272 shared the machine.
+CI (`.ci/run`) passed on 70553a1 in 17 min 31 s; it has not run on the commits since.
 
 ## Building and signing off
 
@@ -93,8 +91,8 @@ runs each step. Link `build/` to a scratch folder first.
 
 | command | what it does |
 |---|---|
-| `make signoff` | builds both levels of the 1.1 GHz grade from the RTL, signs them off with the project's own checks and writes the hand-off views (`SIGNOFF_ARGS=--release` for the release bars) |
-| `make bench-1000` | the bench's checks at the 1.0 ns clock on the same RTL and netlists |
+| `make signoff` | builds both levels of the 1.1 GHz grade from the RTL and the 1.0 GHz part in `build/part_1000`, signs them off with the project's own checks and writes the hand-off views (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make part-1000` | the 1.0 GHz part alone: release 1.5's slice from its commit, the top at 1.0 ns, both sign-offs, the own checks and the views |
 | `make sameness` | the grade's RTL against the reference RTL (revision 2 with the register port's reset mend), every port at every edge |
 | `make reseed-proof` | the proof of the saturating reseed count |
 | `bash .ci/run` | what CI runs |
