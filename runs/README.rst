@@ -1297,3 +1297,25 @@ fill, taps or macros.
      - n/a
      - 8bb7249
      - part-1000
+   * - p1/ci
+     - both
+     - .ci/run from a fresh clone of 63fea33, empty environment, beside the release run: passed in 1,285 s (21 min 25 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 63fea33
+     - part-1000
+   * - p1/release
+     - both
+     - release sign-off from a clean clone of 63fea33: SIGNOFF PASS crb_slice_1100mhz (29) and crb_top_1100mhz (30), own top clock report failed (60.0 ps), SIGNOFF PASS crb_slice (29); the part's top sign-off still running at the session's end
+     - +36.3 / +37.8
+     - 0
+     - +10.3 / +13.2
+     - n/a
+     - 0
+     - n/a
+     - 63fea33
+     - release-1.8

@@ -10,6 +10,15 @@ the commit of release 1.5 that target builds the release 1.4 base, checks it
 against its placement digest and signs off revision 2 on it; ``make
 signoff-base`` there signs off release 1.4 alone.
 
+Release run of 63fea33
+----------------------
+
+63fea33 holds both speed grades with the register port's reset mend and the
+mended bench (runs/release-1.8.rst). Its release run signed off the 1.1 GHz
+grade at both levels (SIGNOFF PASS, 29 and 30 checks) and the 1.0 GHz part's
+slice (SIGNOFF PASS, 29 checks). The part's top sign-off was still running when
+the session ended, so this commit is not yet a release.
+
 Release 1.7
 -----------
 

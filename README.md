@@ -26,29 +26,29 @@ mid-cycle ([runs/register-port-reset.rst](runs/register-port-reset.rst)).
 top 9337d01c). The bench's `aid` run now pauses a lane before it changes the
 lane's schedule, so that it keeps the bench's own 9-cycle rule at any core
 period (2a337f4), and the `march` run's hand-over check runs at any period
-(bc4518a). With that bench the grade's bench, coverage, mutant and gate-level
-checks pass at 0.908 ns in development runs of 178014a to 3dedd5b, and no
-pending row of the `aid` run is left.
+(bc4518a). In the release run of 63fea33 from a clean clone
+([runs/release-1.8.rst](runs/release-1.8.rst)) the grade is **signed off**:
+SIGNOFF PASS for `crb_slice_1100mhz` (29 checks) and `crb_top_1100mhz`
+(30 checks) under the release bars. One own step failed, as in release 1.7:
+the top's clock report at a spare flop's clock pin (60.0 ps against 60 ps).
 
 **The 1.0 GHz part** is release 1.5's slice in a top laid out again at 1.0 ns
-on the mended RTL ([runs/part-1000.rst](runs/part-1000.rst)). A metal change of
-release 1.5's top could not carry the mend. In development runs of 8bb7249 the
-part's slice gave SIGNOFF PASS (29 checks) and its top passed 28 checks, all
-but the crossing check, whose scan-only entry named the grade's lockup latches;
-with an entry of its own the crossing check passes on both tops.
+on the mended RTL ([runs/part-1000.rst](runs/part-1000.rst)), since a metal
+change of release 1.5's top could not carry the mend. Its slice gave SIGNOFF
+PASS (29 checks) under the release bars in that run. Its top's release-bar
+sign-off was still running when the session ended. In development runs of
+8bb7249's layout the top passed 28 checks and failed only the crossing check,
+whose scan-only entry named the grade's lockup latches; with an entry of its
+own the crossing check passes on both tops.
 
-No release run of these commits has been made yet. **Release 1.7** (commit
-bcca272, [runs/release-1.7.rst](runs/release-1.7.rst)) is the last one: SIGNOFF
-FAIL at both levels on the old bench's `aid` run, and one own step failed, the
-top's clock report at a spare flop's clock pin (60.0 ps against 60 ps).
 **Release 1.5** (commit bae5669) is the 1.0 GHz part before the mend, signed
 off with SIGNOFF PASS at both levels. Each release is built from its own
 commit, as [runs/releases.rst](runs/releases.rst) says.
 
 ## Targets and results
 
-Figures of the 1.1 GHz grade from the release run of bcca272, whose layouts
-are the grade's now, and of the 1.0 GHz part from the development runs of
+Figures of the 1.1 GHz grade from the release runs of bcca272 and 63fea33
+(the same layouts), and of the 1.0 GHz part from the development runs of
 8bb7249 (slack with 5% OCV):
 
 | target | 1.1 GHz grade | 1.0 GHz part |
@@ -65,8 +65,9 @@ are the grade's now, and of the 1.0 GHz part from the development runs of
 
 ## Open
 
-- No release run has been made of the grade with the mended bench or of the
-  1.0 GHz part.
+- The 1.0 GHz part's top has no release-bar verdict: the release run of
+  63fea33 was still in its sign-off when the session ended, and the part's
+  own checks and views in that run were not reached.
 - The grade's top clock report: one spare flop's clock pin at 60.0 ps (a row in
   `signoff/pending`; two repeater layouts that mended it missed the register
   port's port paths).
@@ -80,7 +81,7 @@ are the grade's now, and of the 1.0 GHz part from the development runs of
 - `ID` still reads revision 2 with the mend, so software cannot tell the
   mended register port from the old one.
 
-CI (`.ci/run`) passed on 70553a1 in 17 min 31 s; it has not run on the commits since.
+CI (`.ci/run`) passed on 63fea33 in 21 min 25 s beside the release run.
 
 ## Building and signing off
 
