@@ -338,8 +338,8 @@ cancelled: that block's
 bin updates, peak and seed are discarded, and the position is not reused until
 the block has left the engine. A freed position never posts a seed.
 
-Search time. The engine reads a block in *N* cycles and reports it *L*
-cycles after the read starts, where *L* = 2 *N* + 3 log\ :sub:`2` *N* + 8:
+Search time. The engine reads a block in *N* cycles and reports it *R*
+cycles after the read starts, where *R* = 2 *N* + 3 log\ :sub:`2` *N* + 8:
 
 .. list-table::
    :header-rows: 1
@@ -348,26 +348,26 @@ cycles after the read starts, where *L* = 2 *N* + 3 log\ :sub:`2` *N* + 8:
      - 16
      - 32
      - 64
-   * - *L* (cycles)
+   * - *R* (cycles)
      - 52
      - 87
      - 154
 
 Count edges from *E*, the edge at which the block's last sample passes e6.
 The sample is written at *E* + 4, the read starts at *E* + 5 at the earliest
-and the report comes at *E* + 5 + *L*. The position then takes samples again,
+and the report comes at *E* + 5 + *R*. The position then takes samples again,
 or after the last block of its dwell its decision frees the position at *E* +
-10 + *L* and writes its seed into the pending register at *E* + 11 + *L*, so
-the carrier's first symbol that passes e6 at *E* + 12 + *L* or later takes
+10 + *R* and writes its seed into the pending register at *E* + 11 + *R*, so
+the carrier's first symbol that passes e6 at *E* + 12 + *R* or later takes
 it. At *N* = 16 with the engine idle these are *E* + 57, *E* + 62, *E* + 63
 and *E* + 64. A queued block waits while earlier blocks are read and while
 blocks of lower positions start ahead of it. A position holds at most one
 block, so when the carriers of the *B* busy positions of a slice each return
 at intervals of at least *B* cycles, no position queues twice while another
-waits, and a block is reported or decided at most *L* + 12 + *B N* cycles
+waits, and a block is reported or decided at most *R* + 12 + *B N* cycles
 after its last sample. Each block therefore misses the symbols of its carrier
-that pass e6 within *L* + 4 cycles of its last sample, and at most those
-within *L* + 12 + *B N* cycles.
+that pass e6 within *R* + 4 cycles of its last sample, and at most those
+within *R* + 12 + *B N* cycles.
 
 A step hold is the number of symbols that follow the one on which a step seed
 lands, up to and including the one on which the position's next seed lands
@@ -380,12 +380,12 @@ cycles and a dwell of *D* blocks it lies within these bounds:
    * - bound
      - symbols
    * - shortest hold
-     - *D* (*N* + floor((*L* + 4) / *T*)) + 1
+     - *D* (*N* + floor((*R* + 4) / *T*)) + 1
    * - longest hold
-     - *D* (*N* + floor((*L* + 12 + *B N*) / *T*)) + 1
+     - *D* (*N* + floor((*R* + 12 + *B N*) / *T*)) + 1
 
 A freed position can be claimed from the next cycle, or, if it was cancelled,
-once its block has left the engine, at most *L* + 12 + *B N* cycles after it
+once its block has left the engine, at most *R* + 12 + *B N* cycles after it
 was freed. A position freed while the last sample of its block is still on its
 way to ``u_sym_mem``, up to and including the cycle in which that sample is
 written, 4 cycles after it passed e6, is not cancelled, so it can be claimed at
@@ -440,10 +440,10 @@ update in its slice (e8 of that symbol). The table registers the report at *W*
 and sets the group's pending bits at *W* + 1. An idle walker starts the lowest
 pending group at *W* + 2. A walk that starts at edge *S* sends the seed of slot
 *s* at *S* + 1 + *s*, and the slice registers it at its port and writes it
-into the slot's pending register at *S* + 3 + *s*. A busy walker starts the
-lowest pending group at *S* + 32, the edge at which it sends the seed of slot
-31, so walks follow each other without a gap, and a report never interrupts a
-walk. That edge is the seed's arrival. All eight walkers see the
+into the slot's pending register at *S* + 3 + *s*. That edge is the seed's
+arrival. A busy walker starts the lowest pending group at *S* + 32, the edge at
+which it sends the seed of slot 31, so walks follow each other without a gap,
+and a report never interrupts a walk. All eight walkers see the
 same pending bits, so while they are idle the seed of member slot *s* arrives at
 *W* + 5 + *s* in every slice. At the top's ports, *W* is the edge that loads
 the reporting symbol's output into the top output register. A symbol driven in
