@@ -1310,7 +1310,7 @@ fill, taps or macros.
      - part-1000
    * - p1/release
      - both
-     - release sign-off from a clean clone of 63fea33: SIGNOFF PASS crb_slice_1100mhz (29) and crb_top_1100mhz (30), own top clock report failed (60.0 ps), SIGNOFF PASS crb_slice (29); the part's top sign-off still running at the session's end
+     - release sign-off from a clean clone of 63fea33 (256 min): SIGNOFF PASS crb_slice_1100mhz (29), crb_top_1100mhz (30), crb_slice (29) and crb_top (30); the grade's own top clock report failed (60.0 ps), every other own step passed; part top setup +89.1 ps, hold +11.1 ps
      - +36.3 / +37.8
      - 0
      - +10.3 / +13.2

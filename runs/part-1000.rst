@@ -87,7 +87,18 @@ scan-only entry listed the lockup latches of the 1.1 GHz grade's stitching
 ``scan_lockup_12_1`` into slice 4). Each top configuration now has its own
 entry, and the crossing check passes on both tops.
 
+Release run
+-----------
+
+The release run of 63fea33 (runs/release-1.8.rst) built the part from a clean
+clone, with the same DEFs (slice fbe5cd96, top c10aa9d3), and gave
+``SIGNOFF PASS crb_slice: 29 passed`` and ``SIGNOFF PASS crb_top: 30 passed``
+under the release bars, with the figures above. The part's own steps (clock
+reports of both levels, flat timing, shift of the top's chains, spare report,
+hold buffers) and its views ran without a failure.
+
 Open
 ----
 
-- The part's hold buffers miss their targets, as the grade's do.
+- The part's hold buffers miss their targets (1,088 and 2,188 against 900 and
+  1,100), as the grade's do, so the part is not signed off.

@@ -10,14 +10,17 @@ the commit of release 1.5 that target builds the release 1.4 base, checks it
 against its placement digest and signs off revision 2 on it; ``make
 signoff-base`` there signs off release 1.4 alone.
 
-Release run of 63fea33
-----------------------
+Release 1.8
+-----------
 
-63fea33 holds both speed grades with the register port's reset mend and the
-mended bench (runs/release-1.8.rst). Its release run signed off the 1.1 GHz
-grade at both levels (SIGNOFF PASS, 29 and 30 checks) and the 1.0 GHz part's
-slice (SIGNOFF PASS, 29 checks). The part's top sign-off was still running when
-the session ended, so this commit is not yet a release.
+Release 1.8 is commit 63fea33 (runs/release-1.8.rst): both speed grades with
+the register port's reset mend and the mended bench. Its release run gave
+SIGNOFF PASS at all four levels under the release bars. The 1.0 GHz part's own
+steps all passed, but its hold-buffer counts miss their targets, so it is not
+signed off. The 1.1 GHz grade is not signed off: the project's clock report of
+its top finds a spare flop's clock pin at 60.0 ps against 60 ps, and its
+hold-buffer counts miss the same targets. The part is release 1.5's slice in a
+top laid out again at 1.0 ns; the grade keeps release 1.7's layouts.
 
 Release 1.7
 -----------

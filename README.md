@@ -22,34 +22,33 @@ The RTL takes the core reset into the register port through a catch flop and a
 two-flop synchronizer (8151c11), so that no reset assertion reaches a port flop
 mid-cycle ([runs/register-port-reset.rst](runs/register-port-reset.rst)).
 
-**The 1.1 GHz grade** keeps the layouts of release 1.7 (slice DEF 490f1a88,
-top 9337d01c). The bench's `aid` run now pauses a lane before it changes the
-lane's schedule, so that it keeps the bench's own 9-cycle rule at any core
-period (2a337f4), and the `march` run's hand-over check runs at any period
-(bc4518a). In the release run of 63fea33 from a clean clone
-([runs/release-1.8.rst](runs/release-1.8.rst)) the grade is **signed off**:
-SIGNOFF PASS for `crb_slice_1100mhz` (29 checks) and `crb_top_1100mhz`
-(30 checks) under the release bars. One own step failed, as in release 1.7:
-the top's clock report at a spare flop's clock pin (60.0 ps against 60 ps).
+**Release 1.8** is commit 63fea33 ([runs/release-1.8.rst](runs/release-1.8.rst)),
+whose release run from a clean clone gave SIGNOFF PASS at all four levels under
+the release bars.
 
-**The 1.0 GHz part** is release 1.5's slice in a top laid out again at 1.0 ns
-on the mended RTL ([runs/part-1000.rst](runs/part-1000.rst)), since a metal
-change of release 1.5's top could not carry the mend. Its slice gave SIGNOFF
-PASS (29 checks) under the release bars in that run. Its top's release-bar
-sign-off was still running when the session ended. In development runs of
-8bb7249's layout the top passed 28 checks and failed only the crossing check,
-whose scan-only entry named the grade's lockup latches; with an entry of its
-own the crossing check passes on both tops.
+**The 1.0 GHz part** passed in that run: SIGNOFF PASS for `crb_slice`
+(29 checks) and `crb_top` (30 checks), and no own step of the part failed,
+but its hold-buffer counts stay over their targets at both levels (slice 1,088,
+top 2,188; rows in `signoff/pending`), so it is not signed off. It is
+release 1.5's slice in a top laid out again at 1.0 ns on the mended RTL
+([runs/part-1000.rst](runs/part-1000.rst)), since a metal change of release
+1.5's top could not carry the mend.
 
-**Release 1.5** (commit bae5669) is the 1.0 GHz part before the mend, signed
-off with SIGNOFF PASS at both levels. Each release is built from its own
-commit, as [runs/releases.rst](runs/releases.rst) says.
+**The 1.1 GHz grade is not signed off.** It keeps the layouts of release 1.7
+(slice DEF 490f1a88, top 9337d01c) and gave SIGNOFF PASS for
+`crb_slice_1100mhz` (29 checks) and `crb_top_1100mhz` (30 checks), but the
+project's own clock report of its top misses: one spare flop's clock pin at
+60.0 ps against 60 ps (the row `crb_top-clock-slew` in `signoff/pending`).
+Every other own step of the grade passed in that run; its hold-buffer counts
+miss their targets as the part's do.
+
+**Release 1.5** (commit bae5669) is the 1.0 GHz part before the mend, with
+SIGNOFF PASS at both levels. Each release is built from its own commit, as
+[runs/releases.rst](runs/releases.rst) says.
 
 ## Targets and results
 
-Figures of the 1.1 GHz grade from the release runs of bcca272 and 63fea33
-(the same layouts), and of the 1.0 GHz part from the development runs of
-8bb7249 (slack with 5% OCV):
+Figures of both grades from the release run of 63fea33 (slack with 5% OCV):
 
 | target | 1.1 GHz grade | 1.0 GHz part |
 |---|---|---|
@@ -65,15 +64,14 @@ Figures of the 1.1 GHz grade from the release runs of bcca272 and 63fea33
 
 ## Open
 
-- The 1.0 GHz part's top has no release-bar verdict: the release run of
-  63fea33 was still in its sign-off when the session ended, and the part's
-  own checks and views in that run were not reached.
-- The grade's top clock report: one spare flop's clock pin at 60.0 ps (a row in
-  `signoff/pending`; two repeater layouts that mended it missed the register
-  port's port paths).
+- The 1.1 GHz grade's top clock report: one spare flop's clock pin at 60.0 ps
+  in the release run of 63fea33 (a row in `signoff/pending`; two repeater
+  layouts that mended it missed the register port's port paths), so the grade
+  is not signed off.
 - The sign-off's DRC draws reach 97 of the slice's 110 windows (default and
   seeds 1 to 8); the stand-in checks the other 13 (a `tool:` row).
-- Hold buffers at both levels of both grades.
+- Hold buffers over their targets at both levels of both grades (rows in
+  `signoff/pending`), so neither grade is signed off.
 - Surviving mutants: at 0.908 ns slice 2, 7, 12, 27 and 103, top 11, 15, 30, 92,
   95, 97, 99 and 105 (top 99 is killed at 1.0 ns). Top mutant 95 and the
   survivors have reasons but no proof. The top and the slice's loop are not
