@@ -867,6 +867,7 @@ module crb_tb;
   int  handover_count[8][32] = '{default: '{default: 0}};
   real handover_group[8][32] = '{default: '{default: 0}};
   real handover_between[8][32] = '{default: '{default: 0}};
+  int  handover_landed[8][32] = '{default: '{default: -1}};
 
   localparam int HANDOVER_WAIT = 0;
   localparam int HANDOVER_ARMED = 1;
@@ -885,6 +886,10 @@ module crb_tb;
   endfunction
 
   function automatic void handover_follow(int lane, int slot, real delta);
+    // Note the first rotation delta after each step seed lands
+    if (watch_run_length[lane][slot] == 1 && at_step(lane, slot, delta, 0, sweep_steps[lane] - 1))
+      handover_landed[lane][slot] = cycle;
+
     case (handover_state[lane][slot])
       HANDOVER_WAIT:
         if (watch_run_length[lane][slot] >= fft_points - 2 && at_step(lane, slot, delta, 0, sweep_steps[lane] - 1))
@@ -1321,6 +1326,7 @@ module crb_tb;
         handover_watch[lane][slot] = 1'b0;
         handover_state[lane][slot] = HANDOVER_WAIT;
         handover_count[lane][slot] = 0;
+        handover_landed[lane][slot] = -1;
       end
     end
     carriers_off();

@@ -1003,9 +1003,50 @@
   localparam int HANDOVER_REPORTS = 6;
   localparam int HANDOVER_TIMEOUT = 300;
 
-  // The first report is placed so that in slice 1 the aid seed of the member in the last position
-  // arrives while its block is in the engine, and lands before the block has left it
+  // The first report is placed from the landing of a step seed on the member in the last position of
+  // slice 1, as its lane shows it, so that its aid seed arrives while that member's block is in the
+  // engine and lands before the block has left it. Register accesses end at a core cycle that follows
+  // the core period, so a count from the last of them would not hold that placement.
+  localparam int HANDOVER_LEAD = 30;
+  localparam int HANDOVER_REPORT_PERIOD = 10;
+
+  // Later reports come after the handover of the one before
   localparam int HANDOVER_DELAY = 90;
+
+  // Wait for the next landing of a step seed on one member, seen at its lane
+  task automatic handover_next_landing(int lane, int slot, int limit, output bit done);
+    int previous, waited;
+    previous = handover_landed[lane][slot];
+    waited = 0;
+    while (handover_landed[lane][slot] == previous && waited < limit) begin
+      wait_cycles(1);
+      waited++;
+    end
+    done = (handover_landed[lane][slot] != previous);
+    if (!done)
+      fail($sformatf("handover: no step seed landed on lane %0d slot %0d within %0d cycles", lane, slot, limit));
+  endtask
+
+  // Check from the ports that the aid seed of the last member met its block in the engine. The block
+  // holds the N symbols after the one that took the step seed, whose rate shows from the second
+  // symbol after it. The reporter's lock flag shows on the symbol after the update that reported.
+  function automatic void handover_check_placement(int lane, int slot, int landed, int lock_cycle);
+    int return_period, last_sample, block_end, report_edge, arrival, taking, report_earliest;
+    return_period = 19 + 2 * lane;
+    last_sample = landed - LANE_LATENCY + (fft_points - 2) * return_period;
+    block_end = last_sample + 9;
+    report_edge = lock_cycle - HANDOVER_REPORT_PERIOD;
+    arrival = report_edge + 5 + slot;
+    taking = last_sample;
+    while (taking + 9 <= arrival)
+      taking += return_period;
+    report_earliest = block_end + 5 + 2 * fft_points + 3 * $clog2(fft_points) + 8;
+    $display("cycle %0d: handover: lane %0d slot %0d: last sample at e6 in %0d, aid seed at %0d, taken by the symbol written back at %0d, block reported from %0d",
+             cycle, lane, slot, block_end, arrival, taking + LANE_LATENCY, report_earliest);
+    if (arrival <= block_end + 4 || taking + LANE_LATENCY >= report_earliest)
+      fail($sformatf("handover: the aid seed of lane %0d slot %0d arrives at %0d, outside its block's time in the engine (written at %0d, reported from %0d)",
+                     lane, slot, arrival, block_end + 4, report_earliest));
+  endfunction
 
   // Wait until every member is armed (reports < 0) or has been handed over the given number of times
   task automatic handover_wait(int reports, int limit, string what, output bit done);
@@ -1030,6 +1071,7 @@
     real first, size;
     logic [31:0] slots;
     bit done;
+    int landed, last_member;
 
     watchdog_cycles = 60000;
     start_run(16, 4);
@@ -1041,6 +1083,7 @@
     first = -0.09375;
     size = 0.0625;
     slots = (32'h1 << (HANDOVER_FILLERS + HANDOVER_MEMBERS)) - 1;
+    last_member = HANDOVER_FILLERS + HANDOVER_MEMBERS - 1;
     for (int lane = 1; lane < 8; lane++) begin
       lane_schedule(lane, 0, HANDOVER_FILLERS + HANDOVER_MEMBERS, 19 + 2 * lane);
       for (int slot = 0; slot < HANDOVER_FILLERS; slot++) begin
@@ -1075,7 +1118,7 @@
     // Slice 0 reports group 1 from one new carrier a report, which its loop locks alone. The later
     // reporters are members as well and take the aid seeds of the earlier reports.
     model_drop(0);
-    lane_schedule(0, 0, HANDOVER_REPORTS, 10);
+    lane_schedule(0, 0, HANDOVER_REPORTS, HANDOVER_REPORT_PERIOD);
     slice_write(0, SLOT_ENABLE, (32'h1 << HANDOVER_REPORTS) - 1);
     slice_write(0, SLOT_QPSK, (32'h1 << HANDOVER_REPORTS) - 1);
     for (int slot = 0; slot < HANDOVER_REPORTS; slot++)
@@ -1105,16 +1148,25 @@
         fail($sformatf("handover: slice %0d SEARCH_STATUS 0x%08h after the fillers stopped", lane, slots));
     end
 
-    // Each report reaches the members 80 cycles later in their search than the one before. Every
-    // member is aided once a report and claimed again at the aid seed's own write-back.
+    // Each later report reaches the members 80 cycles later in their search than the one before.
+    // Every member is aided once a report and claimed again at the aid seed's own write-back.
     for (int report = 1; report <= HANDOVER_REPORTS; report++) begin
       handover_wait(-1, 5000, "never searched a full step", done);
       if (!done) return;
-      wait_cycles(HANDOVER_DELAY + 80 * report);
+      if (report == 1) begin
+        handover_next_landing(1, last_member, 2000, done);
+        if (!done) return;
+        landed = handover_landed[1][last_member];
+        wait_cycles(HANDOVER_LEAD);
+      end else begin
+        wait_cycles(HANDOVER_DELAY + 80 * report);
+      end
       carrier(0, report - 1, 1'b1, 0.0, 1490 + report);
       watch(0, report - 1, 1'b1);
       $display("cycle %0d: handover: reporter %0d of group 1 starts", cycle, report);
       wait_locked('{0}, '{report - 1}, 5000, "handover: reporter locked");
+      if (report == 1)
+        handover_check_placement(1, last_member, landed, watch_lock_cycle[0][0]);
       handover_wait(report, 5000, "not handed back to the searcher after the report", done);
       if (!done) return;
     end
