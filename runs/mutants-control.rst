@@ -423,3 +423,76 @@ and bench) drew the same mutants and left the same survivors at both levels: sli
 sign-off's bench (runs/search-time.rst). The new compare of the count at 0xFFFF was not drawn in
 these runs; a mutant of it would survive the bench, which never reaches that count, and the
 reseed count proof covers it (runs/reseed-proof.rst).
+
+The 1.1 GHz grade: mutant 99
+----------------------------
+
+The top of the 1.1 GHz grade drew the change of mutant 98 again as control mutant 99 (``state[p] !=
+CANCELLED`` stuck at 1 in ``holding`` of ``u_slice_1.u_searcher``). The ``handover`` run caught it
+at 1.0 ns and missed it at 0.908 ns, where the mutant survived. The design is unchanged.
+
+The run counted the first report from the end of ``handover_wait``, which polls every 100 cycles from
+the end of the register reads before it. Those reads run on ``reg_clk``, so their length in core
+cycles follows the core period, while the members' search runs in core cycles from the start of the
+lanes. At 0.908 ns the reporter started 139 cycles after the last landing of slot 15's step seed,
+against 29 at 1.0 ns, and every aid seed of the first report arrived while the members of slice 1
+were collecting. No position was then cancelled with a block in the engine, so the cancelled position
+that still held its carrier never blocked a claim. Only the first report can show it in positions 14
+and 15, because the members are claimed into lower positions after it.
+
+The first report now starts 30 cycles after slot 15 of lane 1 shows the rate of a new step. Counted
+from that landing, its aid seed arrives 40 cycles after the last sample of the member's block passes
+e6 and is taken 4 cycles later, while the block is in the engine behind the block of position 14
+(*Chetwynd-CRB specification*, *Sweep searcher*, Search time, and *Top*, Aid latency). The run checks
+that placement from the ports and fails if the seed comes before the block is written or is taken
+after the block could have been reported. The reporter's start lies 20 cycles inside a window of
+five starts, 10 cycles apart, that catch the mutant in position 15. In the run at both periods::
+
+    cycle 9648: handover: lane 1 slot 15: last sample at e6 in 9610, aid seed at 9650, taken by the symbol written back at 9654, block reported from 9667
+    cycle 9012: handover: lane 1 slot 15: last sample at e6 in 8974, aid seed at 9014, taken by the symbol written back at 9018, block reported from 9031
+
+The mutant was applied to a copy of the RTL outside the checkout, in slice 1 alone and in one
+position at a time, and the bench was built in Verilator with ``+test=handover``. The sign-off names no
+position. Mutant 98 sat in position 15, and positions 2, 14 and 15 are the three that the old bench
+caught at 1.0 ns and missed at 0.908 ns. With the mutant in position 15::
+
+    0.908 ns: ERROR cycle 9738: lane 1 slot 15 took 2 symbols from its aid seed to the first sweep step, expected 1
+    1.0 ns:   ERROR cycle 9102: lane 1 slot 15 took 2 symbols from its aid seed to the first sweep step, expected 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - position of the mutant in slice 1
+     - old bench, 1.0 ns
+     - old bench, 0.908 ns
+     - new bench, 1.0 and 0.908 ns
+   * - 1, 3, 4, 5, 10, 11
+     - caught
+     - caught
+     - caught
+   * - 2, 14, 15
+     - caught
+     - survived
+     - caught
+   * - 0
+     - survived
+     - caught
+     - survived
+   * - 6 to 9, 12, 13
+     - survived
+     - survived
+     - survived
+
+Positions 14 and 15 were also caught at 0.5, 0.7, 0.8, 1.2, 1.5, 2.0 and 3.0 ns, with the
+same placement at each, and the real RTL passed ``handover`` at all of these periods. The sign-off's
+bench check passed 16 of 16 items at both grades::
+
+    signoff run signoff/crb_top_1100mhz.toml --only bench -j 4 --out build/signoff/bench_908
+    PASS  bench        16 of 16 items passed, 139 s
+    signoff run signoff/crb_top.toml --only bench -j 4 --out build/signoff/bench_1000
+    PASS  bench        16 of 16 items passed, 125 s
+
+The mutant check itself was not run here, so the sign-off's own verdict on mutant 99 is still to be
+seen. Positions 0, 6 to 9, 12 and 13 of slice 1 are not reached at either period, and the other
+slices only where their lane periods happen to place a seed. These positions are listed as a limit in
+*Chetwynd-CRB top-level testbench*, section *Limits*.
