@@ -341,15 +341,56 @@ $(TOP)/grt.done: $(TOP)/grt.inputs
 grt-top: $(TOP)/grt.done
 
 # Top detailed route, fill and final views: DEF, netlist and parasitics for the sign-off
+# A clock driver ECO on the routed database follows: every buffer that drives a clock pin whose slew
+# at the slow corner lies within CLOCK_ECO_MARGIN_PS of the clock slew target steps up in drive. Its
+# nets alone are routed again, with every other wire held, and the final files are written again
+# from the patched database. Where no pin is that near, the routed database stays as it is.
+CLOCK_ECO_MARGIN_PS ?= 3
+TOP_CLOCK_ECO = $(TOP)/clock_eco
+clock_eco_layer = $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER *?= *//p' $(PLATFORM_DIR)/config.mk)
+clock_eco_bound = $(shell awk 'BEGIN { print $(call clock_slew_target,crb_top) - $(CLOCK_ECO_MARGIN_PS) }')
+CLOCK_ECO_FILES = flow/crb_top/clock_eco.tcl eco/eco_route.tcl scripts/eco_splice.py scripts/def_nets.py \
+	scripts/wiring_check.py eco/eco_database.tcl constraints/crb_top.func.sdc constraints/crb_top.common.sdc
+
 $(TOP)/route.inputs: FORCE $(TOP)/grt.done
 	@test -f $(TOP_RESULTS)/6_final.odb || rm -f $@
 	$(call stamp,$(TOP_RESULTS)/5_1_grt.odb flow/crb_top/config.mk flow/crb_top/final.tcl \
-		flow/crb_top/route_repair.tcl,)
+		flow/crb_top/route_repair.tcl $(CLOCK_ECO_FILES) $(SLICE_TIMING_VIEWS)/crb_slice_slow.lib,$(clock_eco_bound))
 
 $(TOP)/route.done: $(TOP)/route.inputs
 	@echo "Routing crb_top"
 	$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
 		do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,6)
+	@echo "Clock driver ECO of crb_top, bound $(clock_eco_bound) ps"
+	rm -rf $(TOP_CLOCK_ECO)
+	mkdir -p $(TOP_CLOCK_ECO)
+	ECO_LIBS='$(SLOW_LIBS) $(SLICE_TIMING_VIEWS)/crb_slice_slow.lib' ECO_DB=$(TOP_RESULTS)/6_final.odb \
+		ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=constraints/crb_top.func.sdc ECO_SLEW_PS=$(clock_eco_bound) \
+		ECO_PATCHED_DEF=$(TOP_CLOCK_ECO)/patched.def ECO_NETS=$(TOP_CLOCK_ECO)/eco_nets.txt \
+		ECO_KEEP=$(TOP_CLOCK_ECO)/dont_touch.txt \
+		$(call layout_script,flow/crb_top/clock_eco.tcl,$(TOP_CLOCK_ECO)/stage.log)
+	grep '^Clock ECO' $(TOP_CLOCK_ECO)/stage.log
+	if [ -s $(TOP_CLOCK_ECO)/eco_nets.txt ]; then \
+		cp $(TOP_RESULTS)/6_final.def $(TOP_CLOCK_ECO)/routed.def && \
+		cp $(TOP_RESULTS)/6_1_fill.odb $(TOP_CLOCK_ECO)/routed_6_1_fill.odb && \
+		$(ECO_ROUTE_HOOK) ECO_LEFS='$(ECO_LEFS_crb_top)' ECO_PATCHED_DEF=$(TOP_CLOCK_ECO)/patched.def \
+			ECO_NETS=$(TOP_CLOCK_ECO)/eco_nets.txt ECO_WORK=$(TOP_CLOCK_ECO) \
+			ECO_MIN_LAYER=$(call eco_layer,crb_top,MIN) ECO_MAX_LAYER=$(call eco_layer,crb_top,MAX) \
+			ECO_CLOCK_MIN_LAYER=$(clock_eco_layer) ECO_ROUTED_DEF=$(TOP_CLOCK_ECO)/eco_routed.def \
+			$(call layout_script,eco/eco_route.tcl,$(TOP_CLOCK_ECO)/route.log) && \
+		grep -E '^ECO route' $(TOP_CLOCK_ECO)/route.log && \
+		{ if [ -s $(TOP_CLOCK_ECO)/drc.rpt ]; then echo "The clock ECO nets have violations: $(TOP_CLOCK_ECO)/drc.rpt"; exit 1; fi; } && \
+		$(PYTHON) scripts/eco_splice.py $(TOP_CLOCK_ECO)/patched.def $(TOP_CLOCK_ECO)/eco_routed.def \
+			--nets $(TOP_CLOCK_ECO)/eco_nets.txt --out $(TOP_CLOCK_ECO)/spliced.def && \
+		$(PYTHON) scripts/wiring_check.py $(TOP_CLOCK_ECO)/routed.def $(TOP_CLOCK_ECO)/spliced.def \
+			--nets $(TOP_CLOCK_ECO)/eco_nets.txt && \
+		ECO_LEFS='$(ECO_LEFS_crb_top)' ECO_SPLICED_DEF=$(TOP_CLOCK_ECO)/spliced.def \
+			ECO_KEEP=$(TOP_CLOCK_ECO)/dont_touch.txt ECO_DB=$(TOP_RESULTS)/6_1_fill.odb \
+			$(call layout_script,eco/eco_database.tcl,$(TOP_CLOCK_ECO)/database.log) && \
+		$(call orfs,crb_top,$(TOP_LAYOUT_HOOK) do-6_report,6) && \
+		$(PYTHON) scripts/wiring_check.py $(TOP_CLOCK_ECO)/routed.def $(TOP_RESULTS)/6_final.def \
+			--nets $(TOP_CLOCK_ECO)/eco_nets.txt; \
+	fi
 	touch $@
 
 route-top: $(TOP)/route.done

@@ -848,7 +848,12 @@ scan ports' fifth of the period at the top.
 Clock slew. Every mode's constraints give the clock tree one slew target, 60 ps at every pin of
 every clock (``set_max_transition -clock_path``), the sign-off's limit on clock pins at the typical
 corner. The trees are built to meet it at the slow corner, and the clock reports of both levels
-measure it at every corner and mode.
+measure it at every corner and mode. A spare flop hangs on the nearest leaf after the tree is
+built, so its branch can load a leaf beyond what the tree builder sized it for. The top's route
+stage therefore ends with a clock driver ECO on the routed database: every buffer that drives a
+clock pin above 57 ps at the slow corner (3 ps under the target) is upsized one drive step at a
+time until none is, its nets alone are routed again with every other wire held, and the final
+files are written again. Where no clock pin is above 57 ps, the routed database stays as it is.
 
 Revisions
 ---------

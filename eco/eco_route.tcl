@@ -79,7 +79,12 @@ puts "ECO route: held $held nets with $shapes shapes as special wires in [elapse
 
 # Route the ECO nets
 set layers "$::env(ECO_MIN_LAYER)-$::env(ECO_MAX_LAYER)"
-set_routing_layers -signal $layers -clock $layers
+set clock_layers $layers
+if {[info exists ::env(ECO_CLOCK_MIN_LAYER)]} {
+    # Clock nets keep the layers that the flow gives them
+    set clock_layers "$::env(ECO_CLOCK_MIN_LAYER)-$::env(ECO_MAX_LAYER)"
+}
+set_routing_layers -signal $layers -clock $clock_layers
 set_global_routing_layer_adjustment $layers 0.25
 set start [clock milliseconds]
 global_route -guide_file $::env(ECO_WORK)/eco.guide
