@@ -1319,3 +1319,80 @@ fill, taps or macros.
      - n/a
      - 63fea33
      - release-1.8
+   * - ce/drc-seeds
+     - slice
+     - 1.1 GHz grade's slice, --only drc --seed 11 and 12: pass; with seeds 9 to 12, 5 of the 13 windows never drawn before are drawn, 8 on the west and east edges stay
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - cc98470
+     - drc-windows/crb_slice_seeds_9_12.txt
+   * - ce/m99-bench
+     - both
+     - testbench with the handover report placed from slice 1's lane: --only bench on all four configurations pass (16 of 16 at both tops, 14 of 14 at both slices); CI's top mutants at 0.908 ns catch mutant 99 by handover (control 16 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 68375e7
+     - mutants-control
+   * - ce/route
+     - top
+     - 1.1 GHz grade's top routed again (DEF 9337d01c again), then the clock driver ECO: leaf buffer BUFx4 to BUFx5, 2 nets routed again, 20,372 others unchanged; own clock report 47.9 ps (was 60.0); part's top unchanged (c10aa9d3)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 19ef78c
+     - clock-eco
+   * - ce/top-signoff-1
+     - top
+     - whole sign-off after the ECO on a stale slice run of the development build: SIGNOFF FAIL, 28 passed, levels and the power record failed for want of the slice's run on its current GDS; 74 min
+     - +35.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 2,754
+     - 19ef78c
+     - clock-eco
+   * - ce/slice-signoff
+     - slice
+     - 1.1 GHz grade's slice, whole sign-off with the new testbench: SIGNOFF PASS, 29 checks, record passed; 35 min
+     - +36.3
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 4,921
+     - 19ef78c
+     - clock-eco
+   * - ce/top-signoff-2
+     - top
+     - 1.1 GHz grade's top with the ECO, whole sign-off: SIGNOFF PASS, 30 checks, record passed, mutants 27 of 30 and 16 of 20, clock slew 35.5 ps; then flat timing (+36.3 / +10.3 ps), spare report, hold buffers (2,203), clock report (47.9 ps), views and picture; 66 min
+     - +35.1
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 2,754
+     - 19ef78c
+     - clock-eco
+   * - ce/ci
+     - both
+     - .ci/run from a fresh clone of 19ef78c, empty environment: passed in 1,226 s (20 min 26 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 19ef78c
+     - clock-eco

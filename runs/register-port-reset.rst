@@ -193,5 +193,6 @@ distance, with the top rebuilt from its clock tree:
      - setup -7.7 ps and hold -2.6 ps on the same kinds of path
 
 Both mended the slew and lost the register port's port paths, so neither was
-kept, and the miss stands in ``signoff/pending``.
+kept. A clock driver ECO on the routed top, which upsizes the leaf buffer and
+changes no other cell, mends it with the slack kept (runs/clock-eco.rst).
 

@@ -9,9 +9,10 @@ under the release bars.
   Its hold-buffer counts (slice 1,088, top 2,188) stay over their targets of
   900 and 1,100 (rows in ``signoff/pending``), so it is not signed off.
 - **The 1.1 GHz grade is not signed off.** It passed both sign-offs, but the
-  project's own clock report of its top misses at 60.0 ps (the row
-  ``crb_top-clock-slew`` in ``signoff/pending``), and its hold-buffer counts
-  (981 and 2,203) miss the same targets.
+  project's own clock report of its top misses at 60.0 ps (a row of
+  ``signoff/pending`` at this commit, since mended by the clock driver ECO of
+  runs/clock-eco.rst), and its hold-buffer counts (981 and 2,203) miss the
+  same targets.
 
 Run
 ---

@@ -34,13 +34,21 @@ release 1.5's slice in a top laid out again at 1.0 ns on the mended RTL
 ([runs/part-1000.rst](runs/part-1000.rst)), since a metal change of release
 1.5's top could not carry the mend.
 
-**The 1.1 GHz grade is not signed off.** It keeps the layouts of release 1.7
-(slice DEF 490f1a88, top 9337d01c) and gave SIGNOFF PASS for
-`crb_slice_1100mhz` (29 checks) and `crb_top_1100mhz` (30 checks), but the
-project's own clock report of its top misses: one spare flop's clock pin at
-60.0 ps against 60 ps (the row `crb_top-clock-slew` in `signoff/pending`).
-Every other own step of the grade passed in that run; its hold-buffer counts
-miss their targets as the part's do.
+**The 1.1 GHz grade is not signed off.** In the release run of 63fea33 it gave
+SIGNOFF PASS for `crb_slice_1100mhz` (29 checks) and `crb_top_1100mhz` (30
+checks), but the project's own clock report of its top missed: one spare
+flop's clock pin at 60.0 ps against 60 ps. Since then the top's route stage
+ends with a clock driver ECO ([runs/clock-eco.rst](runs/clock-eco.rst)), which
+upsizes that pin's leaf buffer. In development runs of 19ef78c the report reads
+47.9 ps, both levels give SIGNOFF PASS again (29 and 30 checks) and every
+other own step of the top passes, but the ECO's layout (top DEF 2f286369) has
+had no release run, and the grade's hold-buffer counts miss their targets as
+the part's do. The slice keeps release 1.7's layout (DEF 490f1a88).
+
+The testbench's `handover` run now places its first report from what slice 1's
+lane shows, so it catches top control mutant 99 at 0.908 ns as well as at
+1.0 ns ([runs/mutants-control.rst](runs/mutants-control.rst)). The bench check
+passes at every level of both grades with it.
 
 **Release 1.5** (commit bae5669) is the 1.0 GHz part before the mend, with
 SIGNOFF PASS at both levels. Each release is built from its own commit, as
@@ -48,13 +56,15 @@ SIGNOFF PASS at both levels. Each release is built from its own commit, as
 
 ## Targets and results
 
-Figures of both grades from the release run of 63fea33 (slack with 5% OCV):
+Figures of the 1.0 GHz part from the release run of 63fea33, and of the
+1.1 GHz grade from the development runs of 19ef78c with the clock driver ECO
+(slack with 5% OCV):
 
 | target | 1.1 GHz grade | 1.0 GHz part |
 |---|---|---|
-| setup, slow corner | slice +36.3 ps, top +37.8 ps, flat +36.3 ps (0.908 ns) | slice +37.1 ps, top +89.1 ps, flat +37.0 ps (1.0 ns) |
+| setup, slow corner | slice +36.3 ps, top +35.1 ps, flat +36.3 ps (0.908 ns) | slice +37.1 ps, top +89.1 ps, flat +37.0 ps (1.0 ns) |
 | hold, fast corner (8 ps uncertainty) | slice +10.3 ps, top +13.2 ps, flat +10.3 ps | slice +8.7 ps, top +11.1 ps, flat +8.7 ps |
-| clock slew, every mode and corner (60 ps) | slice 51.7 ps, top 60.0 ps at a spare flop (missed by the project's report; the sign-off's 42.4 ps) | slice 55.7 ps, top 46.3 ps |
+| clock slew, every mode and corner (60 ps) | slice 51.7 ps, top 47.9 ps | slice 55.7 ps, top 46.3 ps |
 | static IR drop, workload (0.8% slice, 2.2% top) | 0.49%, 0.97% | slice release 1.5's, top 0.89% |
 | outline | 10,768.6 and 110,723.7 um² (11,180 and 115,180) | 10,640.5 and 109,592.6 um² (10,650 and 109,700) |
 | throughput | 8,811 MS/s (8,800) | 8,000 MS/s (8,000) |
@@ -64,22 +74,23 @@ Figures of both grades from the release run of 63fea33 (slack with 5% OCV):
 
 ## Open
 
-- The 1.1 GHz grade's top clock report: one spare flop's clock pin at 60.0 ps
-  in the release run of 63fea33 (a row in `signoff/pending`; two repeater
-  layouts that mended it missed the register port's port paths), so the grade
-  is not signed off.
-- The sign-off's DRC draws reach 97 of the slice's 110 windows (default and
-  seeds 1 to 8); the stand-in checks the other 13 (a `tool:` row).
+- The 1.1 GHz grade's top with the clock driver ECO has development runs only;
+  its last release run (63fea33) missed the top's clock report at 60.0 ps.
+- The sign-off's DRC draws reach 102 of the grade slice's 110 windows (default
+  and seeds 1 to 12); the 8 never drawn lie on the west and east edges, and the
+  stand-in checks them with 5 others (a `tool:` row).
 - Hold buffers over their targets at both levels of both grades (rows in
   `signoff/pending`), so neither grade is signed off.
 - Surviving mutants: at 0.908 ns slice 2, 7, 12, 27 and 103, top 11, 15, 30, 92,
-  95, 97, 99 and 105 (top 99 is killed at 1.0 ns). Top mutant 95 and the
-  survivors have reasons but no proof. The top and the slice's loop are not
+  95, 97 and 105. Top mutant 95 and the survivors have reasons but no proof.
+  The `handover` run shows a cancelled position that still holds its carrier
+  in 10 of the 16 positions of slice 1 only. The top and the slice's loop are not
   clock-gated, and the register files' figures are estimates.
 - `ID` still reads revision 2 with the mend, so software cannot tell the
   mended register port from the old one.
 
-CI (`.ci/run`) passed on 63fea33 in 21 min 25 s beside the release run.
+CI (`.ci/run`) passed on 19ef78c in 20 min 26 s, from a fresh clone with an
+empty environment.
 
 ## Building and signing off
 
