@@ -1396,3 +1396,14 @@ fill, taps or macros.
      - n/a
      - 19ef78c
      - clock-eco
+   * - ce/ci-2
+     - both
+     - .ci/run from a fresh clone of dee6a09, empty environment: passed in 1,174 s (19 min 34 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - dee6a09
+     - clock-eco

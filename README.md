@@ -89,8 +89,8 @@ Figures of the 1.0 GHz part from the release run of 63fea33, and of the
 - `ID` still reads revision 2 with the mend, so software cannot tell the
   mended register port from the old one.
 
-CI (`.ci/run`) passed on 19ef78c in 20 min 26 s, from a fresh clone with an
-empty environment.
+CI (`.ci/run`) passed on dee6a09 in 19 min 34 s, from a fresh clone with an
+empty environment. The figures above name their runs.
 
 ## Building and signing off
 
