@@ -40,8 +40,10 @@ checks), but the project's own clock report of its top missed: one spare
 flop's clock pin at 60.0 ps against 60 ps. Since then the top's route stage
 ends with a clock driver ECO ([runs/clock-eco.rst](runs/clock-eco.rst)), which
 upsizes that pin's leaf buffer. In development runs of 19ef78c the report reads
-47.9 ps, both levels give SIGNOFF PASS again (29 and 30 checks) and every
-other own step of the top passes, but the ECO's layout (top DEF 2f286369) has
+47.9 ps, both levels give SIGNOFF PASS again (29 and 30 checks) and the
+top's flat timing, spare report and views were made again without a failure
+(its placed steps, such as the shift of the chains, were not run again, since
+the ECO changes nothing before the route), but the ECO's layout (top DEF 2f286369) has
 had no release run, and the grade's hold-buffer counts miss their targets as
 the part's do. The slice keeps release 1.7's layout (DEF 490f1a88).
 
